@@ -1,0 +1,108 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and covering tests
+.. ---------------------------------------------------------------------------
+
+=========================================
+Comal-JF jet finder: design review record
+=========================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, and a
+second reading of the plan added cases C1 to C4. Each finding below gives the failing case, its severity, the fix
+that the specification now carries and the test or run that covers it. Runs named ``test=...`` are runs of the
+top-level testbench, and their results are in the run table under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - A one-cycle gap before beat 0 of ring 11 made the old rule issue an empty slot inside the event, so every
+       later ring sat one history position off and a raw ET 400 jet at (eta 10, phi 9) was lost.
+     - high
+     - Empty slots are issued only after the slot of ring 39, at most seven. Inside an event a late ring only
+       delays its slot (specification, section 5).
+     - ``test=gaps`` (random gaps inside and between rings), case ``r1`` in ``test=edges``
+   * - R2
+     - A 3,930 x 400 um band gave 38% utilization instead of 53%, and with a 53% band the FIFO pair overlapped the
+       keep-out at W/2 + 300 to W/2 + 500.
+     - high
+     - Band height derived from the top's own cells at 53%; keep-out moved to W/2 - 500 to W/2 - 300; the floorplan
+       script stops on a macro within 20 um of the keep-out or another macro, and on band utilization more than two
+       points from 53% (specification, section 8).
+     - Floorplan check in CI, seen to fail on a die 3% narrower
+   * - R3
+     - The wrap path budget of 5.6 ns left 1.54 ns for 1.57 to 1.62 ns of uncertainty, derate, scan flop setup and
+       skew, because capture setup was left out.
+     - medium
+     - Feedthrough 1.0 ns a tile and launch 1.2 ns, so the wrap path totals 4.5 ns with 1.07 ns to spare at the
+       skew limit (specification, section 11).
+     - Flat timing over both levels at both corners in both modes (after routing; not yet run)
+   * - R4
+     - At two lanes the empty slots come every 8 cycles, so ring 39 measured about 70 cycles under the old
+       definition, and slot 1 with its four tables was never used.
+     - medium
+     - Missing rings count at the slot period (16/LANES). The built design has four lanes; two lanes are not
+       built, so the two-lane slot rule is specified but not tested.
+     - ``test=workload``, whose ring latency covers rings 33 to 39 of the last event
+   * - R5
+     - A diagonal pattern of towers of 100 reads a table every cycle; an AXI read waited 64 cycles, ring slots were
+       then held and the next ring was 11 cycles late (latency 49).
+     - medium
+     - Lanes 0 and 1 of a group use slot 0 and lanes 2 and 3 slot 1, so a table is idle in the same group cycle of
+       the next ring. The wait is at most three slot periods and no slot is ever held.
+     - ``test=axi_dense`` with a bound on the wait, on the ``dense`` case
+   * - R6
+     - ``rst_n`` during a waiting table read left RVALID low for ever; ``aresetn`` during a waiting write made the
+       clk side write 0 to entry 0; an access could be accepted in the cycle the core entered reset.
+     - medium
+     - The clk side copies address, data and request when it takes an access; the AXI side sees the core reset
+       through its own synchronizer and answers SLVERR; a falling request cancels a clk-side access that has not
+       reached its table (specification, section 3).
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``
+   * - R7
+     - The reset distribution registers are scan flops, so a shifted 0 reaching the last one cleared every tile
+       chain.
+     - medium
+     - In test mode every asynchronous reset input is driven from its pin through a bypass after the last register
+       of its reset path (specification, section 12).
+     - Scan shift simulation through every chain with 0 held in the distribution registers (after scan stitching;
+       not yet run)
+   * - C1
+     - Ring 0 of the next event follows ring 39 without a gap and the source then pauses for 1,000 cycles. Rings 34
+       to 39 of the previous event stayed in the tiles for the whole pause (latency about 1,038 cycles).
+     - high
+     - Drain slots: while the previous event still has centres to finish and the next ring is late, a slot holds
+       the new event's k history stages, inserts an empty entry at stage k and shifts the rest, so the previous
+       event finishes without moving the new one (specification, section 5).
+     - ``test=gaps`` (next ring 0, then a 1,000-cycle pause, with the latency bound)
+   * - C2
+     - ``aresetn`` falls just before the clk edge at which the clk side copies a waiting table write; the
+       asynchronous clear reaches the registers at different times, and a half-cleared address and factor are
+       written. An asynchronous ``rst_n`` can disturb SRAM pins the same way.
+     - medium
+     - Address and data registers that cross from aclk to clk have no reset, only the request flag has. Registers
+       that drive SRAM pins have no asynchronous reset and are cleared synchronously at a clock edge
+       (specification, section 3).
+     - Netlist check that no register driving an SRAM pin or crossing from aclk to clk has an asynchronous clear
+   * - C3
+     - With ``rst_n`` held low, an AXI read of a counter was never accepted, so the read channel was blocked and the
+       STATUS register could not be read.
+     - medium
+     - The AXI side accepts an access to a clk-domain target during the core reset and answers SLVERR without
+       passing it on (interface, section 4).
+     - ``test=reset_core`` (counter read during the core reset, then STATUS)
+   * - C4
+     - A table write is done in the SRAM, then ``rst_n`` asserts before the acknowledgement reaches the AXI side,
+       which answers SLVERR although the table changed.
+     - low
+     - Specified: a table write answered with SLVERR may or may not have taken effect; software writes the entry
+       again after the core reset (interface, section 4).
+     - ``test=reset_core`` (read-back after such a write accepts the old or the new value, nothing else)

@@ -1,0 +1,299 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : ports, records, registers and access outcomes
+.. ---------------------------------------------------------------------------
+
+==================================
+Comal-JF jet finder: interface
+==================================
+
+1 Ports
+=======
+
+The block ``jet_finder`` has one tower input stream, one jet output stream, an AXI4-Lite slave and the scan
+ports. Every output comes from a register. The ports are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 55
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``clk`` divided by two, rising edges aligned with ``clk``
+   * - ``aresetn``
+     - in
+     - 1
+     - async
+     - AXI4-Lite reset, active low
+   * - ``tower_data``
+     - in
+     - 144
+     - clk
+     - 16 towers of one beat, tower i in bits [9i+8:9i]
+   * - ``tower_valid``
+     - in
+     - 1
+     - clk
+     - beat valid
+   * - ``tower_ready``
+     - out
+     - 1
+     - clk
+     - beat accepted when valid and ready are both high
+   * - ``jet_data``
+     - out
+     - 64
+     - clk
+     - two jet records, [31:0] rank 2w and [63:32] rank 2w+1 of word w
+   * - ``jet_valid``
+     - out
+     - 1
+     - clk
+     - word valid
+   * - ``jet_ready``
+     - in
+     - 1
+     - clk
+     - word taken when valid and ready are both high
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - 
+     - 
+     - aclk
+     - AXI4-Lite write channels: ``awaddr`` [13:0], ``wdata`` [31:0], ``wstrb`` [3:0], ``bresp`` [1:0]
+   * - ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - aclk
+     - AXI4-Lite read channels: ``araddr`` [13:0], ``rdata`` [31:0], ``rresp`` [1:0]
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional mode; selects the reset bypass
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     -
+     - scan chains: bit 4k+j is chain j of tile k, bits 16 to 18 the top's clk chains, bit 19 its aclk chain
+
+2 Tower stream
+==============
+
+An event is 64 phi by 40 eta towers of 9-bit unsigned ET. It arrives as 40 rings in eta order, and each ring as
+four beats. Beat b of a ring holds phi 16b to 16b+15. Framing is by count from the end of the core reset: the
+first beat accepted is beat 0 of ring 0 of an event, and events follow each other with no marker. ``tower_valid``
+may drop at any beat, inside a ring or between rings, and the stream continues with the next beat when it returns.
+
+``tower_ready`` is low while the core reset is asserted, and when the sector buffers for the next ring are not free.
+The buffers are freed as the jet pipeline takes rings, and the pipeline takes a ring only when the output FIFO has
+room for every ring then in flight. Back-pressure on ``jet_ready`` therefore reaches ``tower_ready`` without loss.
+
+3 Jet stream
+============
+
+3.1 Records
+-----------
+
+Every ring of every event produces exactly eight records, written as four words. A record holds one jet of the
+ring, or marks an empty rank. The record layout is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Content
+   * - [15:0]
+     - ``et``
+     - calibrated ET, (raw ET x factor + 2048) >> 12; 0 in an empty record
+   * - [21:16]
+     - ``phi``
+     - phi of the jet's window centre, 0 to 63; 0 in an empty record
+   * - [27:22]
+     - ``eta``
+     - eta of the ring, 0 to 39
+   * - [28]
+     - ``valid``
+     - 1 for a jet, 0 for an empty record
+   * - [31:29]
+     - ``event``
+     - event number modulo 8, counted from the end of the core reset
+
+3.2 Order
+---------
+
+Rings leave in event order and, within an event, in eta order. The records of a ring are ranked by calibrated ET,
+highest first, and a tie goes to the lower phi. A ring with n jets, n below eight, has its jets at ranks 0 to n-1 and
+empty records at ranks n to 7. A ring with more than eight jets keeps its eight highest. Word w (0 to 3) of a ring is
+``{rank 2w+1, rank 2w}``.
+
+The event number of a record advances after the ring with eta 39 has been written. It is the count of events
+whose rings were written since the core reset, modulo 8.
+
+4 AXI4-Lite registers
+=====================
+
+4.1 Map
+-------
+
+The slave decodes 14-bit byte addresses of 32-bit registers. The map is given in the following table. The domain
+column says which clock the register belongs to. An access to an address with bits [1:0] not zero, to an address
+not in the table, or a write to a read-only register is answered with SLVERR and has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 8 8 42
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Content
+   * - 0x0000 + 0x400 t + 4a
+     - ``TABLE[t][a]``
+     - RW
+     - clk
+     - calibration factor of table t (0 to 7), entry a (0 to 255), in [15:0]; [31:16] read 0
+   * - 0x2000
+     - ``STATUS``
+     - RO
+     - aclk
+     - [0] 1 while the AXI side sees the core reset; other bits read 0
+   * - 0x2004
+     - ``SCRATCH``
+     - RW
+     - aclk
+     - 32-bit register for bus tests, byte strobes apply, cleared by ``aresetn``
+   * - 0x2010
+     - ``EVENTS``
+     - RO
+     - clk
+     - events whose last beat was accepted
+   * - 0x2014
+     - ``RINGS``
+     - RO
+     - clk
+     - rings written to the output FIFO
+   * - 0x2018
+     - ``JETS_FOUND``
+     - RO
+     - clk
+     - raw jets found by the tiles, before the sort
+   * - 0x201C
+     - ``JETS_WRITTEN``
+     - RO
+     - clk
+     - records with ``valid`` set written to the output FIFO
+   * - 0x2020
+     - ``INPUT_STALLS``
+     - RO
+     - clk
+     - cycles with ``tower_valid`` high and ``tower_ready`` low
+   * - 0x2024
+     - ``OUTPUT_STALLS``
+     - RO
+     - clk
+     - cycles with ``jet_valid`` high and ``jet_ready`` low
+   * - 0x2028
+     - ``FIFO_LEVEL``
+     - RO
+     - clk
+     - words in the output FIFO, 0 to 256
+
+Table t serves tile t/2, raw jet slot t mod 2 (section 5). Entries 160 to 255 of each table are never read by the
+calibration. A table write uses ``wstrb[0]`` for bits [7:0] and ``wstrb[1]`` for bits [15:8]. The counters are 32
+bits wide, wrap, and are cleared by the core reset only. A counter read returns the value of one ``clk`` cycle.
+
+4.2 Handshakes
+--------------
+
+The slave serves one access at a time. It raises ``awready`` and ``wready`` together for one cycle once it sees
+both ``awvalid`` and ``wvalid``, and ``arready`` for one cycle for a read. When a write and a read are both presented
+in the same cycle, the write is served first. The response follows as ``bvalid`` or ``rvalid`` from a register and is
+held until ``bready`` or ``rready``.
+
+4.3 Meeting on one resource
+---------------------------
+
+The outcomes where requests meet are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - AXI access to a table and a calibration read of that table in the same cycle
+     - The calibration read is done. The AXI access waits and is done in the first ``clk`` cycle in which the table
+       has no calibration read, which is at most 12 cycles later. No ring slot is ever held for it.
+   * - AXI write of a table entry while rings are being calibrated
+     - A jet calibrated after the write's ``bvalid`` uses the new factor. A jet calibrated between the write's
+       acceptance and its ``bvalid`` may use either factor.
+   * - AXI write and read presented together
+     - The write is served first.
+   * - Output FIFO full
+     - No ring slot is issued, so no ring waits inside the pipeline. ``tower_ready`` falls once the sector buffers
+       are full. Nothing is lost.
+   * - AXI access to a clk-domain register while the AXI side sees the core reset
+     - Accepted at once and answered SLVERR with no effect. ``STATUS`` and ``SCRATCH`` stay accessible.
+   * - AXI access to a clk-domain register outstanding when the AXI side sees the core reset
+     - Answered SLVERR. A table write answered so may or may not have taken effect, and software writes the entry
+       again after the core reset.
+   * - ``aresetn`` asserted while a table access waits for its table
+     - The clk side cancels the access if it has not reached the table. The jet pipeline runs on.
+
+5 Table addressing
+==================
+
+The calibration reads table t = 2k + s for a raw jet of tile k (phi div 16) in raw jet slot s. The slot is 0 for
+lanes 0 and 1 of a four-column group (phi mod 4 below 2) and 1 for lanes 2 and 3. The entry address is 8 x folded
+ring + energy bin, where the folded ring is 19 - eta for eta below 20 and eta - 20 otherwise, and the energy bin is
+the bit position of the leading one of the raw ET minus 5, clamped to 0 to 7 (a raw ET of 0 uses bin 0).
+
+6 Resets
+========
+
+The resets and their minimum lengths are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears the tower input, the jet pipeline, the output FIFO and the counters. ``tower_ready`` and ``jet_valid``
+       are low while it is asserted. The tables keep their contents. The AXI side sees it through its own
+       synchronizer and answers accesses to clk-domain registers with SLVERR. After release the tower stream starts
+       again at beat 0 of ring 0, and the event number starts at 0.
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - Clears the AXI slave and ``SCRATCH``. The port accepts nothing while it is asserted. A table access that has
+       not reached its table is cancelled. The jet pipeline runs on unharmed.
+
+The lengths cover the two-stage synchronizers of both clocks and the clearing of every pipeline and handshake.
+Both resets may be asserted in any order and at any time.

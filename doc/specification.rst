@@ -1,0 +1,390 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : jet finder function, pipeline and implementation plan
+.. ---------------------------------------------------------------------------
+
+======================================
+Comal-JF jet finder: specification
+======================================
+
+1 Design
+========
+
+The jet finder takes one calorimeter event of 64 phi by 40 eta towers every 160 cycles of a 140 MHz clock, finds
+every 9x9 tower window that is a local maximum, calibrates its energy and writes the eight highest jets of each eta
+ring to an output FIFO. It is built in IHP SG13G2 as two levels, given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Level
+     - Instances
+     - Content
+   * - ``jet_tile``
+     - ``u_tile0`` to ``u_tile3``
+     - strip sums, strip history, window and ring-strip sums, local maximum, raw ET
+   * - ``jet_finder``
+     - top
+     - tower input, four feeders, slot control, eight calibration lanes with their tables, bitonic sort, output
+       FIFO with two SRAMs, AXI4-Lite slave, counters, reset synchronizers
+
+Tile k covers phi 16k to 16k+15, and phi increases from west to east. The ports, the jet record, the registers and
+the outcomes where requests meet are specified in the interface document. This document gives the function, the
+pipeline and the implementation plan.
+
+2 Function
+==========
+
+2.1 Sums
+--------
+
+T(e, p) is the 9-bit tower ET at eta e and phi p. Phi indices are taken modulo 64, and any sum term at an eta
+outside 0 to 39 is 0. The sums are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 10 22
+
+   * - Sum
+     - Definition
+     - Bits
+     - Largest value
+   * - strip S(e, p)
+     - T(e, p-4) + ... + T(e, p+4)
+     - 13
+     - 4,599
+   * - window W(c, p)
+     - S(c-4, p) + ... + S(c+4, p)
+     - 16
+     - 41,391
+   * - lower ring strip L(c, p)
+     - S(c-7, p) + S(c-6, p) + S(c-5, p)
+     - 14
+     - 13,797
+   * - upper ring strip H(c, p)
+     - S(c+5, p) + S(c+6, p) + S(c+7, p)
+     - 14
+     - 13,797
+
+A window centred outside eta 0 to 39 is 0.
+
+2.2 Local maximum and raw ET
+----------------------------
+
+The window at (c, p) is a jet when W(c, p) is nonzero, strictly greater than W(c+1, p-1), W(c+1, p), W(c+1, p+1)
+and W(c, p+1), and greater than or equal to W(c-1, p-1), W(c-1, p), W(c-1, p+1) and W(c, p-1). Two adjacent
+columns of one ring can never both be jets. The raw ET is W - 3 min(L, H), floored at 0 and saturated at 4,095.
+
+2.3 Calibration
+---------------
+
+Each jet is calibrated with a factor from one of eight tables of 256 16-bit entries, addressed as in the interface
+document, section 5. The calibrated ET is (raw ET x factor + 2048) >> 12. With a 12-bit raw ET and a 16-bit factor
+it is at most 65,519, so the 16-bit saturation of the statement of work is never reached and needs no logic.
+
+2.4 Sort
+--------
+
+The jets of one ring are ranked by calibrated ET, highest first, with a tie going to the lower phi, and the eight
+highest are written as eight records (interface, section 3).
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are given in the following table. Both come from the chip's clock generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Clock
+     - func period
+     - shift period
+     - Domain
+   * - ``clk``
+     - 7.142 ns
+     - 50 ns
+     - tiles, tower input, feeders, slot control, calibration, sort, FIFO, counters, AXI access engine
+   * - ``aclk``
+     - 14.284 ns
+     - 50 ns
+     - AXI4-Lite slave, ``STATUS`` and ``SCRATCH``
+
+``aclk`` is ``clk`` divided by two, with every ``aclk`` rising edge aligned with a ``clk`` rising edge at the ports.
+The constraints time the two as synchronous clocks, so no synchronizer sits between them. Uncertainty is 0.20 ns for
+setup and 50 ps for hold in every mode, with 5% on-chip variation derates, early and late, on cells and nets.
+
+3.2 Transfers between clk and aclk
+----------------------------------
+
+An AXI access to a clk-domain register uses a four-phase level handshake. The AXI side raises ``request`` with the
+address, data and strobes held in registers, and the clk side copies all of them into its own registers when it
+takes the request, so that nothing it uses later can change under it. The clk side raises ``acknowledge`` with the
+result held, the AXI side then drops ``request``, and the clk side drops ``acknowledge``. Each side samples the
+other's level on its own edges. Because the clocks are synchronous, these are timed paths, and a level is never
+seen twice as two requests.
+
+The address and data registers of the AXI side carry no reset. Only ``request`` is cleared by ``aresetn``. A
+clear that reaches the registers at slightly different times can therefore never let the clk side copy a
+half-cleared access. If ``request`` falls while the clk side still waits for its table, the access is cancelled.
+
+3.3 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``aresetn`` for ``aclk``. Assertion is
+asynchronous and release is synchronized by a two-stage synchronizer. Three synchronizers are used: ``rst_n`` to
+``clk`` (core reset), ``rst_n`` to ``aclk`` (the core reset as seen by the AXI side) and ``aresetn`` to ``aclk``.
+The synchronized core reset passes through two distribution register stages to each tile's ``rst_n`` and to the
+top's own clk logic, so that every tile and the top leave reset in the same cycle and the tiles run in lockstep.
+
+Registers whose outputs reach an SRAM pin carry no asynchronous reset. They are cleared at a clock edge by a local
+register that samples the distributed core reset, so that an SRAM pin never changes between clock edges when
+``rst_n`` asserts.
+
+The effect of each reset alone and its minimum length are given in the interface document, section 6. The
+``rst_n`` minimum of 8 ``clk`` cycles covers the clk synchronizer and distribution (4 cycles) and the AXI side's
+two-stage ``aclk`` synchronizer (2 ``aclk`` cycles). The ``aresetn`` minimum of 4 ``aclk`` cycles covers its
+synchronizer and the cancellation of a waiting access on the clk side, which samples ``request`` every ``clk``
+cycle.
+
+3.4 Modes
+---------
+
+The modes are func and shift. In func, ``scan_en`` and ``test_mode`` are 0 by case analysis. In shift both are 1,
+the tester drives ``clk`` and ``aclk`` at 20 MHz in phase, and every clock gate is forced open by its test enable.
+In test mode every asynchronous reset input is driven from ``rst_n`` or ``aresetn`` through a bypass placed after
+the last register of its reset path, which for the tiles is at each tile's ``rst_n`` input after the last
+distribution stage. Capture runs at the func clocks.
+
+3.5 Port budgets
+----------------
+
+The port budgets hold in func, counted from the mean clock arrival at the registers. Each port is driven by an
+``sg13g2_buf_4`` and loaded with 10 fF. The budgets are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 14 14 36
+
+   * - Ports
+     - Edge
+     - Outside, in
+     - Outside, out
+     - Clock
+   * - ``tower_*``
+     - west
+     - 2.9 ns
+     - 2.9 ns
+     - ``clk``
+   * - ``jet_*``
+     - east
+     - 3.2 ns
+     - 3.2 ns
+     - ``clk``
+   * - ``s_axi_*``
+     - south
+     - 7.1 ns
+     - 7.1 ns
+     - ``aclk``
+
+5 Ring slots
+============
+
+5.1 Normal slots
+----------------
+
+The feeder of tile k stores beat k of each ring in a double-buffered sector buffer of 16 towers. When all four beats
+of a ring are in, the four feeders start a ring slot together, and each delivers its sector to its tile as four
+groups of four columns, one group a cycle, in the order 0, 3, 1, 2. The edge groups come first so that the halo
+towers and edge windows that a neighbour needs are ready soonest. Slots start only on a four-cycle grid, counted
+from the end of the core reset, so the pipelines of all tiles keep a fixed phase and the exchange words of
+section 7 never collide.
+
+The tile keeps a history of 14 rings of strip sums behind the ring that enters (taps 0 to 14, tap 0 being the
+entering ring). Every history entry carries its eta, an event parity bit and an empty flag. In each slot the tile
+computes the centre ring at tap 7: its windows at rings c-1, c and c+1 from taps 4 to 12, 3 to 11 and 2 to 10,
+and the ring strips from taps 12 to 14 and 0 to 2. Only entries of the centre's event that are not empty are
+summed, so the result equals the direct sum of section 2 at an event boundary.
+
+5.2 Drain slots
+---------------
+
+A ring inside an event that is late only delays its slot, so nothing in the history shifts without a ring. The
+last seven rings of an event, however, need seven more slots to reach the centre. A drain slot serves them. It is
+issued at a slot time when the next ring is not complete and fewer than seven slots have followed ring 39 of the
+previous event. With k rings of the new event already in the history (k from 0 to 6), the drain slot keeps history
+stages 0 to k-1, writes an empty entry into stage k and shifts the stages above k. The centre is then the next
+unfinished ring of the previous event, and the new event's entries do not move.
+
+With k = 0 the drain slot is the empty slot that follows ring 39 when the next event has not begun. With k above 0
+it finishes the previous event when the next event has started and then paused. Drain slots stop when the next ring
+is complete or when seven slots have followed ring 39. Every ring of every event therefore leaves within the ring
+latency, whatever the source does afterwards.
+
+5.3 Output FIFO credit
+----------------------
+
+A slot whose centre is a real ring reserves four FIFO words, and it is issued only when 256 words less the words
+in the FIFO and the words reserved for rings in flight leave room for them. The pipeline between the feeders and
+the FIFO therefore never stalls.
+
+6 Memories
+==========
+
+The ten SRAMs are kit macros behind wrappers, with BIST inputs tied inactive and ``A_DLY`` and ``B_DLY`` tied to 1.
+They are given in the following table. The slow-corner clock-to-output is 5.06 ns for the table and 5.32 ns for the
+FIFO SRAM, so each read is registered straight after the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 18 20
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - 8 tables, two per tile
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.8 x 118.78
+     - calibration factors
+   * - 2 FIFO halves
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - output FIFO, port A writes, port B reads
+
+The FIFO holds 256 words of two records, which is 64 rings. Half 0 holds the even ranks and half 1 the odd ranks.
+A word is never read in the cycle in which it is written.
+
+7 Tile interface
+================
+
+7.1 Pins
+--------
+
+The tile master has the pin groups given in the following table, for four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 8 44
+
+   * - Pins
+     - Edge
+     - Dir
+     - Width
+     - Function
+   * - ``west_in``, ``west_out``
+     - west
+     - in, out
+     - 52
+     - exchange with the west neighbour
+   * - ``east_in``, ``east_out``
+     - east
+     - in, out
+     - 52
+     - exchange with the east neighbour
+   * - ``eastward_in``, ``eastward_out``
+     - west, east
+     - in, out
+     - 52
+     - wrap lane carrying tile 0's westward word to tile 3
+   * - ``westward_in``, ``westward_out``
+     - east, west
+     - in, out
+     - 52
+     - wrap lane carrying tile 3's eastward word to tile 0
+   * - ``feed_valid``, ``feed_first``, ``feed_empty``, ``feed_hold`` [2:0], ``feed_eta`` [5:0], ``feed_tag``,
+       ``feed_towers`` [35:0]
+     - south
+     - in
+     - 49
+     - one group of four towers a cycle, with the slot control
+   * - ``raw_start``, ``raw_eta`` [5:0], ``raw_valid`` [1:0], ``raw_et`` [23:0], ``raw_phi`` [11:0]
+     - south
+     - out
+     - 45
+     - up to two raw jets a cycle
+   * - ``clk``, ``rst_n``, ``tile_id`` [1:0], ``scan_en``, ``test_mode``, ``scan_in`` [3:0], ``scan_out`` [3:0]
+     - south
+     - in, out
+     - 14
+     - clock, reset, position, scan
+
+Tile k drives ``east_out`` into ``west_in`` of tile k+1 and ``west_out`` into ``east_in`` of tile k-1. The wrap
+between tile 3 and tile 0 uses the feedthrough lanes: tile 3 drives its eastward word on ``westward_out``, tiles 2
+and 1 pass ``westward_in`` to ``westward_out`` through one multiplexer, and tile 0 takes the word from
+``westward_in``. The eastward lane carries tile 0's westward word to tile 3 in the same way. ``tile_id`` is tied in
+the top and selects, in the end tiles only, the lane launch register or the lane capture register in place of the
+neighbour pins. Every neighbour and wrap output comes straight from a register and every such input goes straight
+into a register at the edge where it arrives, with the selection made after the register. Each pin on the west edge
+has its partner on the east edge at exactly the same y.
+
+7.2 Exchange word
+-----------------
+
+One 52-bit word crosses each channel in each direction every cycle. It is time-multiplexed on a fixed slot phase.
+In the halo cycle it carries the four towers of the tile's edge group in bits [35:0] (group 0 to the west, group 3
+to the east). In the window cycle it carries the edge column's three windows, W(c+1) in bits [15:0], W(c) in
+[31:16] and W(c-1) in [47:32] (column 0 to the west, column 15 to the east), already zeroed where the neighbouring
+ring lies outside the centre's event. Unused bits are 0.
+
+9 Power
+=======
+
+Both levels use ``VDD`` and ``VSS`` at 1.2 V nominal. The tile grid is the Metal1 rails, sparse Metal4 straps and
+Metal5 straps, and the Metal5 straps are the tile's supply pins. The top grid is Metal5 straps in the band, which
+also cross the Metal4 supply pins of the SRAMs (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and TopMetal1 and TopMetal2
+over the whole die, with TopMetal1 joining every tile's Metal5 straps. The 3% static IR-drop limit is shared as 1%
+for the tile from its Metal5 pins and 2% for the top, since the drops of the two levels add. The top is fed where
+the chip's grid joins it, at the ends of its TopMetal2 straps on the west and east edges and of its TopMetal1 straps
+on the north and south edges.
+
+10 Clock tree
+=============
+
+The ``clk`` tree of the top drives the four tile clock pins, the band's registers and the SRAM clocks. It is built
+with the tiles' clock insertion delay from their timing views, so that registers of the top and of every tile see
+the same mean arrival. The skew across tiles and top, measured flat over all registers of both levels, is at most
+0.6 ns, with 0.3 ns as the design aim. The ``aclk`` tree is balanced to the ``clk`` tree. The kit's fanout limit
+of 8 binds both trees.
+
+11 Boundary timing
+==================
+
+The neighbour and wrap paths are one cycle, register to register, because the window sums need them every ring.
+They are budgeted as in the following table at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path part
+     - Budget (ns)
+   * - Tile register to ``east_out``, ``west_out`` or a lane launch pin
+     - 1.2
+   * - Channel
+     - 0.1
+   * - Feedthrough, ``westward_in`` to ``westward_out`` in one tile
+     - 1.0
+   * - Tile input pin to capture register (data arrival at D)
+     - 1.0
+   * - Neighbour path, total
+     - 2.3
+   * - Wrap path (launch, two feedthroughs, three channels, capture)
+     - 4.5
+
+The 7.142 ns period less the wrap path's 4.5 ns leaves 2.64 ns for 0.20 ns uncertainty, 0.23 ns data derate,
+0.34 ns capture setup of a scan flop, about 0.2 ns clock derate on the non-common tree and 0.6 ns skew between
+tiles, with 1.07 ns to spare at the skew limit. Hold on these paths at the fast corner is fixed inside the tiles,
+so that the channels hold no cells.
+
+12 Test
+=======
+
+Every register is a scan flop in a chain, and every clock gate is a wrapper of the kit's ``sg13g2_slgcp_1`` with
+its test enable on ``scan_en``. Each tile has four chains, which the top brings out as chains of their own, beside
+the top's three ``clk`` chains and one ``aclk`` chain. No chain mixes ``clk`` and ``aclk`` registers, and no chain
+ends on a synchronizer's first stage. Clock gates sit on the strip history, the window registers, the sort stages
+and the ``SCRATCH`` register, each enabled by the valid of its stage.

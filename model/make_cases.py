@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# make_cases.py : generator of every file under tests/cases
+# ---------------------------------------------------------------------------
+"""Usage: python3 model/make_cases.py [folder], default tests/cases of this checkout."""
+
+import os
+import random
+import sys
+
+# Keep the checkout free of __pycache__ folders.
+sys.dont_write_bytecode = True
+
+import jet_model as model
+
+ETA = model.ETA
+PHI = model.PHI
+UNITY = 0x1000
+PROFILES = ([16, 6, 2, 0], [16, 10, 4, 1], [16, 12, 8, 4])
+
+
+# ---------------------------------------------------------------------------
+# Events
+# ---------------------------------------------------------------------------
+
+def empty_event():
+    return [[0] * PHI for _ in range(ETA)]
+
+
+def place(event, eta, phi, value):
+    ring = event[eta]
+    ring[phi % PHI] = min(model.TOWER_MAX, ring[phi % PHI] + value)
+
+
+def add_cluster(event, eta, phi, peak, profile):
+    for de in range(-3, 4):
+        for dp in range(-3, 4):
+            value = peak * profile[abs(de)] * profile[abs(dp)] // 256
+            if 0 <= eta + de < ETA and value > 0:
+                place(event, eta + de, phi + dp, value)
+
+
+def add_noise(rng, event, rings, probability, largest):
+    for eta in rings:
+        for phi in range(PHI):
+            if rng.random() < probability:
+                place(event, eta, phi, rng.randint(1, largest))
+
+
+def clustered_event(rng, clusters, noise, rings=range(ETA)):
+    event = empty_event()
+    for _ in range(clusters):
+        eta = rng.choice(rings)
+        add_cluster(event, eta, rng.randrange(PHI), rng.randint(30, 480), rng.choice(PROFILES))
+    add_noise(rng, event, rings, noise, 6)
+    return event
+
+
+def lattice_event(shift, rings=range(ETA)):
+    event = empty_event()
+    for eta in rings:
+        for phi in range(PHI):
+            if (phi - shift + 2 * eta) % 4 == 0:
+                event[eta][phi] = 100
+    return event
+
+
+# ---------------------------------------------------------------------------
+# Tables
+# ---------------------------------------------------------------------------
+
+def unity_tables():
+    return [[UNITY] * 256 for _ in range(8)]
+
+
+def smooth_tables():
+    tables = []
+    for t in range(8):
+        tables.append([UNITY + 40 * (a // 8) - 80 * (a % 8) + 64 * t for a in range(256)])
+    return tables
+
+
+def random_factor(rng, extremes):
+    draw = rng.random()
+    if extremes and draw < 0.03:
+        return 0
+    if extremes and draw < 0.06:
+        return 0xFFFF
+    if extremes and draw < 0.10:
+        return rng.randrange(0x10000)
+    return min(0xFFFF, max(0, int(rng.gauss(UNITY, 256))))
+
+
+def random_tables(rng, extremes):
+    return [[random_factor(rng, extremes) for _ in range(256)] for _ in range(8)]
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+def workload_case():
+    rng = random.Random(1001)
+    events = [clustered_event(rng, rng.randint(12, 25), 0.10) for _ in range(8)]
+    return events, smooth_tables()
+
+
+def random_case():
+    rng = random.Random(2002)
+    sparse = clustered_event(rng, 5, 0.02)
+    crowded = clustered_event(rng, 60, 0.20)
+    uniform = empty_event()
+    add_noise(rng, uniform, range(ETA), 0.5, model.TOWER_MAX)
+    mixed = clustered_event(rng, 30, 0.05, range(20, ETA))
+    add_noise(rng, mixed, range(20), 0.3, 60)
+    return [sparse, crowded, uniform, mixed], random_tables(rng, True)
+
+
+def wrap_and_seam_event():
+    event = empty_event()
+
+    # single towers whose jets land on the seams and the wrap
+    for phi, value in ((60, 150), (43, 170), (27, 190), (11, 210)):
+        place(event, 6, phi, value)
+    for phi, value in ((12, 120), (28, 140), (44, 160), (59, 180)):
+        place(event, 16, phi, value)
+
+    # pairs whose windows meet at a seam: higher west, equal, higher east
+    for phi, value in ((11, 200), (20, 100), (43, 100), (52, 100)):
+        place(event, 26, phi, value)
+    for phi, value in ((59, 100), (4, 100), (27, 100), (36, 150)):
+        place(event, 36, phi, value)
+    return event
+
+
+def eta_edge_event():
+    event = empty_event()
+    for eta, phi, value in ((0, 5, 100), (1, 20, 120), (2, 35, 140), (3, 50, 160), (0, 40, 90), (3, 40, 90)):
+        place(event, eta, phi, value)
+    for eta, phi, value in ((36, 5, 100), (37, 20, 120), (38, 35, 140), (39, 50, 160), (32, 60, 130)):
+        place(event, eta, phi, value)
+    return event
+
+
+def tie_event():
+    event = lattice_event(0, range(22, 30))
+
+    # equal windows in eta and in phi
+    place(event, 2, 10, 100)
+    place(event, 11, 10, 100)
+    place(event, 3, 40, 100)
+    place(event, 3, 49, 100)
+    return event
+
+
+def saturation_event():
+    event = empty_event()
+
+    # window sums 4599, 4095 and 4096 with both ring strips empty
+    for phi in range(26, 35):
+        place(event, 20, phi, model.TOWER_MAX)
+    for phi in range(40, 48):
+        place(event, 8, phi, model.TOWER_MAX)
+    place(event, 8, 48, 7)
+    for phi in range(0, 8):
+        place(event, 30, phi, model.TOWER_MAX)
+    place(event, 30, 8, 8)
+    return event
+
+
+def floor_event():
+    event = empty_event()
+
+    # ring strips of 3 x 200 against a window of 100 (floored), and 3 x 100 against 300 (exactly 0)
+    for phi, centre, side in ((20, 100, 200), (50, 300, 100)):
+        place(event, 10, phi, centre)
+        place(event, 8, phi, side)
+        place(event, 20, phi, side)
+    return event
+
+
+def edges_case():
+    rng = random.Random(3003)
+    heavy = empty_event()
+    for eta in range(ETA):
+        for phi in range(PHI):
+            heavy[eta][phi] = rng.randint(400, model.TOWER_MAX)
+    seams = empty_event()
+    for phi in (63, 0, 15, 16, 31, 32, 47, 48):
+        add_cluster(seams, rng.randrange(4, 36), phi, rng.randint(100, 400), rng.choice(PROFILES))
+    events = [wrap_and_seam_event(), eta_edge_event(), tie_event(), saturation_event(), floor_event(),
+              empty_event(), heavy, clustered_event(rng, 20, 0.1), seams]
+
+    # Share the table row of eta 26 so that the 32 equal jets of the tie event also tie after calibration.
+    tables = random_tables(rng, True)
+    for a in range(6 * 8, 7 * 8):
+        shared = random_factor(rng, False)
+        for t in range(8):
+            tables[t][a] = shared
+
+    # the largest raw jet meets 0xFFFF, one jet of the wrap event meets 0
+    raw_jets, _, _ = model.run(events, tables)
+    event_number, eta, phi, raw, table, address, _ = max(raw_jets, key=lambda jet: jet[3])
+    tables[table][address] = 0xFFFF
+    event_number, eta, phi, raw, table, address, _ = raw_jets[0]
+    tables[table][address] = 0
+    return events, tables
+
+
+def dense_case():
+    rng = random.Random(4004)
+    events = [lattice_event(shift) for shift in range(4)]
+    return events, random_tables(rng, False)
+
+
+def r1_case():
+    rng = random.Random(5005)
+    event = empty_event()
+    place(event, 6, 5, 200)
+    place(event, 14, 5, 200)
+    events = [clustered_event(rng, 15, 0.1), event, clustered_event(rng, 15, 0.1)]
+    return events, unity_tables()
+
+
+CASES = (
+    ("workload", workload_case, 0),
+    ("random", random_case, 0),
+    ("edges", edges_case, 0),
+    ("dense", dense_case, 1),
+    ("r1", r1_case, 0),
+)
+
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def write_case(folder, events, tables, densest):
+    raw_jets, words, counts = model.run(events, tables)
+    os.makedirs(folder, exist_ok=True)
+
+    write_lines(os.path.join(folder, "towers.hex"), model.beats([r for e in events for r in e]), 36)
+    write_lines(os.path.join(folder, "tables.hex"), [f for table in tables for f in table], 4)
+    write_lines(os.path.join(folder, "expected.hex"), words, 16)
+    write_lines(os.path.join(folder, "raw.hex"),
+                [model.raw_line(e, eta, phi, raw) for e, eta, phi, raw, _, _, _ in raw_jets], 10)
+    write_lines(os.path.join(folder, "counts.hex"),
+                [counts["beats"], counts["words"], counts["events"], counts["rings"],
+                 counts["jets_found"], counts["jets_written"], densest, 0], 8)
+    return counts
+
+
+def main():
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+    output = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "tests", "cases")
+
+    print("%-10s %7s %6s %11s %13s" % ("case", "events", "rings", "jets found", "jets written"))
+    for name, build, densest in CASES:
+        events, tables = build()
+        counts = write_case(os.path.join(output, name), events, tables, densest)
+        print("%-10s %7d %6d %11d %13d" % (name, counts["events"], counts["rings"],
+                                            counts["jets_found"], counts["jets_written"]))
+
+
+if __name__ == "__main__":
+    main()
