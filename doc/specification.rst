@@ -75,6 +75,10 @@ The window at (c, p) is a jet when W(c, p) is nonzero, strictly greater than W(c
 and W(c, p+1), and greater than or equal to W(c-1, p-1), W(c-1, p), W(c-1, p+1) and W(c, p-1). Two adjacent
 columns of one ring can never both be jets. The raw ET is W - 3 min(L, H), floored at 0 and saturated at 4,095.
 
+Note that rings 0 to 3 never hold a jet. For c up to 3 the window at c+1 covers every ring of the window at c and
+one more, so W(c+1, p) is never below W(c, p) and the strict comparison fails. A jet at ring 36 or above needs an
+empty strip at ring c-5 below it, for the same reason.
+
 2.3 Calibration
 ---------------
 

@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------------------
+# tile_views.tcl : tile abstract LEF and timing model of one corner
+# ---------------------------------------------------------------------------
+set build  $::env(BUILD_DIR)
+set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+file mkdir $build/views
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock to output and hide hold misses at the top.
+set corners {
+    slow slow_1p08V_125C
+    typ  typ_1p20V_25C
+    fast fast_1p32V_m40C
+}
+
+# The placed database until the tile has a clock tree. The views' clock tree
+# paths mean nothing before that.
+read_db $::env(VIEW_DB)
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corners $corner].lib
+set ::timing_views 1
+read_sdc constraints/jet_tile.func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name jet_tile_$corner -cell_name jet_tile $build/views/jet_tile_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/jet_tile.lef
+}

@@ -1,0 +1,106 @@
+# ---------------------------------------------------------------------------
+# top_place.tcl : jet_finder placement of the band's cells
+# ---------------------------------------------------------------------------
+
+set pdn_odb     $::env(TOP_PDN_ODB)
+set sdc_file    $::env(TOP_SDC)
+set tile_lib    $::env(TILE_SLOW_LIB)
+set placed_odb  $::env(TOP_PLACED_ODB)
+set report_dir  $::env(TOP_REPORT_DIR)
+
+set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+set_thread_count $threads
+file mkdir $report_dir
+
+# ---------------------------------------------------------------------------
+# Design at the slow corner
+# ---------------------------------------------------------------------------
+
+read_db $pdn_odb
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $tile_lib
+read_sdc $sdc_file
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    error "macro [$inst getName] is not placed by the floorplan"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density 0.60
+
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design -slew_margin 20 -cap_margin 20
+
+# ---------------------------------------------------------------------------
+# Detailed placement
+# ---------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $placed_odb
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $report_dir/place_timing.rpt
+report_checks -unconstrained -path_delay max -group_path_count 1 > $report_dir/place_unconstrained.rpt
+
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+
+set summary [open $report_dir/place_summary.txt w]
+puts $summary [format "band cell area    %10.0f um2" $cell_area]
+puts $summary [format "band row area     %10.0f um2" $row_area]
+puts $summary [format "band utilization  %10.1f %% placed" [expr {100.0 * $cell_area / $row_area}]]
+puts $summary [format "setup WNS slow    %10.3f ns" [sta::worst_slack -max]]
+puts $summary [format "setup TNS slow    %10.3f ns" [sta::total_negative_slack -max]]
+close $summary
+puts [exec cat $report_dir/place_summary.txt]
+
+# Layout picture without the power grid
+if {![info exists ::env(QT_QPA_PLATFORM)]} {
+  set ::env(QT_QPA_PLATFORM) offscreen
+}
+set die [$block getDieArea]
+save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] -width 1600 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $report_dir/place.png

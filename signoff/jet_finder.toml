@@ -1,0 +1,44 @@
+# ---------------------------------------------------------------------------
+# jet_finder.toml : sign-off configuration of the top level
+# ---------------------------------------------------------------------------
+include        = "signoff/jet_finder.limits.toml"
+design         = "designs/jet_finder.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/jet_finder/synth.v"
+odb   = "build/jet_finder/final.odb"
+gds   = "build/jet_finder/final.gds"
+
+[[macro]]
+name = "jet_tile"
+lef  = "build/jet_tile/views/jet_tile.lef"
+gds  = "build/jet_tile/final.gds"
+lib  = { slow = "build/jet_tile/views/jet_tile_slow.lib", typical = "build/jet_tile/views/jet_tile_typ.lib", fast = "build/jet_tile/views/jet_tile_fast.lib" }
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/jet_finder.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/jet_finder.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+# The tester's scan budget is 2.0 ns each way against clk (aclk for bit 19).
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement"

@@ -1,0 +1,97 @@
+# ---------------------------------------------------------------------------
+# jet_tile.toml : sign-off configuration of the tile
+# ---------------------------------------------------------------------------
+include = "signoff/jet_tile.limits.toml"
+design  = "designs/jet_tile.json"
+
+[files]
+synth = "build/jet_tile/synth.v"
+odb   = "build/jet_tile/final.odb"
+gds   = "build/jet_tile/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/jet_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/jet_tile.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# Outside delay = period - tile share - 0.20 uncertainty - 0.34 scan flop
+# setup; shares from the specification, section 11 (launch 1.2, capture 1.0)
+# and for feed_*, raw_* and rst_n the top's register-to-register split.
+[[timing.port]]
+name     = "west_in*"
+modes    = ["func"]
+input_ns = [-0.15, 5.602]
+
+[[timing.port]]
+name     = "east_in*"
+modes    = ["func"]
+input_ns = [-0.15, 5.602]
+
+[[timing.port]]
+name     = "eastward_in*"
+modes    = ["func"]
+input_ns = [-0.15, 5.602]
+
+[[timing.port]]
+name     = "westward_in*"
+modes    = ["func"]
+input_ns = [-0.15, 5.602]
+
+[[timing.port]]
+name      = "west_out*"
+modes     = ["func"]
+output_ns = [-0.15, 5.742]
+
+[[timing.port]]
+name      = "east_out*"
+modes     = ["func"]
+output_ns = [-0.15, 5.742]
+
+[[timing.port]]
+name      = "eastward_out*"
+modes     = ["func"]
+output_ns = [-0.15, 5.742]
+
+[[timing.port]]
+name      = "westward_out*"
+modes     = ["func"]
+output_ns = [-0.15, 5.742]
+
+[[timing.port]]
+name     = "feed_*"
+modes    = ["func"]
+input_ns = [-0.15, 5.102]
+
+[[timing.port]]
+name      = "raw_*"
+modes     = ["func"]
+output_ns = [-0.15, 5.442]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [-0.15, 3.102]
+
+[[timing.port]]
+name    = "*"
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement"
