@@ -62,7 +62,9 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=edges",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=gaps +seed=2"
     ]
   },
   "macros": [],

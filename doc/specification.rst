@@ -148,6 +148,11 @@ Registers whose outputs reach an SRAM pin carry no asynchronous reset. They are 
 register that samples the distributed core reset, so that an SRAM pin never changes between clock edges when
 ``rst_n`` asserts.
 
+The AXI side registers its synchronized copy of the core reset once more before it decides on it, so that one
+access is never split between two decisions. It therefore sees the core reset from the second ``aclk`` rising edge
+after ``rst_n`` falls, and until the third ``aclk`` rising edge after ``rst_n`` rises. An access acknowledged by the
+clk side before the AXI side sees the core reset completes with OKAY, and a read then returns the table entry.
+
 The effect of each reset alone and its minimum length are given in the interface document, section 6. The
 ``rst_n`` minimum of 8 ``clk`` cycles covers the clk synchronizer and distribution (4 cycles) and the AXI side's
 two-stage ``aclk`` synchronizer (2 ``aclk`` cycles). The ``aresetn`` minimum of 4 ``aclk`` cycles covers its
@@ -193,6 +198,73 @@ The port budgets hold in func, counted from the mean clock arrival at the regist
      - 7.1 ns
      - 7.1 ns
      - ``aclk``
+
+4 Pipeline and latency
+======================
+
+4.1 Stages
+----------
+
+The ring latency is counted from the handshake of the last beat of ring c+7 to the handshake of the last record of
+ring c, with ``jet_ready`` high. For c above 32 the missing rings count as entering one slot period (4 cycles) apart
+after ring 39, as the drain slots do. The designed stage counts, for four lanes, are given in the following table.
+They come from the RTL and were measured in the testbench's ``workload`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Stage
+     - Cycles
+   * - Input register, eastward pipeline register, sector buffer, slot start, feeder register (group 0)
+     - 4
+   * - Tile: input register, group delivery, strip sums with halo exchange, history, windows, local maximum with
+       edge exchange, raw ET of the last group
+     - 14
+   * - Calibration: capture and address, table read, read register, two multiply stages, calibrated register
+     - 5
+   * - Sort: capture, sort of the last batch of eight (3), merge of the batch pair (2), final merge (2)
+     - 8
+   * - FIFO write, FIFO read, read register, output register, word 0 handshake
+     - 6
+   * - Words 1 to 3 of the ring
+     - 3
+   * - Total
+     - 40
+
+The limit is 48 cycles. A ring that completes off the four-cycle slot grid waits up to 3 more cycles for its slot,
+which leaves 5 cycles of margin. An event takes 40 slots, 160 cycles.
+
+4.2 Tile pipeline
+-----------------
+
+Inside the tile every stage is at a fixed cycle after the slot's first feed cycle P, as given in the following
+table. The groups of a slot pass each stage in the order 0, 3, 1, 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycles
+     - Stage
+   * - P+1 to P+4
+     - tile input register holds groups 0, 3, 1, 2
+   * - P+3, P+4
+     - halo launch: group 0 towers to the west, group 3 towers to the east
+   * - P+4 to P+8
+     - strip sums in two stages, with the halo towers captured at P+4 (east) and P+5 (west)
+   * - P+6 to P+9
+     - strip sums at tap 0, history shift, masked partial window sums
+   * - P+7 to P+10
+     - window and ring-strip sums
+   * - P+9, P+10
+     - edge-window launch: column 15 to the east, column 0 to the west
+   * - P+9 to P+12
+     - raw ET
+   * - P+10 to P+13
+     - local maximum, with the neighbours' edge windows captured
+   * - P+11 to P+14
+     - ``raw_*`` outputs, ``raw_start`` at P+11
 
 5 Ring slots
 ============
@@ -282,22 +354,22 @@ The tile master has the pin groups given in the following table, for four lanes.
    * - ``west_in``, ``west_out``
      - west
      - in, out
-     - 52
+     - 48
      - exchange with the west neighbour
    * - ``east_in``, ``east_out``
      - east
      - in, out
-     - 52
+     - 48
      - exchange with the east neighbour
    * - ``eastward_in``, ``eastward_out``
      - west, east
      - in, out
-     - 52
+     - 48
      - wrap lane carrying tile 0's westward word to tile 3
    * - ``westward_in``, ``westward_out``
      - east, west
      - in, out
-     - 52
+     - 48
      - wrap lane carrying tile 3's eastward word to tile 0
    * - ``feed_valid``, ``feed_first``, ``feed_empty``, ``feed_hold`` [2:0], ``feed_eta`` [5:0], ``feed_tag``,
        ``feed_towers`` [35:0]
@@ -305,16 +377,16 @@ The tile master has the pin groups given in the following table, for four lanes.
      - in
      - 49
      - one group of four towers a cycle, with the slot control
-   * - ``raw_start``, ``raw_eta`` [5:0], ``raw_valid`` [1:0], ``raw_et`` [23:0], ``raw_phi`` [11:0]
+   * - ``raw_start``, ``raw_eta`` [5:0], ``raw_valid`` [1:0], ``raw_et`` [23:0], ``raw_phi`` [9:0]
      - south
      - out
-     - 45
-     - up to two raw jets a cycle
-   * - ``clk``, ``rst_n``, ``tile_id`` [1:0], ``scan_en``, ``test_mode``, ``scan_in`` [3:0], ``scan_out`` [3:0]
+     - 43
+     - up to two raw jets a cycle; ``raw_phi`` holds phi without bit 1, which equals the slot number
+   * - ``clk``, ``rst_n``, ``tile_id`` [1:0], ``scan_en``, ``scan_in`` [3:0], ``scan_out`` [3:0]
      - south
      - in, out
-     - 14
-     - clock, reset, position, scan
+     - 13
+     - clock, reset, position, scan; the tile has no ``test_mode`` pin, since its reset bypass sits in the top
 
 Tile k drives ``east_out`` into ``west_in`` of tile k+1 and ``west_out`` into ``east_in`` of tile k-1. The wrap
 between tile 3 and tile 0 uses the feedthrough lanes: tile 3 drives its eastward word on ``westward_out``, tiles 2
@@ -328,11 +400,11 @@ has its partner on the east edge at exactly the same y.
 7.2 Exchange word
 -----------------
 
-One 52-bit word crosses each channel in each direction every cycle. It is time-multiplexed on a fixed slot phase.
+One 48-bit word crosses each channel in each direction every cycle. It is time-multiplexed on a fixed slot phase.
 In the halo cycle it carries the four towers of the tile's edge group in bits [35:0] (group 0 to the west, group 3
 to the east). In the window cycle it carries the edge column's three windows, W(c+1) in bits [15:0], W(c) in
 [31:16] and W(c-1) in [47:32] (column 0 to the west, column 15 to the east), already zeroed where the neighbouring
-ring lies outside the centre's event. Unused bits are 0.
+ring lies outside the centre's event. In the halo cycle bits [47:36] are 0.
 
 9 Power
 =======

@@ -26,6 +26,7 @@ global_placement -density 0.66 -timing_driven
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

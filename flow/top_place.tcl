@@ -53,6 +53,9 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 20
 
+# Setup repair at placement, so that the clock tree stage starts from met timing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
 # ---------------------------------------------------------------------------
 # Detailed placement
 # ---------------------------------------------------------------------------

@@ -73,6 +73,10 @@ module jet_fifo (
     wire room   = (outstanding != 3'd4) | leave;
     wire issue  = stored & room;
 
+    // Both next counts are formed ahead, so jet_ready only drives the select
+    wire [8:0] unread_keep = unread + {8'd0, write_enable};
+    wire [8:0] unread_take = unread + {8'd0, write_enable} - 9'd1;
+
     // Output queue
     wire       out_free   = ~jet_valid | jet_ready;
     wire       queue_used = (queue_count != 2'd0);
@@ -137,7 +141,7 @@ module jet_fifo (
             if (read_enable)
                 read_addr <= read_addr + 8'd1;
 
-            unread      <= unread + {8'd0, write_enable} - {8'd0, issue};
+            unread      <= issue ? unread_take : unread_keep;
             outstanding <= outstanding + {2'd0, issue} - {2'd0, leave};
             sram_valid  <= read_enable;
             data_valid  <= sram_valid;
@@ -148,7 +152,7 @@ module jet_fifo (
                 queue_head <= head_next;
             queue_count <= queue_count + {1'b0, push} - {1'b0, out_free & queue_used};
 
-            fifo_level   <= fifo_level + {8'd0, write_enable} - {8'd0, leave};
+            fifo_level   <= fifo_level + {8'd0, write_enable} - {8'd0, word_read};
             ring_written <= ring_valid;
             jets_written <= word_load ? word_jets : 2'd0;
             word_read    <= leave;

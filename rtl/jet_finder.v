@@ -80,7 +80,7 @@ module jet_finder (
     wire [23:0]  raw_eta;
     wire [7:0]   raw_valid;
     wire [95:0]  raw_et;
-    wire [47:0]  raw_phi;
+    wire [39:0]  raw_phi;
 
     // Exchange between tiles
     wire [191:0] west_out;
@@ -231,7 +231,7 @@ module jet_finder (
         .raw_eta      (raw_eta[5:0]),
         .raw_valid    (raw_valid[1:0]),
         .raw_et       (raw_et[23:0]),
-        .raw_phi      (raw_phi[11:0]),
+        .raw_phi      (raw_phi[9:0]),
         .west_in      (48'd0),
         .west_out     (west_out[47:0]),
         .east_in      (west_out[95:48]),
@@ -260,7 +260,7 @@ module jet_finder (
         .raw_eta      (raw_eta[11:6]),
         .raw_valid    (raw_valid[3:2]),
         .raw_et       (raw_et[47:24]),
-        .raw_phi      (raw_phi[23:12]),
+        .raw_phi      (raw_phi[19:10]),
         .west_in      (east_out[47:0]),
         .west_out     (west_out[95:48]),
         .east_in      (west_out[143:96]),
@@ -289,7 +289,7 @@ module jet_finder (
         .raw_eta      (raw_eta[17:12]),
         .raw_valid    (raw_valid[5:4]),
         .raw_et       (raw_et[71:48]),
-        .raw_phi      (raw_phi[35:24]),
+        .raw_phi      (raw_phi[29:20]),
         .west_in      (east_out[95:48]),
         .west_out     (west_out[143:96]),
         .east_in      (west_out[191:144]),
@@ -318,7 +318,7 @@ module jet_finder (
         .raw_eta      (raw_eta[23:18]),
         .raw_valid    (raw_valid[7:6]),
         .raw_et       (raw_et[95:72]),
-        .raw_phi      (raw_phi[47:36]),
+        .raw_phi      (raw_phi[39:30]),
         .west_in      (east_out[143:96]),
         .west_out     (west_out[191:144]),
         .east_in      (48'd0),
@@ -330,6 +330,7 @@ module jet_finder (
     );
 
     // Calibration, table t serves tile t/2 slot t%2
+    // Phi bit 1 of a raw jet is its slot number, so the tile does not send it.
     genvar t;
     generate
         for (t = 0; t < 8; t = t + 1) begin : lane
@@ -340,7 +341,7 @@ module jet_finder (
                 .raw_eta        (raw_eta[6 * (t / 2) +: 6]),
                 .raw_valid      (raw_valid[t]),
                 .raw_et         (raw_et[12 * t +: 12]),
-                .raw_phi        (raw_phi[6 * t +: 6]),
+                .raw_phi        ({raw_phi[5 * t + 1 +: 4], t % 2 == 1, raw_phi[5 * t]}),
                 .access_request (access_request[t]),
                 .access_write   (access_write),
                 .access_addr    (access_addr),

@@ -24,7 +24,7 @@ module jet_tile #(
     output wire [5:0]           raw_eta,
     output wire [1:0]           raw_valid,
     output wire [23:0]          raw_et,
-    output wire [11:0]          raw_phi,
+    output wire [9:0]           raw_phi,
 
     input  wire [47:0]          west_in,
     output wire [47:0]          west_out,

@@ -23,7 +23,7 @@ module tile_peak (
     output reg  [5:0]   raw_eta,
     output reg  [1:0]   raw_valid,
     output reg  [23:0]  raw_et,
-    output reg  [11:0]  raw_phi
+    output reg  [9:0]   raw_phi
 );
 
     // ------------------------------------------------------------------------
@@ -164,7 +164,7 @@ module tile_peak (
             raw_eta   <= 6'd0;
             raw_valid <= 2'b00;
             raw_et    <= 24'd0;
-            raw_phi   <= 12'd0;
+            raw_phi   <= 10'd0;
         end else begin
             raw_start <= start_load & output_real;
             if (start_load)
@@ -172,8 +172,8 @@ module tile_peak (
             raw_valid <= {found[3] | found[2], found[1] | found[0]};
             raw_et    <= {({12{jet[3]}} & lane_et[47:36]) | ({12{jet[2]}} & lane_et[35:24]),
                           ({12{jet[1]}} & lane_et[23:12]) | ({12{jet[0]}} & lane_et[11:0])};
-            raw_phi   <= {tile_id, group_number, 1'b1, found[3],
-                          tile_id, group_number, 1'b0, found[1]};
+            raw_phi   <= {tile_id, group_number, found[3],
+                          tile_id, group_number, found[1]};
         end
     end
 

@@ -37,6 +37,25 @@ modes     = ["func", "shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Shift mode keeps the functional port budgets in ns.
+[[timing.port]]
+name      = "tower_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name      = "jet_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.1]
+output_ns = [0.0, 7.1]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

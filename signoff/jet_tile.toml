@@ -81,6 +81,57 @@ name     = "rst_n"
 modes    = ["func"]
 input_ns = [-0.15, 3.102]
 
+# Shift mode keeps the functional budgets in ns against the 50 ns period.
+[[timing.port]]
+name     = "west_in*"
+modes    = ["shift"]
+input_ns = [-0.15, 48.46]
+
+[[timing.port]]
+name     = "east_in*"
+modes    = ["shift"]
+input_ns = [-0.15, 48.46]
+
+[[timing.port]]
+name     = "eastward_in*"
+modes    = ["shift"]
+input_ns = [-0.15, 48.46]
+
+[[timing.port]]
+name     = "westward_in*"
+modes    = ["shift"]
+input_ns = [-0.15, 48.46]
+
+[[timing.port]]
+name      = "*ward_out*"
+modes     = ["shift"]
+output_ns = [-0.15, 48.6]
+
+[[timing.port]]
+name      = "west_out*"
+modes     = ["shift"]
+output_ns = [-0.15, 48.6]
+
+[[timing.port]]
+name      = "east_out*"
+modes     = ["shift"]
+output_ns = [-0.15, 48.6]
+
+[[timing.port]]
+name     = "feed_*"
+modes    = ["shift"]
+input_ns = [-0.15, 47.96]
+
+[[timing.port]]
+name      = "raw_*"
+modes     = ["shift"]
+output_ns = [-0.15, 48.3]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["shift"]
+input_ns = [-0.15, 45.96]
+
 [[timing.port]]
 name    = "*"
 modes   = ["func", "shift"]

@@ -58,7 +58,10 @@ module jet_finder_tb;
     wire         s_axi_rready;
     wire [19:0]  scan_out;
 
-    // aclk toggles on every rising clk edge, so its rising edges line up with clk's
+    // aclk toggles on every rising clk edge, so its rising edges line up with
+    // clk's. The bench drives inputs at falling clk edges and samples outputs
+    // at rising ones, because Verilator can let a nonblocking write from a
+    // resumed task reach a flip-flop at the same rising edge.
     initial begin
         clk = 1'b0;
         aclk = 1'b0;
@@ -158,6 +161,7 @@ module jet_finder_tb;
     integer         watchdog_cycles;
     integer         errors;
     reg             checking;
+    reg             finishing;
     reg [31:0]      random_state;
 
     reg [31:0] counts [0:7];
@@ -191,6 +195,7 @@ module jet_finder_tb;
         aresetn = 1'b1;
         errors = 0;
         checking = 1'b0;
+        finishing = 1'b0;
         seed = 1;
         watchdog_cycles = 100000;
         scratch_value = 32'd0;
@@ -246,15 +251,21 @@ module jet_finder_tb;
         end
     endfunction
 
+    // Other processes may still report in this time step, so the verdict
+    // waits a quarter period to stay the last line.
     task finish_run;
         begin
-            $display("summary: test %0s case %0s, %0d cycles, %0d words checked, %0d errors",
-                     test_name, case_name, monitor.cycle, monitor.words, total_errors(0));
-            if (total_errors(0) == 0)
-                $display("BENCH PASS");
-            else
-                $display("BENCH FAIL");
-            $finish;
+            if (!finishing) begin
+                finishing = 1'b1;
+                #(period / 4.0);
+                $display("summary: test %0s case %0s, %0d cycles, %0d words checked, %0d errors",
+                         test_name, case_name, monitor.cycle, monitor.words, total_errors(0));
+                if (total_errors(0) == 0)
+                    $display("BENCH PASS");
+                else
+                    $display("BENCH FAIL");
+                $finish;
+            end
         end
     endtask
 
@@ -351,7 +362,12 @@ module jet_finder_tb;
 
     task initial_reset;
         begin
-            cycles(1 + random_below(4));
+            // The simulator models an asynchronous reset by its edge, so the first
+            // pulse waits until the reset synchronizers have left their power-up
+            // value (4 clk cycles); a reset net low from time 0 would never act.
+            k = 4 + random_below(8);
+            $display("note: first resets asserted after %0d clk cycles", k);
+            cycles(k);
             rst_n = 1'b0;
             aresetn = 1'b0;
             checking = 1'b1;
@@ -940,6 +956,7 @@ module jet_finder_tb;
         begin
             load_tables(160);
             source.gap_percent = 5;
+            source.boundary_pause_max = 30;
             monitor.ready_percent = 50;
             start_stream(1, 1'b0);
             wait_beats(160);
@@ -1092,7 +1109,9 @@ module jet_finder_tb;
     task judge_access;
         input core;
         begin
-            if (!access_aborted && access_answer - 2.0 * period < reset_time) begin
+            // The AXI side sees the core reset from the second aclk edge after
+            // rst_n falls, so a response decided at the first one may be OKAY.
+            if (!access_aborted && access_answer - 4.0 * period < reset_time) begin
                 expect_okay(access_entry * 4, access_response);
                 if (access_write)
                     table_note_write(access_entry, access_value, access_strobes);
@@ -1105,10 +1124,10 @@ module jet_finder_tb;
                          $realtime, access_write ? "write" : "read", access_response, access_answer, reset_time,
                          reset_offset, access_accept);
                 errors = errors + 1;
-            end else if (access_write && access_accept < reset_time && access_answer >= reset_time)
+            end else if (access_write && access_accept > 0.0 && access_accept < reset_time) begin
                 table_note_maybe(access_entry, access_value, access_strobes);
-            else if (access_write && access_aborted && access_accept < reset_time && access_accept > 0.0)
-                table_note_maybe(access_entry, access_value, access_strobes);
+                table_read(access_entry);
+            end
         end
     endtask
 
@@ -1341,6 +1360,7 @@ module jet_finder_tb;
             source.gap_percent = 15;
             source.ring_gap_percent = 10;
             source.ring_gap_max = 20;
+            source.boundary_pause_max = 40;
             monitor.ready_percent = 70;
             start_stream(2, 1'b0);
             while (source.index < source.total) begin
@@ -1391,10 +1411,6 @@ module jet_finder_tb;
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
-        random_state = 32'h2545_f491 ^ seed;
-        source.random_state = 32'h1234_5678 ^ (seed * 7);
-        monitor.random_state = 32'h8765_4321 ^ (seed * 13);
-        axi.random_state = 32'h0bad_cafe ^ (seed * 31);
 
         case (test_name)
             "workload":     case_name = "workload";
@@ -1412,6 +1428,13 @@ module jet_finder_tb;
                 finish_run;
             end
         endcase
+
+        // Every run draws its own random numbers, start of reset included
+        k = test_name[31:0] ^ test_name[63:32] ^ test_name[95:64];
+        random_state = 32'h2545_f491 ^ seed ^ k;
+        source.random_state = 32'h1234_5678 ^ (seed * 7) ^ k;
+        monitor.random_state = 32'h8765_4321 ^ (seed * 13) ^ k;
+        axi.random_state = 32'h0bad_cafe ^ (seed * 31) ^ k;
 
         load_case;
         initial_reset;

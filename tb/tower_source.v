@@ -22,6 +22,7 @@ module tower_source (
     integer ring_gap_percent;
     integer ring_gap_max;
     integer late_ring;
+    integer boundary_pause_max;
     integer skip;
     reg     taken;
     reg     wait_ready;
@@ -39,6 +40,7 @@ module tower_source (
         ring_gap_percent = 0;
         ring_gap_max = 0;
         late_ring = -1;
+        boundary_pause_max = 0;
         skip = 0;
         taken = 1'b0;
         wait_ready = 1'b0;
@@ -89,6 +91,10 @@ module tower_source (
                 skip = 1 + random_below(ring_gap_max);
             if (index % 160 == 4 * late_ring)
                 skip = 1 + random_below(3);
+
+            // Pauses after ring 39 or after one of the next event's first rings
+            if (boundary_pause_max > 0 && index % 160 <= 24 && index % 4 == 0 && random_below(3) == 0)
+                skip = 1 + random_below(boundary_pause_max);
         end
     end
 
