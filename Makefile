@@ -14,7 +14,7 @@ TOP_RTL  := $(filter-out rtl/jet_tile.v rtl/tile_%.v,$(sort $(wildcard rtl/*.v))
 
 .PHONY: all tile tile-synth tile-floorplan tile-pdn tile-place tile-views top top-synth top-floorplan top-pdn top-place \
         clean-tile clean-top cases check-model function-tile function-top mutants-tile mutants-top early-tile early-top \
-        check-floorplan ci FORCE
+        check-floorplan check-sram-resets check-supplies ci FORCE
 
 all: top
 
@@ -163,4 +163,13 @@ check-floorplan: $(TOP)/placed.odb $(TILE)/floorplan.odb
 	    TOP_LIMITS=signoff/jet_finder.limits.toml TILE_LIMITS=signoff/jet_tile.limits.toml \
 	    $(OPENROAD) flow/check_floorplan.tcl
 
-ci: check-model cases function-top function-tile mutants-top mutants-tile tile early-tile top-synth early-top top check-floorplan
+# Every supply pin on its net and each grid in one piece, at both levels
+check-supplies: $(TILE)/placed.odb $(TOP)/placed.odb
+	CHECK_ODB=$(TILE)/placed.odb $(OPENROAD) flow/check_supplies.tcl
+	CHECK_ODB=$(TOP)/placed.odb $(OPENROAD) flow/check_supplies.tcl
+
+# Registers behind SRAM pins and aclk-to-clk request data carry no live clear
+check-sram-resets: $(TOP)/synth.v $(TILE)/views/jet_tile.lef
+	TOP_NETLIST=$(TOP)/synth.v TILE_LEF=$(TILE)/views/jet_tile.lef $(OPENROAD) flow/check_sram_resets.tcl
+
+ci: check-model cases function-top function-tile mutants-top mutants-tile tile early-tile top-synth early-top check-sram-resets top check-floorplan check-supplies

@@ -29,7 +29,7 @@ top-level testbench, and their results are in the run table under ``runs/``.
      - high
      - Empty slots are issued only after the slot of ring 39, at most seven. Inside an event a late ring only
        delays its slot (specification, section 5).
-     - ``test=gaps`` (random gaps inside and between rings), case ``r1`` in ``test=edges``
+     - ``test=gaps`` (random gaps inside and between rings), on case ``r1`` with ``+seed=2``
    * - R2
      - A 3,930 x 400 um band gave 38% utilization instead of 53%, and with a 53% band the FIFO pair overlapped the
        keep-out at W/2 + 300 to W/2 + 500.
@@ -82,7 +82,8 @@ top-level testbench, and their results are in the run table under ``runs/``.
      - Drain slots: while the previous event still has centres to finish and the next ring is late, a slot holds
        the new event's k history stages, inserts an empty entry at stage k and shifts the rest, so the previous
        event finishes without moving the new one (specification, section 5).
-     - ``test=gaps`` (next ring 0, then a 1,000-cycle pause, with the latency bound)
+     - ``test=gaps`` (next ring 0, then a 1,000-cycle pause, with the latency bound; then 2 to 6 rings of the
+       next event before each pause, so that drains hold 1 to 6 stages)
    * - C2
      - ``aresetn`` falls just before the clk edge at which the clk side copies a waiting table write; the
        asynchronous clear reaches the registers at different times, and a half-cleared address and factor are

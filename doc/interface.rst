@@ -220,7 +220,8 @@ not in the table, or a write to a read-only register is answered with SLVERR and
      - ``FIFO_LEVEL``
      - RO
      - clk
-     - words in the output FIFO, 0 to 256
+     - words written to the output FIFO and not yet taken on ``jet_data``, 0 to 256, one cycle behind the
+       handshake
 
 Table t serves tile t/2, raw jet slot t mod 2 (section 5). Entries 160 to 255 of each table are never read by the
 calibration. A table write uses ``wstrb[0]`` for bits [7:0] and ``wstrb[1]`` for bits [15:8]. The counters are 32
@@ -294,6 +295,11 @@ The resets and their minimum lengths are given in the following table.
      - 4 ``aclk`` cycles
      - Clears the AXI slave and ``SCRATCH``. The port accepts nothing while it is asserted. A table access that has
        not reached its table is cancelled. The jet pipeline runs on unharmed.
+
+The AXI side sees the core reset, and ``STATUS[0]`` reads 1, from the second ``aclk`` rising edge after ``rst_n``
+falls until the third ``aclk`` rising edge after it rises. An access that the clk side acknowledged before then
+completes with OKAY. The tower stream is taken again from the fourth ``clk`` rising edge after ``rst_n`` rises, when
+``tower_ready`` may rise.
 
 The lengths cover the two-stage synchronizers of both clocks and the clearing of every pipeline and handshake.
 Both resets may be asserted in any order and at any time.

@@ -406,6 +406,73 @@ to the east). In the window cycle it carries the edge column's three windows, W(
 [31:16] and W(c-1) in [47:32] (column 0 to the west, column 15 to the east), already zeroed where the neighbouring
 ring lies outside the centre's event. In the halo cycle bits [47:36] are 0.
 
+8 Floorplan
+===========
+
+8.1 Tile
+--------
+
+The tile outline follows from its cell area at 58% utilization with an aspect near the plan's 920 x 860 um. After
+scan replacement the tile holds 504,000 um2 of cells, which gives the sizes in the following table (run
+``trial-netlist`` in the run table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Die
+     - 970.56 x 910.98 um
+   * - Utilization at floorplan, cell area over core
+     - 58.0%
+   * - West and east pins
+     - Metal3, every west pin at the y of its east partner
+   * - South pins
+     - Metal2, in the middle third of the south edge, clear of the tables below
+   * - Power pins
+     - Metal5 straps, 2.2 um wide at a 75.6 um pitch; Metal4 straps 1.6 um at 100.8 um
+
+8.2 Top
+-------
+
+The four tiles sit in a row along the north edge in phi order, all in R0, with channels of 20.16 um. Because every
+tile is the same master in the same orientation, a west pin of one tile and the east pin of its neighbour lie at
+exactly the same y, and each neighbour and wrap net crosses its channel as a straight wire with no cell. The die
+width follows from the tile row. The band below the tiles holds the top's own cells, the eight tables and the FIFO,
+and its height follows from the top's cell area at 53% over the band less the SRAMs, their 10 um halos and the
+keep-out. The resulting figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Die
+     - 4003.20 x 1447.74 um (2.77:1)
+   * - Band
+     - 483.84 um high, 128 rows
+   * - Band utilization at floorplan, cell area over the band's rows
+     - 52.7%
+   * - Keep-out
+     - x = W/2 - 500 to W/2 - 300 um, y = 30 to 230 um: no rows, a placement blockage, and routing blockages on
+       Metal1 to Metal4
+   * - Tables
+     - along the band's north side, two under each tile near its ends, pins facing south
+   * - FIFO SRAMs
+     - side by side in the south-east corner, pins facing north
+   * - Tower pins
+     - west edge, at the height of the band
+   * - Jet pins
+     - east edge, above the FIFO
+   * - AXI4-Lite, clocks, resets and scan pins
+     - south edge, east of the keep-out, near the centre
+
+The die is 2.77:1 rather than 3:1, because the band needs 484 um for 53% and the tile row is 3,983 um long. The
+floorplan script stops with an error when a macro's halo comes within 20 um of the keep-out or of another macro, or
+when the band's utilization leaves 53% by more than two points.
+
 9 Power
 =======
 
@@ -464,3 +531,32 @@ its test enable on ``scan_en``. Each tile has four chains, which the top brings 
 the top's three ``clk`` chains and one ``aclk`` chain. No chain mixes ``clk`` and ``aclk`` registers, and no chain
 ends on a synchronizer's first stage. Clock gates sit on the strip history, the window registers, the sort stages
 and the ``SCRATCH`` register, each enabled by the valid of its stage.
+
+13 Verification
+===============
+
+The reference model (``model/jet_model.py``) implements section 2 bit for bit and writes the test cases under
+``tests/cases``. The self-checking top-level testbench reads those cases and compares every output word, every AXI
+response and every counter with them. Its runs are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``workload``
+     - all tables over AXI, eight back-to-back events with ``jet_ready`` high; prints ``event_cycles`` and
+       ``ring_latency``
+   * - ``gaps``
+     - random ``tower_valid`` gaps inside and between rings (R1), and the next event's ring 0 followed by a pause
+       of 1,000 cycles (C1), with the latency bound
+   * - ``backpressure``
+     - random ``jet_ready``, the FIFO filled, no loss and ``tower_ready`` falling
+   * - ``axi_dense``
+     - table reads and writes against the densest jets (R5), with a bound on the wait, and the counters
+   * - ``reset_core``, ``reset_axi``, ``reset_both``
+     - each reset alone and both together, asserted in every cycle of a waiting table access, at the minimum length,
+       in mid-traffic, then an access in the first cycle after the reset ends (R6, C3, C4)
+   * - ``edges``, ``random``
+     - phi wrap and tile seams, eta edges, ties, saturation and floor of the raw ET; random events

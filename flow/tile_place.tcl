@@ -31,6 +31,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Buffers from repair need their supply pins joined too
+global_connect
+
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------

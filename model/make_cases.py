@@ -222,12 +222,37 @@ def r1_case():
     return events, unity_tables()
 
 
+def west_window_seen(events):
+    # A jet at phi 4, 8 or 12 whose window is below the bitwise OR of its west
+    # neighbour's window and the window at phi 63, in the same ring
+    for event in events:
+        window = model.windows(model.strip_sums(event))
+        for eta, phi in [(j[0], j[1]) for j in model.find_jets(event)]:
+            if phi in (4, 8, 12) and window[eta][phi] < (window[eta][63] | window[eta][phi - 1]):
+                return True
+    return False
+
+
+def drains_case():
+    rng = random.Random(6006)
+    while True:
+        events = []
+        for _ in range(8):
+            event = clustered_event(rng, rng.randint(8, 16), 0.05)
+            add_noise(rng, event, range(13), 0.5, 120)
+            add_cluster(event, rng.randint(6, 30), rng.randint(59, 61), rng.randint(300, 480), PROFILES[0])
+            events.append(event)
+        if west_window_seen(events):
+            return events, random_tables(rng, False)
+
+
 CASES = (
     ("workload", workload_case, 0),
     ("random", random_case, 0),
     ("edges", edges_case, 0),
     ("dense", dense_case, 1),
     ("r1", r1_case, 0),
+    ("drains", drains_case, 0),
 )
 
 

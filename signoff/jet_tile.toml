@@ -9,6 +9,13 @@ synth = "build/jet_tile/synth.v"
 odb   = "build/jet_tile/final.odb"
 gds   = "build/jet_tile/final.gds"
 
+# The tile's bench is the top's, whose SRAMs need their models here too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------

@@ -280,7 +280,26 @@ module jet_finder_tb;
     // Port checks and watchdog
     // ========================================================================
 
+    // Clk edges since rst_n rose; the core leaves reset at the fourth
+    integer release_edges;
+    reg     ready_seen;
+    initial release_edges = 0;
+    initial ready_seen = 1'b0;
     always @(posedge clk) begin
+        if (!rst_n)
+            release_edges <= 0;
+        else if (release_edges < 100)
+            release_edges <= release_edges + 1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && tower_ready === 1'b1 && release_edges < 8 && !ready_seen)
+            $display("note: tower_ready rose %0d clk edges after rst_n rose", release_edges);
+        ready_seen <= rst_n && (ready_seen || tower_ready === 1'b1);
+        if (checking && rst_n && release_edges < 5 && tower_ready !== 1'b0) begin
+            $display("ERROR cycle %0d: tower_ready high %0d clk edges after rst_n rose", monitor.cycle, release_edges);
+            errors = errors + 1;
+        end
         if (checking && !rst_n && (tower_ready !== 1'b0 || jet_valid !== 1'b0)) begin
             $display("ERROR cycle %0d: tower_ready %b jet_valid %b while rst_n is asserted",
                      monitor.cycle, tower_ready, jet_valid);
@@ -929,7 +948,8 @@ module jet_finder_tb;
                 wait_beats(160 * boundary + 156);
                 source.gap_percent = 0;
                 source.ring_gap_percent = 0;
-                rings = (boundary == 0) ? 1 : (boundary == 1) ? 4 : 1 + random_below(6);
+                // The next event's rings before the pause set the drains' hold, 1 to 6
+                rings = (boundary == 0) ? 1 : 1 + boundary % 6;
                 pause = (boundary == 0) ? 1000 : 30 + random_below(60);
                 source.stop_at = 160 * (boundary + 1) + 4 * rings;
                 wait_beats(160 * (boundary + 1) + 4 * rings);
@@ -1414,7 +1434,7 @@ module jet_finder_tb;
 
         case (test_name)
             "workload":     case_name = "workload";
-            "gaps":         case_name = "r1";
+            "gaps":         case_name = (seed == 2) ? "r1" : "drains";
             "backpressure": case_name = "random";
             "axi_dense":    case_name = "dense";
             "reset_core":   case_name = "dense";
