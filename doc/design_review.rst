@@ -37,7 +37,7 @@ top-level testbench, and their results are in the run table under ``runs/``.
      - Band height derived from the top's own cells at 53%; keep-out moved to W/2 - 500 to W/2 - 300; the floorplan
        script stops on a macro within 20 um of the keep-out or another macro, and on band utilization more than two
        points from 53% (specification, section 8).
-     - Floorplan check in CI, seen to fail on a die 3% narrower
+     - ``make check-floorplan`` in CI, seen to fail on a die 3% narrower
    * - R3
      - The wrap path budget of 5.6 ns left 1.54 ns for 1.57 to 1.62 ns of uncertainty, derate, scan flop setup and
        skew, because capture setup was left out.
@@ -92,7 +92,8 @@ top-level testbench, and their results are in the run table under ``runs/``.
      - Address and data registers that cross from aclk to clk have no reset, only the request flag has. Registers
        that drive SRAM pins have no asynchronous reset and are cleared synchronously at a clock edge
        (specification, section 3).
-     - Netlist check that no register driving an SRAM pin or crossing from aclk to clk has an asynchronous clear
+     - ``make check-sram-resets``: no register behind an SRAM pin or crossing from aclk to clk has a live
+       asynchronous clear, seen to fail on a netlist with one such clear
    * - C3
      - With ``rst_n`` held low, an AXI read of a counter was never accepted, so the read channel was blocked and the
        STATUS register could not be read.

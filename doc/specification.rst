@@ -549,8 +549,9 @@ response and every counter with them. Its runs are given in the following table.
      - all tables over AXI, eight back-to-back events with ``jet_ready`` high; prints ``event_cycles`` and
        ``ring_latency``
    * - ``gaps``
-     - random ``tower_valid`` gaps inside and between rings (R1), and the next event's ring 0 followed by a pause
-       of 1,000 cycles (C1), with the latency bound
+     - random ``tower_valid`` gaps inside and between rings (R1), the next event's ring 0 followed by a pause of
+       1,000 cycles (C1), and pauses after 2 to 6 rings of the next event, so that drain slots hold every stage
+       count, with the latency bound; case ``drains``, and case ``r1`` with ``+seed=2``
    * - ``backpressure``
      - random ``jet_ready``, the FIFO filled, no loss and ``tower_ready`` falling
    * - ``axi_dense``

@@ -223,14 +223,22 @@ def r1_case():
 
 
 def west_window_seen(events):
-    # A jet at phi 4, 8 or 12 whose window is below the bitwise OR of its west
-    # neighbour's window and the window at phi 63, in the same ring
+    # A jet at phi 4, 8 or 12 that a single bit of the window at (c+1, 63) would
+    # hide, were it ORed into the window at (c+1, phi-1): such a jet shows a fault
+    # in the tile's choice between its west neighbour and its own previous group.
+    # Every bit from 0 to 7 must be able to hide some jet.
+    bits = set()
     for event in events:
         window = model.windows(model.strip_sums(event))
         for eta, phi in [(j[0], j[1]) for j in model.find_jets(event)]:
-            if phi in (4, 8, 12) and window[eta][phi] < (window[eta][63] | window[eta][phi - 1]):
-                return True
-    return False
+            if phi not in (4, 8, 12) or eta == ETA - 1:
+                continue
+            west = window[eta + 1][63]
+            left = window[eta + 1][phi - 1]
+            for bit in range(8):
+                if (left | (west & (1 << bit))) >= window[eta][phi]:
+                    bits.add(bit)
+    return len(bits) == 8
 
 
 def drains_case():
