@@ -388,6 +388,9 @@ The tile master has the pin groups given in the following table, for four lanes.
      - 13
      - clock, reset, position, scan; the tile has no ``test_mode`` pin, since its reset bypass sits in the top
 
+The tile reads ``feed_empty``, ``feed_hold``, ``feed_eta`` and ``feed_tag`` only in the cycle of ``feed_first``,
+and ``feed_towers`` only while ``feed_valid`` is high, so these pins may hold any value at other times.
+
 Tile k drives ``east_out`` into ``west_in`` of tile k+1 and ``west_out`` into ``east_in`` of tile k-1. The wrap
 between tile 3 and tile 0 uses the feedthrough lanes: tile 3 drives its eastward word on ``westward_out``, tiles 2
 and 1 pass ``westward_in`` to ``westward_out`` through one multiplexer, and tile 0 takes the word from
@@ -561,3 +564,9 @@ response and every counter with them. Its runs are given in the following table.
        in mid-traffic, then an access in the first cycle after the reset ends (R6, C3, C4)
    * - ``edges``, ``random``
      - phi wrap and tile seams, eta edges, ties, saturation and floor of the raw ET; random events
+
+A tile-level testbench (``tb/jet_tile_tb.v``) wires four tiles as the top does and plays the feeders with the slot
+rules of section 5, including drains with every hold from 0 to 6, and puts random values on the slot pins outside
+``feed_first`` and on ``feed_towers`` while ``feed_valid`` is low. It checks every ``raw_*`` pin of every tile in
+every cycle against the raw jets of the cases, with ``raw_start`` exactly at P+11. Its runs are ``drains``,
+``edges``, ``dense``, ``random`` and ``reset`` (a second reset in mid-traffic).

@@ -103,4 +103,42 @@ The following checks were run on run ``trial-netlist``:
   none with a live asynchronous clear. It failed on a copy of the netlist in which one request address register was
   given the reset net.
 
-Not run: clock tree, routing, hold, IR drop, DRC, LVS, flat timing, scan shift simulation.
+4 Testbench and mutants
+=======================
+
+``signoff run --only lock,design,bench,mutants`` passes at both levels. The top-level testbench's 11 runs pass on the
+RTL in about 12 s, with ``event_cycles`` 160 and ``ring_latency`` 40 (42 in ``gaps``). The mutant draw gave these
+survivors, each answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Level, mutant
+     - Change
+     - Answer
+   * - top 6, 91
+     - a history stage of tile 2 or 3 shifts instead of holding in a drain (``below_hold``)
+     - the ``gaps`` run now pauses after 1 to 6 rings of each next event on the new ``drains`` case; 6 is caught.
+       91 changes only the eta of ring 0 of the new event in tile 3, which the top uses only to address the
+       table of a jet, and ring 0 never has a jet (specification, section 2.2), so no test at the top can see it
+   * - top 18
+     - the first stage of the core reset synchronizer loses its reset
+     - caught: the bench now checks that ``tower_ready`` stays low until the fourth ``clk`` edge after ``rst_n``
+   * - top 28
+     - in tile 0, bit 4 of the west neighbour's window is ORed into the west column of groups 1 to 3
+     - still a survivor. The ``drains`` case holds jets at phi 4, 8 and 12 that any one of bits 0 to 7 of the window
+       at phi 63 would hide, but the bench does not catch it, so the bit reaches a register other than the one this
+       reading assumes. A listed miss
+   * - tile 23, 90, 94, 101
+     - the tile's slot registers load outside ``feed_first``
+     - the tile-level bench drives random values on the slot pins outside ``feed_first``; 90, 94 and 101 are caught,
+       23 (bit 0 of the hold inverted on load) still survives
+   * - tile 93, 97, 100, 107
+     - eta of an empty history entry, or of the output register in a slot whose centre is empty
+     - not visible: ``raw_eta`` is defined only during the output cycles of a real centre
+
+With the tile-level bench the tile's control mutants went from 13 of 20 to 16 of 20 caught (bar 14), and all
+mutants from 27 of 30 to 29 of 30 (bar 26).
+
+Not run: clock tree, routing, hold, IR drop, DRC, LVS, flat timing, scan shift simulation, coverage.

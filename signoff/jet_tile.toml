@@ -153,3 +153,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------------------
+# Tile-level bench
+# ---------------------------------------------------------------------------
+# Four tiles wired as in the top, fed with random values on the slot pins
+# outside feed_first, checked on every raw output pin against the cases.
+[[extra_bench]]
+top      = "jet_tile_tb"
+files    = ["tb/jet_tile_tb.v"]
+plusargs = ["+test=drains", "+test=edges", "+test=dense", "+test=random", "+test=reset"]
