@@ -141,7 +141,9 @@ close $report
 # ---------------------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------------------
-# scan_en now reaches every flop, so repair_design builds its buffer tree.
+# scan_en now reaches every flop. Its case analysis is lifted, because
+# repair_design leaves a constant net without a buffer tree.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -139,6 +139,6 @@ survivors, each answered as follows.
      - not visible: ``raw_eta`` is defined only during the output cycles of a real centre
 
 With the tile-level bench the tile's control mutants went from 13 of 20 to 16 of 20 caught (bar 14), and all
-mutants from 27 of 30 to 29 of 30 (bar 26).
+mutants stayed at 29 of 30 (bar 26). At the top 29 of 30 and 19 of 20 are caught.
 
 Not run: clock tree, routing, hold, IR drop, DRC, LVS, flat timing, scan shift simulation, coverage.
