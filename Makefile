@@ -14,7 +14,7 @@ TOP_RTL  := $(filter-out rtl/jet_tile.v rtl/tile_%.v,$(sort $(wildcard rtl/*.v))
 
 .PHONY: all tile tile-synth tile-floorplan tile-pdn tile-place tile-views top top-synth top-floorplan top-pdn top-place \
         clean-tile clean-top cases check-model function-tile function-top mutants-tile mutants-top early-tile early-top \
-        check-floorplan check-sram-resets check-supplies ci FORCE
+        check-floorplan check-sram-resets check-supplies pictures ci FORCE
 
 all: top
 
@@ -121,6 +121,13 @@ $(TOP)/placed.odb: $(TOP)/place.stamp
 
 clean-top:
 	rm -rf $(TOP)
+
+# ---------------------------------------------------------------------------
+# Committed layout pictures, reduced from the placement stages' images
+# ---------------------------------------------------------------------------
+pictures: $(TILE)/placed.odb $(TOP)/placed.odb
+	convert $(TILE)/placed.png -resize 500x -colors 64 runs/jet_tile_placed.png
+	convert $(TOP)/place.png -resize 800x -colors 64 runs/jet_finder_placed.png
 
 # ---------------------------------------------------------------------------
 # Model and cases

@@ -61,4 +61,4 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 734,738
 
 The records are ``trial-netlist.rst``. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the
-placed databases of run ``trial-netlist``.
+placed databases of run ``trial-netlist``, reduced by ``make pictures``.

@@ -1,0 +1,86 @@
+# ---------------------------------------------------------------------------
+# tile_cts.tcl : tile clock tree, timing repair and clock report
+# ---------------------------------------------------------------------------
+set build $::env(BUILD_DIR)
+set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $::env(THREADS)
+
+read_db $build/scan.odb
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_sdc constraints/jet_tile.func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on the clock too, so leaf clusters are
+# 8 sinks at most, and the root gets a buffer every 100 um. Non-default
+# rules are left off, because repair after the tree can stop on them
+# (ODB-0445).
+clock_tree_synthesis \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 100 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -repair_clock_nets \
+    -apply_ndr none
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+# The SDC is read again with the tree built, so the clock is propagated and
+# the port budgets count from the registers' mean arrival. scan_en is left
+# free while repairing, so the shift paths along the chains get hold repair.
+set ::clock_tree_built 1
+read_sdc constraints/jet_tile.func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+# Reported in functional mode, scan_en held at 0 as the SDC sets it
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set timing $build/cts_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $timing
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing
+report_clock_skew -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+# Arrival spread over the registers, midway between early and late
+set latencies [dict get [::clock_arrival::latencies] clk]
+set times {}
+set total 0.0
+dict for {pin corners} $latencies {
+    set time [lindex [dict values $corners] 0]
+    lappend times $time
+    set total [expr {$total + $time}]
+}
+set mean [expr {$total / [llength $times]}]
+proc nanoseconds {seconds} { return [format %.3f [expr {$seconds * 1e9}]] }
+set summary [open $build/cts_summary.txt w]
+puts $summary "setup_wns_ns        [format %.3f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ns        [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns         [format %.3f [sta::worst_slack -min]]"
+puts $summary "hold_tns_ns         [format %.3f [sta::total_negative_slack -min]]"
+puts $summary "registers           [llength $times]"
+puts $summary "latency_min_ns      [nanoseconds [tcl::mathfunc::min {*}$times]]"
+puts $summary "latency_mean_ns     [nanoseconds $mean]"
+puts $summary "latency_max_ns      [nanoseconds [tcl::mathfunc::max {*}$times]]"
+puts $summary "latency_spread_ns   [nanoseconds [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]"
+close $summary
+
+write_db $build/cts.odb
