@@ -60,5 +60,5 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - not run
      - 734,738
 
-The records are ``trial-netlist.rst``. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the
+The run record of ``trial-netlist`` is in this folder. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the
 placed databases of run ``trial-netlist``, reduced by ``make pictures``.
