@@ -139,7 +139,7 @@ check-model:
 cases:
 	rm -rf build/cases
 	python3 model/make_cases.py build/cases
-	diff -r build/cases tests/cases
+	diff -r -x README.rst build/cases tests/cases
 
 # ---------------------------------------------------------------------------
 # Sign-off runs used while working and in CI
