@@ -12,7 +12,7 @@ VIEW_DB  ?= $(TILE)/placed.odb
 TILE_RTL := rtl/jet_tile.v $(sort $(wildcard rtl/tile_*.v)) rtl/clock_gate.v
 TOP_RTL  := $(filter-out rtl/jet_tile.v rtl/tile_%.v,$(sort $(wildcard rtl/*.v)))
 
-.PHONY: all tile tile-synth tile-floorplan tile-pdn tile-place tile-views top top-synth top-floorplan top-pdn top-place \
+.PHONY: all tile tile-synth tile-floorplan tile-pdn tile-place tile-views tile-scan tile-cts tile-route tile-finish top top-synth top-floorplan top-pdn top-place \
         clean-tile clean-top cases check-model function-tile function-top mutants-tile mutants-top early-tile early-top \
         check-floorplan check-sram-resets check-supplies pictures ci FORCE
 
@@ -76,6 +76,41 @@ $(TILE)/views/jet_tile_slow.lib $(TILE)/views/jet_tile.lef &: $(TILE)/views.stam
 $(TILE)/views/jet_tile_%.lib: $(TILE)/views.stamp
 	BUILD_DIR=$(TILE) THREADS=$(THREADS) CORNER=$* VIEW_DB=$(VIEW_DB) \
 	    $(TIMER) -o $(TILE)/views_$*.time $(OPENROAD) -log $(TILE)/views_$*.log flow/tile_views.tcl
+
+# ---------------------------------------------------------------------------
+# Tile stages after placement (not yet the source of the views)
+# ---------------------------------------------------------------------------
+$(TILE)/scan.stamp: $(TILE)/placed.odb FORCE
+	@flow/stamp.sh $@ $< flow/tile_scan.tcl constraints/jet_tile.func.sdc
+
+$(TILE)/cts.stamp: $(TILE)/scan.odb FORCE
+	@flow/stamp.sh $@ $< flow/tile_cts.tcl constraints/jet_tile.func.sdc
+
+$(TILE)/route.stamp: $(TILE)/cts.odb FORCE
+	@flow/stamp.sh $@ $< flow/tile_route.tcl constraints/jet_tile.func.sdc
+
+$(TILE)/finish.stamp: $(TILE)/routed.odb FORCE
+	@flow/stamp.sh $@ $< flow/tile_finish.tcl flow/tile_gds.py constraints/jet_tile.func.sdc
+
+tile-scan: $(TILE)/scan.odb
+$(TILE)/scan.odb: $(TILE)/scan.stamp
+	BUILD_DIR=$(TILE) THREADS=$(THREADS) \
+	    $(TIMER) -o $(TILE)/scan.time $(OPENROAD) -log $(TILE)/scan.log flow/tile_scan.tcl
+
+tile-cts: $(TILE)/cts.odb
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	BUILD_DIR=$(TILE) THREADS=$(THREADS) \
+	    $(TIMER) -o $(TILE)/cts.time $(OPENROAD) -log $(TILE)/cts.log flow/tile_cts.tcl
+
+tile-route: $(TILE)/routed.odb
+$(TILE)/routed.odb: $(TILE)/route.stamp
+	BUILD_DIR=$(TILE) THREADS=$(THREADS) \
+	    $(TIMER) -o $(TILE)/route.time $(OPENROAD) -log $(TILE)/route.log flow/tile_route.tcl
+
+tile-finish: $(TILE)/final.odb
+$(TILE)/final.odb $(TILE)/final.gds &: $(TILE)/finish.stamp
+	BUILD_DIR=$(TILE) THREADS=$(THREADS) \
+	    $(TIMER) -o $(TILE)/finish.time $(OPENROAD) -log $(TILE)/finish.log flow/tile_finish.tcl
 
 clean-tile:
 	rm -rf $(TILE)

@@ -6,7 +6,12 @@ set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
 read_db $build/scan.odb
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Both corners, so that repair meets setup at the slow one and hold at the
+# fast one in the same pass
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_sdc constraints/jet_tile.func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
@@ -16,17 +21,21 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # Clock tree
 # ---------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on the clock too, so leaf clusters are
-# 8 sinks at most, and the root gets a buffer every 100 um. Non-default
-# rules are left off, because repair after the tree can stop on them
-# (ODB-0445).
+# 8 sinks at most, and the root gets a buffer every 100 um. Without buffers
+# at the branching points, a small gated tree gets one root buffer driving
+# 16 branches. Non-default rules are left off, because repair after the tree
+# can stop on them (ODB-0445). Dummy loads are left off too, because with two
+# corners loaded the builder finds no master for them (CTS-0118).
 clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 \
     -distance_between_buffers 100 \
+    -branching_point_buffers_distance 50 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -repair_clock_nets \
-    -apply_ndr none
+    -apply_ndr none \
+    -dont_use_dummy_load
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -60,12 +69,13 @@ report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing
 report_clock_skew -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
-# Arrival spread over the registers, midway between early and late
+# Slack over both corners. Arrival spread over the registers at the slow
+# corner, midway between early and late
 set latencies [dict get [::clock_arrival::latencies] clk]
 set times {}
 set total 0.0
 dict for {pin corners} $latencies {
-    set time [lindex [dict values $corners] 0]
+    set time [dict get $corners slow]
     lappend times $time
     set total [expr {$total + $time}]
 }

@@ -59,6 +59,15 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - not run
      - not run
      - 734,738
+   * - tile-first-route
+     - jet_tile
+     - detailed route
+     - -1.828
+     - -161.4
+     - -0.190
+     - 0
+     - 0
+     - not measured (558 hold buffers added)
 
-The run record of ``trial-netlist`` is in this folder. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the
+The run records of ``trial-netlist`` and ``tile-first-route`` are in this folder. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the
 placed databases of run ``trial-netlist``, reduced by ``make pictures``.

@@ -1,0 +1,48 @@
+# ---------------------------------------------------------------------------
+# tile_finish.tcl : tile fill, final views and routed timing
+# ---------------------------------------------------------------------------
+set build $::env(BUILD_DIR)
+set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $::env(THREADS)
+
+read_db $build/routed.odb
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set ::clock_tree_built 1
+read_sdc constraints/jet_tile.func.sdc
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+# Plain fill only: the kit's decap cells break M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------------------
+# Database, DEF, netlist and GDS
+# ---------------------------------------------------------------------------
+# Written before extraction, which drops the router's patches
+write_db      $build/final.odb
+write_def     $build/final.def
+write_verilog $build/final.v
+exec klayout -b -r flow/tile_gds.py >@ stdout 2>@ stderr
+
+# ---------------------------------------------------------------------------
+# Routed timing, slow corner
+# ---------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $build/final_slow.spef
+read_spef  $build/final_slow.spef
+
+set timing $build/final_timing_slow.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $timing
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing
+report_clock_skew -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+set summary [open $build/final_summary_slow.txt w]
+puts $summary "setup_wns_ns  [format %.3f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ns  [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns   [format %.3f [sta::worst_slack -min]]"
+puts $summary "hold_tns_ns   [format %.3f [sta::total_negative_slack -min]]"
+close $summary

@@ -1,0 +1,57 @@
+# ---------------------------------------------------------------------------
+# tile_route.tcl : tile global route, antennas and detailed route
+# ---------------------------------------------------------------------------
+set build $::env(BUILD_DIR)
+set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $::env(THREADS)
+
+read_db $build/cts.odb
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set ::clock_tree_built 1
+read_sdc constraints/jet_tile.func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Metal5 holds the tile's supply pins, so signals stop at Metal4. Metal1 is
+# left to pin access, as the kit's rails run on it. Metal2 is kept light
+# because crowding it slows detailed routing most.
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+
+# Stops with an error on overflow, leaving the congestion report
+global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set timing $build/route_timing.txt
+report_worst_slack -max -digits 3 > $timing
+report_worst_slack -min -digits 3 >> $timing
+report_tns -digits 3 >> $timing
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_antennas
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# Antennas that detailed routing leaves get diodes and another pass
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $build/route_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $build/route_antennas.rpt
+
+write_db $build/routed.odb
