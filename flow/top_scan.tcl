@@ -5,7 +5,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
 read_db $::env(TOP_PLACED_ODB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $::env(TILE_SLOW_LIB)
@@ -13,6 +13,8 @@ read_sdc $::env(TOP_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+source flow/scan_chains.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -57,26 +59,6 @@ dict for {name inst} $scan_flops {
 # strip in bands of 20 um, east and west in turn, from the south edge where
 # the scan ports are. A synchronizer's first stage never ends a chain,
 # because its output would then reach a port unsynchronized.
-proc location {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc serpentine {insts band} {
-    set keyed {}
-    foreach inst $insts {
-        lassign [location $inst] x y
-        set row [expr {$y / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-    }
-    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-}
-
-proc by_x {insts} {
-    set keyed [lmap inst $insts {list [lindex [location $inst] 0] $inst}]
-    return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-}
-
 proc safe_tail {order} {
     set last [expr {[llength $order] - 1}]
     while {$last >= 0 && [string match *first_stage* [[lindex $order $last] getName]]} { incr last -1 }
@@ -100,41 +82,9 @@ lappend chains 19 [safe_tail [serpentine [dict get $groups aclk] $band]]
 # ---------------------------------------------------------------------------
 # Stitching
 # ---------------------------------------------------------------------------
-# The RTL ties the top's own scan_out bits low, through a port buffer after
-# placement. The buffer is moved onto the chain's last flop.
 set report [open $::env(TOP_REPORT_DIR)/scan_chains.txt w]
 foreach {chain order} $chains {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach inst $order {
-        [$inst findITerm SCD] connect $previous
-        set q [$inst findITerm Q]
-        set previous [$q getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain\[$chain\]_[$inst getName]"]
-            $q connect $previous
-        }
-    }
-
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set buffers [lmap iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} { $iterm getInst } else { continue }
-    }]
-    if {[llength $buffers] != 1 || [[lindex $buffers 0] findITerm A] eq "NULL"} {
-        error "top_scan: scan_out\[$chain\] is not driven by one buffer"
-    }
-    set input [[lindex $buffers 0] findITerm A]
-    set tie_net [$input getNet]
-    $input disconnect
-    $input connect $previous
-
-    # The tie cell goes once nothing else reads it
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-        set tie [[lindex [$tie_net getITerms] 0] getInst]
-        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $tie_net
-        }
-    }
+    stitch_chain $block $chain $order
 
     puts $report [format "chain %d  clock %-4s  flops %4d  first %s  last %s" $chain \
         [dict get $by_clock [[lindex $order 0] getName]] [llength $order] \
