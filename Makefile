@@ -15,8 +15,8 @@ VIEW_SPEF ?= $(if $(wildcard $(TILE)/final.odb),$(TILE)/final,)
 TILE_RTL := rtl/jet_tile.v $(sort $(wildcard rtl/tile_*.v)) rtl/clock_gate.v
 TOP_RTL  := $(filter-out rtl/jet_tile.v rtl/tile_%.v,$(sort $(wildcard rtl/*.v)))
 
-.PHONY: all tile tile-synth tile-floorplan tile-pdn tile-place tile-views tile-scan tile-cts tile-route tile-finish top top-synth top-floorplan top-pdn top-place \
-        top-scan top-cts top-route top-finish \
+.PHONY: all tile tile-synth tile-floorplan tile-pdn tile-place tile-views tile-scan tile-cts tile-route tile-eco tile-finish top top-synth top-floorplan top-pdn top-place \
+        top-scan top-cts top-route top-eco top-finish \
         clean-tile clean-top cases check-model function-tile function-top mutants-tile mutants-top early-tile early-top \
         coverage-top coverage-tile check-floorplan check-sram-resets check-supplies check-layout pin-offsets flat-timing power-sources handoff signoff \
         pictures fourstate scan-tile scan-top ci FORCE
@@ -86,15 +86,19 @@ $(TILE)/views/jet_tile_%.lib: $(TILE)/views.stamp
 # Tile stages after placement (not yet the source of the views)
 # ---------------------------------------------------------------------------
 $(TILE)/scan.stamp: $(TILE)/placed.odb FORCE
-	@flow/stamp.sh $@ $< flow/tile_scan.tcl constraints/jet_tile.func.sdc
+	@flow/stamp.sh $@ $< flow/tile_scan.tcl flow/scan_chains.tcl constraints/jet_tile.func.sdc
 
 $(TILE)/cts.stamp: $(TILE)/scan.odb FORCE
-	@flow/stamp.sh $@ $< flow/tile_cts.tcl constraints/jet_tile.func.sdc
+	@flow/stamp.sh $@ $< flow/tile_cts.tcl flow/delay_cells.tcl constraints/jet_tile.func.sdc
 
 $(TILE)/route.stamp: $(TILE)/cts.odb FORCE
 	@flow/stamp.sh $@ $< flow/tile_route.tcl constraints/jet_tile.func.sdc
 
-$(TILE)/finish.stamp: $(TILE)/routed.odb FORCE
+$(TILE)/eco.stamp: $(TILE)/routed.odb FORCE
+	@flow/stamp.sh $@ $< flow/eco.sh flow/extract.tcl flow/eco.tcl flow/delay_cells.tcl flow/scale_spef.py \
+	    constraints/jet_tile.func.sdc
+
+$(TILE)/finish.stamp: $(TILE)/eco.odb FORCE
 	@flow/stamp.sh $@ $< flow/tile_finish.tcl flow/write_gds.py flow/scale_spef.py constraints/jet_tile.func.sdc
 
 tile-scan: $(TILE)/scan.odb
@@ -111,6 +115,10 @@ tile-route: $(TILE)/routed.odb
 $(TILE)/routed.odb: $(TILE)/route.stamp
 	BUILD_DIR=$(TILE) THREADS=$(THREADS) \
 	    $(TIMER) -o $(TILE)/route.time $(OPENROAD) -log $(TILE)/route.log flow/tile_route.tcl
+
+tile-eco: $(TILE)/eco.odb
+$(TILE)/eco.odb: $(TILE)/eco.stamp
+	THREADS=$(THREADS) $(TIMER) -o $(TILE)/eco.time flow/eco.sh jet_tile $(TILE) $(TILE)/routed.odb $(TILE)/eco.odb
 
 tile-finish: $(TILE)/final.odb
 $(TILE)/final.odb $(TILE)/final.gds &: $(TILE)/finish.stamp
@@ -163,18 +171,23 @@ $(TOP)/placed.odb: $(TOP)/place.stamp
 # Top-level stages after placement
 # ---------------------------------------------------------------------------
 TOP_LATE_ENV := $(TOP_ENV) TILE_FAST_LIB=$(CURDIR)/$(TILE)/views/jet_tile_fast.lib TILE_GDS=$(TILE)/final.gds \
-                TOP_SCAN_ODB=$(TOP)/scan.odb TOP_CTS_ODB=$(TOP)/cts.odb TOP_ROUTED_ODB=$(TOP)/routed.odb
+                TOP_SCAN_ODB=$(TOP)/scan.odb TOP_CTS_ODB=$(TOP)/cts.odb TOP_ROUTED_ODB=$(TOP)/routed.odb \
+                TOP_ECO_ODB=$(TOP)/eco.odb
 
 $(TOP)/scan.stamp: $(TOP)/placed.odb FORCE
-	@flow/stamp.sh $@ $< flow/top_scan.tcl constraints/jet_finder.func.sdc
+	@flow/stamp.sh $@ $< flow/top_scan.tcl flow/scan_chains.tcl constraints/jet_finder.func.sdc
 
 $(TOP)/cts.stamp: $(TOP)/scan.odb $(TILE)/views/jet_tile_fast.lib FORCE
-	@flow/stamp.sh $@ $< $(TILE)/views/jet_tile_fast.lib flow/top_cts.tcl constraints/jet_finder.func.sdc
+	@flow/stamp.sh $@ $< $(TILE)/views/jet_tile_fast.lib flow/top_cts.tcl flow/delay_cells.tcl constraints/jet_finder.func.sdc
 
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 	@flow/stamp.sh $@ $< flow/top_route.tcl constraints/jet_finder.func.sdc
 
-$(TOP)/finish.stamp: $(TOP)/routed.odb $(TILE)/final.gds FORCE
+$(TOP)/eco.stamp: $(TOP)/routed.odb $(TILE)/views/jet_tile_fast.lib FORCE
+	@flow/stamp.sh $@ $< $(TILE)/views/jet_tile_slow.lib $(TILE)/views/jet_tile_fast.lib flow/eco.sh flow/extract.tcl flow/eco.tcl \
+	    flow/delay_cells.tcl flow/scale_spef.py constraints/jet_finder.func.sdc
+
+$(TOP)/finish.stamp: $(TOP)/eco.odb $(TILE)/final.gds FORCE
 	@flow/stamp.sh $@ $< $(TILE)/final.gds flow/top_finish.tcl flow/write_gds.py flow/scale_spef.py constraints/jet_finder.func.sdc
 
 top-scan: $(TOP)/scan.odb
@@ -188,6 +201,10 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 top-route: $(TOP)/routed.odb
 $(TOP)/routed.odb: $(TOP)/route.stamp
 	$(TOP_LATE_ENV) $(TIMER) -o $(TOP)/route.time $(OPENROAD) -log $(TOP)/route.log flow/top_route.tcl
+
+top-eco: $(TOP)/eco.odb
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(TOP_LATE_ENV) $(TIMER) -o $(TOP)/eco.time flow/eco.sh jet_finder $(TOP) $(TOP)/routed.odb $(TOP)/eco.odb
 
 top-finish: $(TOP)/final.odb
 $(TOP)/final.odb $(TOP)/final.gds &: $(TOP)/finish.stamp

@@ -3,22 +3,17 @@
 # ---------------------------------------------------------------------------
 # Registers fed from the tile's pins need about 0.3 ns of hold delay at the
 # fast corner within a 1.0 to 1.5 ns setup budget at the slow one, where a
-# delay cell is about 2.7 times slower. Hold repair picks the largest delay
-# cell and stacks them, which breaks setup there, so each delay cell that
-# alone drives a failing input register is set to the size that leaves the
-# most of both slacks. The sizes' delays over sg13g2_buf_1 (slow, fast) were
+# delay cell is about 2.7 times slower. Output ports held 0.15 ns past the
+# mean edge are alike. Hold repair picks the largest delay cell and stacks
+# them, which breaks setup there, so each delay cell that alone drives a
+# failing register or port buffer is set to the size that leaves the most
+# of both slacks. The sizes' delays over sg13g2_buf_1 (slow, fast) were
 # measured on a lane capture register of this tile after the tree.
 set ladder {
     sg13g2_buf_1         {0.000 0.000}
     sg13g2_dlygate4sd1_1 {0.140 0.050}
     sg13g2_dlygate4sd2_1 {0.231 0.087}
     sg13g2_dlygate4sd3_1 {0.532 0.203}
-}
-
-proc endpoint_slacks {pin} {
-    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    set hold  [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
-    return [list $setup $hold]
 }
 
 proc sole_driver {iterm} {
@@ -30,6 +25,19 @@ proc sole_driver {iterm} {
     return NULL
 }
 
+# A register's data pin, or for an output port the input of its port buffer
+proc endpoint_load {pin} {
+    if {![get_property $pin is_port]} { return [sta::sta_to_db_pin $pin] }
+    set net [[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal]} { return $input }
+        }
+    }
+    return NULL
+}
+
 proc balance_delays {split_hold {setup_margin 0.15} {hold_margin 0.08} {estimate 1}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -37,7 +45,9 @@ proc balance_delays {split_hold {setup_margin 0.15} {hold_margin 0.08} {estimate
     foreach side {min max} margin [list $hold_margin $setup_margin] {
         foreach path [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
             set pin [get_property $path endpoint]
-            if {[get_property $pin direction] eq "input"} { dict lappend endpoints [get_full_name $pin] $side }
+            if {[get_property $pin direction] eq "input" || [get_property $pin is_port]} {
+                dict lappend endpoints [get_full_name $pin] $side
+            }
         }
     }
 
@@ -48,23 +58,39 @@ proc balance_delays {split_hold {setup_margin 0.15} {hold_margin 0.08} {estimate
     # misses setup only has its own cell resized.
     set tuned {}
     dict for {name sides} $endpoints {
-        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        set iterm [endpoint_load [sta::find_pin $name]]
+        if {$iterm eq "NULL"} continue
         set inst  [sole_driver $iterm]
         set full [expr {$inst ne "NULL" && [[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1"}]
         if {($inst eq "NULL" || $full) && $split_hold && $sides eq "min"} {
             set location [[$iterm getInst] getLocation]
-            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [sta::find_pin $name] \
-                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-                -buffer_name input_delay -net_name input_delay_net
+            # A net held by dont_touch takes no cell, and hold repair is
+            # left to mend that register
+            if {[catch {insert_buffer -buffer_cell sg13g2_buf_1 \
+                    -load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+                    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+                    -buffer_name input_delay -net_name input_delay_net} message]} {
+                puts "balance_delays: no cell before $name ($message)"
+            }
             set inst [sole_driver $iterm]
         }
-        if {$inst ne "NULL"} { lappend tuned $name [$inst getName] }
+        if {$inst ne "NULL"} { lappend tuned [$inst getName] }
     }
+
+    # A delay cell that hold repair put where paths still share it, such as
+    # on an input port's net, is sized by the worst paths through it
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+        if {[get_property [get_pins [$inst getName]/X] slack_max] < $setup_margin} { lappend tuned [$inst getName] }
+    }
+    set tuned [lsort -unique $tuned]
     if {$estimate} { estimate_parasitics -placement }
 
     set sizes {}
-    foreach {name cell} $tuned {
-        lassign [endpoint_slacks [sta::find_pin $name]] setup hold
+    foreach cell $tuned {
+        set output [get_pins $cell/X]
+        set setup  [get_property $output slack_max]
+        set hold   [get_property $output slack_min]
         lassign [dict get $::ladder [[[$block findInst $cell] getMaster] getName]] slow fast
         set best ""
         set best_score -1e9
@@ -81,6 +107,6 @@ proc balance_delays {split_hold {setup_margin 0.15} {hold_margin 0.08} {estimate
         replace_cell [sta::find_instance $cell] $master
     }
     if {$estimate} { estimate_parasitics -placement }
-    return [expr {[llength $tuned] / 2}]
+    return [llength $tuned]
 }
 

@@ -77,7 +77,7 @@ set cell_liberty [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_liberty [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 set tiles        {u_tile0 u_tile1 u_tile2 u_tile3}
 set libraries [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_liberty.lib \
+    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_liberty.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_$sram_liberty.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_liberty.lib]
 set netlists [list $::env(TOP_NETLIST) $::env(TILE_NETLIST)]

@@ -2,7 +2,6 @@
 # tile_cts.tcl : tile clock tree, timing repair and clock report
 # ---------------------------------------------------------------------------
 set build $::env(BUILD_DIR)
-set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
 read_db $build/scan.odb
@@ -10,8 +9,8 @@ read_db $build/scan.odb
 # Both corners, so that repair meets setup at the slow one and hold at the
 # fast one in the same pass
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_sdc constraints/jet_tile.func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4

@@ -2,11 +2,10 @@
 # tile_place.tcl : tile placement, repair and placed timing
 # ---------------------------------------------------------------------------
 set build $::env(BUILD_DIR)
-set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
 read_db $build/pdn.odb
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_sdc constraints/jet_tile.func.sdc
 
 # Wire estimates
@@ -22,13 +21,80 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 global_placement -density 0.66 -timing_driven
 
 # ---------------------------------------------------------------------------
+# Lane launch registers
+# ---------------------------------------------------------------------------
+# A wrap lane launches the column from the far edge of the tile, so the
+# placer leaves its launch register and output mux midway, and the 1.2 ns
+# launch budget then carries half the tile's width. Each launch register
+# and the cell between it and its pin are moved beside the pin, so that the
+# long wire lies ahead of the register, inside the full period.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set inset [expr {15 * $dbu}]
+set moved 0
+
+# The cell that drives a net, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(west|east|westward|eastward)_out\[} [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
+
+    # Back through the placer's buffers to the launch register, taking the
+    # lane's output mux on the way
+    set cells {}
+    set driver [net_driver [$bterm getNet]]
+    while {$driver ne "NULL" && [llength $cells] < 8} {
+        lappend cells $driver
+        if {[string match "*_launch*" [$driver getName]]} break
+        set sources {}
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set source [net_driver [$iterm getNet]]
+            if {$source ne "NULL"} { lappend sources $source }
+        }
+        set driver NULL
+        foreach source $sources {
+            set behind NULL
+            if {[string match sg13g2_buf_* [[$source getMaster] getName]]} {
+                set behind [net_driver [[$source findITerm A] getNet]]
+            }
+            if {[llength $sources] == 1 || [string match "*_launch*" [$source getName]]
+                || ($behind ne "NULL" && [string match "*_launch*" [$behind getName]])} {
+                set driver $source
+            }
+        }
+    }
+    if {![string match "*_launch*" [[lindex $cells end] getName]]} {
+        error "tile_place: no launch register found behind [$bterm getName]"
+    }
+    foreach inst $cells {
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "tile_place: $moved launch cells moved beside their pins"
+
+# ---------------------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------------------
 # Every port gets a buffer of its own, so that the top's wires meet a
 # buffer at the tile's edge
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+# Slew and load keep 20%, and no wire runs over 500 um unbuffered, because
+# the launch registers' inputs now cross the tile and routed wires run
+# longer than these estimates
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 detailed_placement
 optimize_mirroring

@@ -2,11 +2,10 @@
 # tile_route.tcl : tile global route, antennas and detailed route
 # ---------------------------------------------------------------------------
 set build $::env(BUILD_DIR)
-set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
 read_db $build/cts.odb
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set ::clock_tree_built 1
 read_sdc constraints/jet_tile.func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

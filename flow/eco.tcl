@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : timing ECO on a routed database, tile or top
+# ---------------------------------------------------------------------------
+set design $::env(ECO_DESIGN)
+set build  $::env(ECO_BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $::env(ECO_IN_ODB)
+
+# Both corners, each with its own views. The SRAMs' fast view is
+# characterized at -55 C, the cells' at -40 C.
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+define_corners slow fast
+read_liberty -corner slow ${cells}_slow_1p08V_125C.lib
+read_liberty -corner fast ${cells}_fast_1p32V_m40C.lib
+if {$design eq "jet_finder"} {
+    foreach {corner memories tile_lib} [list slow slow_1p08V_125C $::env(TILE_SLOW_LIB) fast fast_1p32V_m55C $::env(TILE_FAST_LIB)] {
+        read_liberty -corner $corner $srams/RM_IHPSG13_1P_256x16_c2_bm_bist_$memories.lib
+        read_liberty -corner $corner $srams/RM_IHPSG13_2P_256x32_c2_bm_bist_$memories.lib
+        read_liberty -corner $corner $tile_lib
+    }
+    set layers Metal2-Metal5
+    set test_ports {scan_en test_mode}
+} else {
+    set layers Metal2-Metal4
+    set test_ports {scan_en}
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $layers -clock $layers
+set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Extracted parasitics
+# ---------------------------------------------------------------------------
+# From flow/extract.tcl, run on the same database
+read_spef -corner slow $::env(ECO_SPEF)_slow.spef
+read_spef -corner fast $::env(ECO_SPEF)_fast.spef
+
+# Shift paths get hold repair too
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports $test_ports]
+
+proc slacks {label} {
+    puts [format "eco: %-8s setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $label \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] \
+        [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+slacks before
+
+# ---------------------------------------------------------------------------
+# Edits
+# ---------------------------------------------------------------------------
+# Each net's pins and each cell's master and place, to find what changed
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+    }]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# Delay cells at the registers and port buffers first, then sizing for
+# setup, then hold repair for the rest. The margins are small because these
+# are the routed parasitics. repair_design is left out, because with the
+# parasitics read from a file it falls back on wire load models (EST-0027)
+# and rebuffered the reset tree 0.2 ns slower.
+source flow/delay_cells.tcl
+set tuned [balance_delays 1 0.03 0.03 0]
+incr tuned [balance_delays 0 0.03 0.03 0]
+slacks balanced
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence sizeup,swap
+repair_timing -hold -hold_margin 0.03
+incr tuned [balance_delays 0 0.03 0.03 0]
+puts "eco: $tuned delay cells balanced"
+slacks repaired
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Nets whose pins changed lose their wires. So do the port nets, because
+# the router's patches at the pins come back from the database as
+# non-orthogonal wires, which it refuses (DRT-1010).
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]
+        && ![llength [$net getBTerms]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "eco: $rerouted nets rerouted"
+global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $build/eco_antennas.rpt
+
+write_db $::env(ECO_OUT_ODB)
