@@ -13,7 +13,7 @@ define_corners slow fast
 foreach {corner cells memories tile_lib} [list \
         slow slow_1p08V_125C slow_1p08V_125C $::env(TILE_SLOW_LIB) \
         fast fast_1p32V_m40C fast_1p32V_m55C $::env(TILE_FAST_LIB)] {
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
     read_liberty -corner $corner $sram/RM_IHPSG13_1P_256x16_c2_bm_bist_$memories.lib
     read_liberty -corner $corner $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_$memories.lib
     read_liberty -corner $corner $tile_lib
@@ -24,17 +24,60 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
-# Settings as in the tile. The tiles' clock pins are sinks that carry their
-# own insertion delay from the timing view (min and max clock tree path), so
-# the builder clocks them early by that much against the band's flops. The
-# levels are balanced across the clock gates, because the first tree spread
-# the band's registers over 0.83 ns at the slow corner.
+# SRAM clock pins off clk while the trees are built. The builder puts every
+# macro on one tree with the tiles and delays the SRAMs to the tiles'
+# insertion, so they are hung back on beside a register leaf afterwards.
+set srams {}
+foreach iterm [[$block findNet clk] getITerms] {
+    if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} { dict lappend srams [$iterm getInst] $iterm }
+}
+dict for {sram pins} $srams {
+    foreach iterm $pins { $iterm disconnect }
+}
+
+# One zone of the band's ungated registers under each tile, each behind a
+# driver of its own. The builder splits every level into halves of equal
+# sink count, and most of these registers lie in the western third, so a
+# single tree hung western registers on eastern branches 600 to 1,200 um
+# away. sg13g2_buf_16 is left out of the buffer list, so each driver is a
+# root of its own tree like a clock gate.
+set edges {}
+foreach tile {u_tile0 u_tile1 u_tile2} {
+    set east [[[$block findInst $tile] getBBox] xMax]
+    set next [[[$block findInst u_tile[expr {[string index $tile end] + 1}]] getBBox] xMin]
+    lappend edges [expr {($east + $next) / 2}]
+}
+set zones {}
+set clk_gates {}
+foreach iterm [[$block findNet clk] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { lappend clk_gates [[$iterm getInst] getName] }
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} continue
+    set zone 0
+    foreach edge $edges { if {[lindex [[$iterm getInst] getLocation] 0] >= $edge} { incr zone } }
+    dict lappend zones $zone $iterm
+}
+dict for {zone pins} $zones {
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [[$iterm getInst] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name clk_zone_$zone -net_name clk_zone_net_$zone \
+        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+}
+
 clock_tree_synthesis \
-    -balance_levels \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 \
@@ -44,11 +87,153 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none \
     -dont_use_dummy_load
+
+# Builder's delay buffers out
+# Its latency balance stacked up to 16 of them above single clock gates and
+# missed the placed arrivals by up to 0.6 ns, so the subtrees are balanced
+# below by timing instead.
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads { $iterm connect $input }
+    odb::dbNet_destroy $output
+}
+
+# SRAMs back on, each through a buffer of its own driven from the net above
+# the nearest register leaf
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*clk_zone_net_* [$inst getName]]} { lappend leaves $inst }
+}
+dict for {sram pins} $srams {
+    lassign [[lindex $pins 0] getAvgXY] ok px py
+    set nearest ""
+    set best 1e12
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        if {abs($lx - $px) + abs($ly - $py) < $best} {
+            set nearest $leaf
+            set best [expr {abs($lx - $px) + abs($ly - $py)}]
+        }
+    }
+    set loads {}
+    foreach iterm $pins {
+        $iterm connect [[$nearest findITerm A] getNet]
+        lappend loads [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name clk_sram -net_name clk_sram_net \
+        -location [list [expr {$px / $dbu}] [expr {$py / $dbu - 8.0}]]
+}
 detailed_placement
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(TOP_SDC)
+
+# ---------------------------------------------------------------------------
+# clk subtree balance
+# ---------------------------------------------------------------------------
+# Every zone, clock gate and tile is brought to the latest of them at the
+# slow corner, counting a tile as its pin arrival plus the middle of its
+# view's clock tree paths, so that the tiles' registers centre on the band's.
+# Each root first gets one buffer, so that the later steps behind it leave
+# the loads of the shared tree unchanged.
+set view [read [set file [open $::env(TILE_SLOW_LIB)]]]
+close $file
+set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+set paths {}
+foreach side {min max} {
+    if {![regexp [string map [list SIDE $side] $pattern] $view -> delay]} { error "top_cts: no ${side}_clock_tree_path in $::env(TILE_SLOW_LIB)" }
+    lappend paths $delay
+}
+set tile_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2 * 1e-9}]
+
+proc slow_arrival {pin} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk slow]} { error "top_cts: no slow clk arrival at [get_full_name $pin]" }
+    return [dict get $times clk slow]
+}
+
+proc registers_below {iterm} {
+    set pins {}
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                lappend nets [[[$load getInst] findITerm X] getNet]
+            } elseif {![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
+                lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc subtree_arrival {subtree} {
+    lassign $subtree root pins
+    if {[llength $pins] == 0} { return [expr {[slow_arrival $root] + $::tile_insertion}] }
+    set step [expr {max(1, [llength $pins] / 60)}]
+    set total 0.0
+    set count 0
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        set total [expr {$total + [slow_arrival [lindex $pins $index]]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+proc delay_root {root name} {
+    lassign [[sta::sta_to_db_pin $root] getAvgXY] ok x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $root -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 6.0}]]
+}
+
+set subtrees {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match clk_zone_* $name]} {
+        dict set subtrees $name [list [get_pins $name/A] [registers_below [$inst findITerm X]]]
+    } elseif {$name in $clk_gates} {
+        dict set subtrees $name [list [get_pins $name/CLK] [registers_below [$inst findITerm GCLK]]]
+    } elseif {$master eq "jet_tile"} {
+        dict set subtrees $name [list [get_pins $name/clk] {}]
+    }
+}
+set balance_cells 0
+dict for {name subtree} $subtrees {
+    delay_root [lindex $subtree 0] clk_balance
+    incr balance_cells
+}
+set target ""
+for {set pass 0} {$pass < 12} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals [dict map {name subtree} $subtrees { subtree_arrival $subtree }]
+    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
+    set short [dict filter $arrivals script {name time} { expr {$time < $target - 0.04e-9} }]
+    puts [format "top_cts: balance pass %d, %d subtrees short of %.3f ns" $pass [dict size $short] [expr {$target * 1e9}]]
+    if {![dict size $short]} break
+
+    # A step is about 0.1 ns, and 70% of the gap is taken at once
+    dict for {name time} $short {
+        for {set step 0} {$step < max(1, int(0.7 * ($target - $time) / 0.1e-9))} {incr step} {
+            delay_root [lindex [dict get $subtrees $name] 0] clk_balance
+            incr balance_cells
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # aclk balance
@@ -96,6 +281,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# Hold cells that break setup are resized to the size that leaves the most
+# of both slacks, as in the tile
+source flow/delay_cells.tcl
+puts "top_cts: [balance_delays 0 0.10 0.05] delay cells balanced"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -119,6 +309,7 @@ puts $summary "hold_tns_ns         [format %.3f [sta::total_negative_slack -min]
 puts $summary "clk_mean_slow_ns    [format %.3f [mean_arrival clk]]"
 puts $summary "aclk_mean_slow_ns   [format %.3f [mean_arrival aclk]]"
 puts $summary "aclk_delay_cells    $step"
+puts $summary "clk_balance_cells   $balance_cells"
 close $summary
 
 write_db $::env(TOP_CTS_ODB)

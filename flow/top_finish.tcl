@@ -5,8 +5,8 @@ set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(TOP_REPORT_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $::env(TOP_ROUTED_ODB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_db $::env(TOP_ECO_ODB)
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $::env(TILE_SLOW_LIB)

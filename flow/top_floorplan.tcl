@@ -50,7 +50,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$table.lef
 read_lef $kit/sg13g2_sram/lef/$fifo.lef
 read_lef $tile_lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_verilog $netlist
 link_design jet_finder
 

@@ -19,7 +19,7 @@ file mkdir $report_dir
 # ---------------------------------------------------------------------------
 
 read_db $pdn_odb
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $tile_lib
@@ -51,7 +51,42 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 estimate_parasitics -placement
 buffer_ports
-repair_design -slew_margin 20 -cap_margin 20
+
+# SRAM pins
+# An SRAM output is rated for 64 fF and an input for a 0.595 ns slew, which
+# the band's routed wires exceeded, and repair leaves a net that a macro
+# drives as it is. Each output and each switching input but the clocks gets
+# a buffer beside its pin.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "jet_tile"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
+        -buffer_name sram_output_buffer -net_name sram_output_net
+      incr sram_buffers
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+    }
+    if {$driver eq "" || [string match sg13g2_tie* $driver]} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location $location -buffer_name sram_input_buffer -net_name sram_input_net
+    incr sram_buffers
+  }
+}
+puts "top_place: $sram_buffers SRAM pins buffered"
+
+# Slew and load keep 20%, and no wire runs over 400 um unbuffered, because
+# routed wires run longer than these estimates
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 
 # Setup repair at placement, so that the clock tree stage starts from met timing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -77,7 +112,6 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 > $report_dir/place_timing.rpt
 report_checks -unconstrained -path_delay max -group_path_count 1 > $report_dir/place_unconstrained.rpt
 
-set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -5,7 +5,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
 read_db $::env(TOP_CTS_ODB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $::env(TILE_SLOW_LIB)
@@ -72,9 +72,10 @@ report_tns -digits 3 >> $timing
 # Repair at global route
 # Routed lengths show nets that placement took for short: the first route
 # left an o21ai_1 driving 185 fF with a 2.7 ns slew. Setup keeps 0.10 ns for
-# the slow corner's 1.12 times capacitance in sign-off.
+# the slow corner's 1.12 times capacitance in sign-off, and slew and load
+# keep 15% for the detailed route's longer wires.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.10 -repair_tns 100
 detailed_placement
 global_route -end_incremental
