@@ -496,6 +496,15 @@ the same mean arrival. The skew across tiles and top, measured flat over all reg
 0.6 ns, with 0.3 ns as the design aim. The ``aclk`` tree is balanced to the ``clk`` tree. The kit's fanout limit
 of 8 binds both trees.
 
+The band's ungated registers are split into four zones, one under each tile, with the boundaries at the middle of
+the channels. Most of them lie under tile 0, and a single tree, which splits every level into halves of equal
+count, hung western registers on eastern branches up to 1,200 um away. Each zone, each clock gate and each tile
+clock pin is the root of its own subtree, and the roots are delayed by plain buffers until their mean arrivals meet
+the latest of them at the slow corner. A tile counts as its pin arrival plus the middle of the clock tree paths in
+its view. The SRAM clock pins are left off while the tree is built, because the builder would put them on one
+macro tree with the tiles and delay them by the tiles' insertion, and each SRAM is then driven by a buffer of its
+own from the net above the nearest register leaf.
+
 11 Boundary timing
 ==================
 
@@ -525,6 +534,15 @@ The 7.142 ns period less the wrap path's 4.5 ns leaves 2.64 ns for 0.20 ns uncer
 0.34 ns capture setup of a scan flop, about 0.2 ns clock derate on the non-common tree and 0.6 ns skew between
 tiles, with 1.07 ns to spare at the skew limit. Hold on these paths at the fast corner is fixed inside the tiles,
 so that the channels hold no cells.
+
+Inside the tile, the port budgets are measured from the mean clock arrival, and the 5% clock derates on the
+tile's 1.9 ns insertion take about 0.19 ns of each budget. A lane capture register then needs about 0.3 ns of
+delay at the fast corner for hold within a setup window of about 0.8 ns at the slow corner, where a delay cell is
+about 2.6 times slower, and an output held 0.15 ns past the mean edge is alike. Each such register and port
+buffer gets a delay cell of its own, sized to the size that leaves the most of both slacks, and a delay cell that
+hold repair shares between paths is sized by the worst paths through it. A wrap lane launches the column from the
+far edge of the tile, so its launch register and output mux are placed beside the output pin, and the long wire
+lies ahead of the register within the full period.
 
 12 Test
 =======
