@@ -178,13 +178,14 @@ $(TOP)/scan.stamp: $(TOP)/placed.odb FORCE
 	@flow/stamp.sh $@ $< flow/top_scan.tcl flow/scan_chains.tcl constraints/jet_finder.func.sdc
 
 $(TOP)/cts.stamp: $(TOP)/scan.odb $(TILE)/views/jet_tile_fast.lib FORCE
-	@flow/stamp.sh $@ $< $(TILE)/views/jet_tile_fast.lib flow/top_cts.tcl flow/delay_cells.tcl constraints/jet_finder.func.sdc
+	@flow/stamp.sh $@ $< $(TILE)/views/jet_tile_fast.lib flow/top_cts.tcl flow/clock_balance.tcl flow/delay_cells.tcl \
+	    constraints/jet_finder.func.sdc
 
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 	@flow/stamp.sh $@ $< flow/top_route.tcl constraints/jet_finder.func.sdc
 
 $(TOP)/eco.stamp: $(TOP)/routed.odb $(TILE)/views/jet_tile_fast.lib FORCE
-	@flow/stamp.sh $@ $< $(TILE)/views/jet_tile_slow.lib $(TILE)/views/jet_tile_fast.lib flow/eco.sh flow/extract.tcl flow/eco.tcl \
+	@flow/stamp.sh $@ $< $(TILE)/views/jet_tile_slow.lib $(TILE)/views/jet_tile_fast.lib flow/eco.sh flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl \
 	    flow/delay_cells.tcl flow/scale_spef.py constraints/jet_finder.func.sdc
 
 $(TOP)/finish.stamp: $(TOP)/eco.odb $(TILE)/final.gds FORCE

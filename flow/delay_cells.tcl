@@ -86,7 +86,8 @@ proc balance_delays {split_hold {setup_margin 0.15} {hold_margin 0.08} {estimate
     set tuned [lsort -unique $tuned]
     if {$estimate} { estimate_parasitics -placement }
 
-    set sizes {}
+    # One cell at a time, so that two cells on one path do not both take
+    # the same hold miss
     foreach cell $tuned {
         set output [get_pins $cell/X]
         set setup  [get_property $output slack_max]
@@ -101,10 +102,7 @@ proc balance_delays {split_hold {setup_margin 0.15} {hold_margin 0.08} {estimate
                 set best_score $score
             }
         }
-        lappend sizes $cell $best
-    }
-    foreach {cell master} $sizes {
-        replace_cell [sta::find_instance $cell] $master
+        replace_cell [sta::find_instance $cell] $best
     }
     if {$estimate} { estimate_parasitics -placement }
     return [llength $tuned]

@@ -48,6 +48,10 @@ proc slacks {label} {
     puts [format "eco: %-8s setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $label \
         [sta::worst_slack -max] [sta::total_negative_slack -max] \
         [sta::worst_slack -min] [sta::total_negative_slack -min]]
+    foreach side {max min} {
+        set path [lindex [find_timing_paths -path_delay $side] 0]
+        puts [format "eco: %-8s worst %s at %s" $label $side [get_full_name [get_property $path endpoint]]]
+    }
 }
 slacks before
 
@@ -71,6 +75,14 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The top's clk subtrees again, from the routed clock wires. Balanced at
+# placement, the first routed top read tile pins 0.24 ns apart.
+if {$design eq "jet_finder"} {
+    source flow/clock_balance.tcl
+    puts "eco: [balance_clock_subtrees [clock_subtrees] [tile_insertion $::env(TILE_SLOW_LIB)] 0] clock balance cells"
+    slacks clocked
+}
+
 # Delay cells at the registers and port buffers first, then sizing for
 # setup, then hold repair for the rest. The margins are small because these
 # are the routed parasitics. repair_design is left out, because with the
@@ -80,7 +92,20 @@ source flow/delay_cells.tcl
 set tuned [balance_delays 1 0.03 0.03 0]
 incr tuned [balance_delays 0 0.03 0.03 0]
 slacks balanced
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence sizeup,swap
+
+# Setup repair leaves the delay cells alone, because upsizing them to gain
+# setup took the hold delay away (a lane capture cell went to sg13g2_buf_2
+# and missed hold by 0.09 ns). It removes no buffers, because that move
+# crashed on the extracted parasitics (signal 11 in stitchTrees).
+set delay_cells [lmap inst [$block getInsts] {
+    if {[dict exists $::ladder [[$inst getMaster] getName]] && ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+        || [string match input_delay* [$inst getName]] || [string match *_capture_buffer_* [$inst getName]]} {
+        sta::find_instance [$inst getName]
+    } else continue
+}]
+set_dont_touch $delay_cells
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffer_removal
+unset_dont_touch $delay_cells
 repair_timing -hold -hold_margin 0.03
 incr tuned [balance_delays 0 0.03 0.03 0]
 puts "eco: $tuned delay cells balanced"

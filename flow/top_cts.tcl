@@ -53,9 +53,7 @@ foreach tile {u_tile0 u_tile1 u_tile2} {
     lappend edges [expr {($east + $next) / 2}]
 }
 set zones {}
-set clk_gates {}
 foreach iterm [[$block findNet clk] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { lappend clk_gates [[$iterm getInst] getName] }
     set master [[$iterm getInst] getMaster]
     if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} continue
     set zone 0
@@ -137,101 +135,16 @@ read_sdc $::env(TOP_SDC)
 # ---------------------------------------------------------------------------
 # clk subtree balance
 # ---------------------------------------------------------------------------
-# Every zone, clock gate and tile is brought to the latest of them at the
-# slow corner, counting a tile as its pin arrival plus the middle of its
-# view's clock tree paths, so that the tiles' registers centre on the band's.
 # Each root first gets one buffer, so that the later steps behind it leave
 # the loads of the shared tree unchanged.
-set view [read [set file [open $::env(TILE_SLOW_LIB)]]]
-close $file
-set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-set paths {}
-foreach side {min max} {
-    if {![regexp [string map [list SIDE $side] $pattern] $view -> delay]} { error "top_cts: no ${side}_clock_tree_path in $::env(TILE_SLOW_LIB)" }
-    lappend paths $delay
-}
-set tile_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2 * 1e-9}]
-
-proc slow_arrival {pin} {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times clk slow]} { error "top_cts: no slow clk arrival at [get_full_name $pin]" }
-    return [dict get $times clk slow]
-}
-
-proc registers_below {iterm} {
-    set pins {}
-    set nets [list [$iterm getNet]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            set master [[$load getInst] getMaster]
-            if {[string match sg13g2_buf_* [$master getName]]} {
-                lappend nets [[[$load getInst] findITerm X] getNet]
-            } elseif {![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
-                lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-            }
-        }
-    }
-    return $pins
-}
-
-proc subtree_arrival {subtree} {
-    lassign $subtree root pins
-    if {[llength $pins] == 0} { return [expr {[slow_arrival $root] + $::tile_insertion}] }
-    set step [expr {max(1, [llength $pins] / 60)}]
-    set total 0.0
-    set count 0
-    for {set index 0} {$index < [llength $pins]} {incr index $step} {
-        set total [expr {$total + [slow_arrival [lindex $pins $index]]}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
-
-proc delay_root {root name} {
-    lassign [[sta::sta_to_db_pin $root] getAvgXY] ok x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $root -buffer_name $name -net_name ${name}_net \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 6.0}]]
-}
-
-set subtrees {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[string match clk_zone_* $name]} {
-        dict set subtrees $name [list [get_pins $name/A] [registers_below [$inst findITerm X]]]
-    } elseif {$name in $clk_gates} {
-        dict set subtrees $name [list [get_pins $name/CLK] [registers_below [$inst findITerm GCLK]]]
-    } elseif {$master eq "jet_tile"} {
-        dict set subtrees $name [list [get_pins $name/clk] {}]
-    }
-}
+source flow/clock_balance.tcl
+set subtrees [clock_subtrees]
 set balance_cells 0
 dict for {name subtree} $subtrees {
-    delay_root [lindex $subtree 0] clk_balance
+    delay_root [lindex $subtree 0]
     incr balance_cells
 }
-set target ""
-for {set pass 0} {$pass < 12} {incr pass} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set arrivals [dict map {name subtree} $subtrees { subtree_arrival $subtree }]
-    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
-    set short [dict filter $arrivals script {name time} { expr {$time < $target - 0.04e-9} }]
-    puts [format "top_cts: balance pass %d, %d subtrees short of %.3f ns" $pass [dict size $short] [expr {$target * 1e9}]]
-    if {![dict size $short]} break
-
-    # A step is about 0.1 ns, and 70% of the gap is taken at once
-    dict for {name time} $short {
-        for {set step 0} {$step < max(1, int(0.7 * ($target - $time) / 0.1e-9))} {incr step} {
-            delay_root [lindex [dict get $subtrees $name] 0] clk_balance
-            incr balance_cells
-        }
-    }
-}
+incr balance_cells [balance_clock_subtrees $subtrees [tile_insertion $::env(TILE_SLOW_LIB)] 1]
 detailed_placement
 estimate_parasitics -placement
 
