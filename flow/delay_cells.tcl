@@ -87,22 +87,49 @@ proc balance_delays {split_hold {setup_margin 0.15} {hold_margin 0.08} {estimate
     if {$estimate} { estimate_parasitics -placement }
 
     # One cell at a time, so that two cells on one path do not both take
-    # the same hold miss
+    # the same hold miss. A cell fed by another delay cell that drives only
+    # it is sized together with that one, because one step of either alone
+    # can be too coarse for the window.
+    set done {}
     foreach cell $tuned {
+        if {$cell in $done} continue
         set output [get_pins $cell/X]
         set setup  [get_property $output slack_max]
         set hold   [get_property $output slack_min]
-        lassign [dict get $::ladder [[[$block findInst $cell] getMaster] getName]] slow fast
+        set chain  [list [$block findInst $cell]]
+        set before [sole_driver [[$block findInst $cell] findITerm A]]
+        if {$before ne "NULL"} { set chain [linsert $chain 0 $before] }
+        set slow 0.0
+        set fast 0.0
+        foreach inst $chain {
+            lassign [dict get $::ladder [[$inst getMaster] getName]] cell_slow cell_fast
+            set slow [expr {$slow + $cell_slow}]
+            set fast [expr {$fast + $cell_fast}]
+        }
+        set choices [dict keys $::ladder]
+        if {[llength $chain] == 2} {
+            set choices [concat {*}[lmap first $choices { lmap second $choices { list $first $second } }]]
+        }
         set best ""
         set best_score -1e9
-        dict for {master delays} $::ladder {
-            set score [expr {min($setup + $slow - [lindex $delays 0] - $setup_margin, $hold - $fast + [lindex $delays 1] - $hold_margin)}]
+        foreach choice $choices {
+            set new_slow 0.0
+            set new_fast 0.0
+            foreach master $choice {
+                lassign [dict get $::ladder $master] cell_slow cell_fast
+                set new_slow [expr {$new_slow + $cell_slow}]
+                set new_fast [expr {$new_fast + $cell_fast}]
+            }
+            set score [expr {min($setup + $slow - $new_slow - $setup_margin, $hold - $fast + $new_fast - $hold_margin)}]
             if {$score > $best_score} {
-                set best $master
+                set best $choice
                 set best_score $score
             }
         }
-        replace_cell [sta::find_instance $cell] $best
+        foreach inst $chain master $best {
+            replace_cell [sta::find_instance [$inst getName]] $master
+            lappend done [$inst getName]
+        }
     }
     if {$estimate} { estimate_parasitics -placement }
     return [llength $tuned]

@@ -44,6 +44,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports $test_ports]
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
 proc slacks {label} {
     puts [format "eco: %-8s setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $label \
         [sta::worst_slack -max] [sta::total_negative_slack -max] \
@@ -81,6 +88,39 @@ if {$design eq "jet_finder"} {
     source flow/clock_balance.tcl
     puts "eco: [balance_clock_subtrees [clock_subtrees] [tile_insertion $::env(TILE_SLOW_LIB)] 0] clock balance cells"
     slacks clocked
+}
+
+# Lane repeaters
+# The placer's repeaters between a lane's output mux and its port buffer
+# were moved beside the pin with the launch register, where two in series
+# only add delay to the feedthrough. The one that drives the port buffer
+# goes, which leaves the launch path about 0.05 ns of its output hold.
+if {$design eq "jet_tile"} {
+    set repeaters {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(westward|eastward)_out\[} [$bterm getName]]} continue
+        set chain {}
+        set driver [net_driver [$bterm getNet]]
+        while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            lappend chain $driver
+            set driver [net_driver [[$driver findITerm A] getNet]]
+        }
+        if {[llength $chain] >= 3} { lappend repeaters [[lindex $chain 1] getName] }
+    }
+    # By hand, because remove_buffers stops incremental global routing
+    # (GRT-0703)
+    foreach name $repeaters {
+        set repeater [$block findInst $name]
+        set input  [[$repeater findITerm A] getNet]
+        set output [[$repeater findITerm X] getNet]
+        set loads  [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        foreach iterm $loads { $iterm disconnect }
+        odb::dbInst_destroy $repeater
+        foreach iterm $loads { $iterm connect $input }
+        odb::dbNet_destroy $output
+    }
+    puts "eco: [llength $repeaters] lane repeaters removed"
+    slacks trimmed
 }
 
 # Delay cells at the registers and port buffers first, then sizing for
