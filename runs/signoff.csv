@@ -20,16 +20,16 @@ jet_tile,bench_event_cycles,160
 jet_tile,bench_ring_latency,40
 jet_tile,bench_traffic_end_ns,188327
 jet_tile,bench_traffic_start_ns,178400
-jet_tile,cell_area_um2,576484
+jet_tile,cell_area_um2,583845
 jet_tile,core_area_um2,855725
 jet_tile,die_area_um2,884161
-jet_tile,excepted_endpoints,1600
+jet_tile,excepted_endpoints,1664
 jet_tile,exceptions,14
-jet_tile,hold_slack_ns,-0.023036
-jet_tile,max_delays_ns,226.345
+jet_tile,hold_slack_ns,0.019971
+jet_tile,max_delays_ns,226.54
 jet_tile,period_ns,7.142
-jet_tile,power_mw,13.475
-jet_tile,setup_slack_ns,-0.058732
+jet_tile,power_mw,13.5572
+jet_tile,setup_slack_ns,0.042153
 jet_tile,synth_cells,23184
-jet_tile,timed_endpoints,22984
-jet_tile,wire_length_um,1.37089e+06
+jet_tile,timed_endpoints,23016
+jet_tile,wire_length_um,1.44554e+06
