@@ -205,11 +205,7 @@ $(TOP)/routed.odb: $(TOP)/route.stamp
 
 top-eco: $(TOP)/eco.odb
 $(TOP)/eco.odb: $(TOP)/eco.stamp
-	$(TOP_LATE_ENV) $(TIMER) -o $(TOP)/eco.time flow/eco.sh jet_finder $(TOP) $(TOP)/routed.odb $(TOP)/eco_2.odb
-	@# A third round, because the top's second round still began 0.26 ns short of hold
-	EXTRACT_ODB=$(TOP)/eco_2.odb EXTRACT_SPEF=$(TOP)/eco_3 THREADS=$(THREADS) $(OPENROAD) -log $(TOP)/extract_3.log flow/extract.tcl
-	$(TOP_LATE_ENV) ECO_DESIGN=jet_finder ECO_BUILD_DIR=$(TOP) ECO_IN_ODB=$(TOP)/eco_2.odb ECO_SPEF=$(TOP)/eco_3 \
-	    ECO_OUT_ODB=$(TOP)/eco.odb $(TIMER) -a -o $(TOP)/eco.time $(OPENROAD) -log $(TOP)/eco_3.log flow/eco.tcl
+	$(TOP_LATE_ENV) $(TIMER) -o $(TOP)/eco.time flow/eco.sh jet_finder $(TOP) $(TOP)/routed.odb $(TOP)/eco.odb
 
 top-finish: $(TOP)/final.odb
 $(TOP)/final.odb $(TOP)/final.gds &: $(TOP)/finish.stamp
