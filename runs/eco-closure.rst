@@ -156,3 +156,100 @@ against those of run ``tile-full-signoff``.
 
 The scan flush of ``make scan-tile`` passed on the final netlist, with every chain of 1,353 or 1,354 flops
 clean under all four patterns.
+
+4 Top level
+===========
+
+The top was built on the signed-off tile. Its ECO read as follows in the flow's own timing, where each round's
+end figure leaves the nets that it made without parasitics, so the next round's start is the one that counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Round
+     - Clock balance cells
+     - Setup at start / end (ns)
+     - Hold at start / end (ns)
+   * - 1
+     - 209
+     - -0.276 / +0.030
+     - -0.190 / +0.030
+   * - 2
+     - 65
+     - -0.322 / +0.032
+     - -0.337 / +0.030
+   * - after 2, extracted
+     -
+     - -0.109
+     - -0.010 (slow), +0.002 (fast)
+
+The sign-off run gave SIGNOFF FAIL. The tool's lines for the failed checks were:
+
+.. code-block:: text
+
+   OPEN  electrical   fail slew/func/slow_1p08V_125C: 10 pins over; worst u_jet_fifo.u_high_half.u_macro/A_ADDR[2]
+                      1.091 ns (at most 0.5952)
+                      fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_3_5_0_clk_zone_net_224456/X 9 (at most 8)
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.10943 ns ... u_jet_sort.sort1_records[145]$_DFF_P_/Q to
+                      u_jet_sort.sort2_records[74]$_DFF_P_/D; 23 of 12988 endpoints miss, by 1.155 ns in all
+                      fail hold/func/slow_1p08V_125C: -0.010175 ns ... request_data[0]$_DFFE_PP_/Q to access_data[0]$_DFFE_PN_/D
+   FAIL  clocks       fail slew/func/typ_1p20V_25C: 221.98 ps (at most 150), u_jet_sort.capture_records[162]$_DFF_P_/CLK;
+                      8 of 5869 pins over
+   FAIL  constrained  fail pending/endpoints/*: nothing fails under the pending row jet_finder:constrained:endpoints/*:
+                      remove the row
+
+The ``levels`` failure is the stale row of the tile's slack, which the tile's pass closed, and the
+``constrained`` failure is the stale row of the lane arc that section 2.5 restored, and the row was removed.
+The SRAM address slews come from the delay cell sizing, which put ``sg13g2_dlygate4sd3_1`` hold cells between the
+SRAM input buffers and the pins, so the hold delay at an SRAM pin must go ahead of its input buffer. The fanout
+miss comes from two SRAM clock buffers hung on a zone net that already had seven loads. The clock slew misses and
+the sort's setup miss were not yet traced to their cause.
+
+The figures of the top against route 2 of run ``top-first-signoff`` are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - top-first-signoff, route 2
+     - eco-closure
+   * - Setup WNS, func, slow / typ / fast
+     - -0.493 / +1.758 / +2.470 ns
+     - -0.109 / +1.550 / +2.343 ns
+   * - Hold WNS, func, slow / typ / fast
+     - +0.050 / +0.013 / -0.017 ns
+     - -0.010 / +0.010 / +0.002 ns
+   * - Flat clk spread, slow / fast
+     - 1.012 / 0.463 ns
+     - 0.627 / 0.240 ns
+   * - Band's own clk spread, slow
+     - 0.87 ns
+     - 0.371 ns
+   * - Worst neighbour and wrap path, setup (slow) / hold (fast)
+     - +2.83 / +0.32 ns
+     - +2.480 / +0.341 ns
+   * - Static IR drop
+     - 0.18%
+     - 0.30% (3.55 mV on VDD)
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+   * - Band utilization routed
+     - 62.2%
+     - 65.1%
+
+The project's checks on the final databases passed: the scan flush of all 20 chains with the reset distribution
+held at 0 (``make scan-top``), pin offsets (0 for all 576 pairs) and the layout checks (channels 20.16 um, empty
+keep-out, layers within limits). Flat timing failed only on the clock spread and the design paths above.
+
+A third ECO round was tried outside the flow on the top's final database (4 threads), to see whether it closes
+the top. It met hold (+0.041 ns slow, +0.012 ns fast) but left setup at -0.180 ns on the same sort path, so
+more rounds alone do not close the top, and the sort's clock subtrees are the next thing to read.
+
+5 Not run or not checked
+========================
+
+``make signoff`` was not run end to end. The fast corner was not used in the top's clock balance, which reads the
+slow corner only. The typical-corner clock slew check was not run on the flow side before sign-off.

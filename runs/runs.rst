@@ -104,10 +104,28 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 818,550 (own cells)
+   * - eco-closure
+     - jet_tile
+     - sign-off
+     - +0.042
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 583,845
+   * - eco-closure
+     - jet_finder
+     - sign-off
+     - -0.109
+     - -1.155
+     - -0.010 (slow)
+     - 0
+     - 0
+     - 856,995 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. The run records
 of ``trial-netlist``, ``tile-first-route``, the tile's sign-off runs (``tile-signoff.rst``) and the top's first
-routes (``top-first-signoff.rst``) are in this folder. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed
+routes (``top-first-signoff.rst``) and of the closure with the ECO stage (``eco-closure.rst``) are in this folder. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed
 databases of run ``trial-netlist``. The pictures ``jet_tile_final.png`` and ``jet_finder_final.png`` show the
-routed tile of run ``tile-full-signoff`` and route 2 of the top, reduced by ``make pictures``.
+routed tile and top of run ``eco-closure``, reduced by ``make pictures``.

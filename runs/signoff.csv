@@ -3,19 +3,19 @@ jet_finder,bench_event_cycles,160
 jet_finder,bench_ring_latency,40
 jet_finder,bench_traffic_end_ns,188327
 jet_finder,bench_traffic_start_ns,178400
-jet_finder,cell_area_um2,818550
+jet_finder,cell_area_um2,856996
 jet_finder,core_area_um2,5.67607e+06
 jet_finder,die_area_um2,5.79559e+06
-jet_finder,excepted_endpoints,896
+jet_finder,excepted_endpoints,888
 jet_finder,exceptions,10
-jet_finder,hold_slack_ns,-0.016812
+jet_finder,hold_slack_ns,-0.010175
 jet_finder,max_delays_ns,71.426
 jet_finder,period_ns,7.142
-jet_finder,power_mw,105.477
-jet_finder,setup_slack_ns,-0.492747
+jet_finder,power_mw,103.622
+jet_finder,setup_slack_ns,-0.109428
 jet_finder,synth_cells,44738
-jet_finder,timed_endpoints,27072
-jet_finder,wire_length_um,3.29849e+06
+jet_finder,timed_endpoints,27074
+jet_finder,wire_length_um,3.30003e+06
 jet_tile,bench_event_cycles,160
 jet_tile,bench_ring_latency,40
 jet_tile,bench_traffic_end_ns,188327
