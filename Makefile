@@ -92,10 +92,10 @@ $(TILE)/cts.stamp: $(TILE)/scan.odb FORCE
 	@flow/stamp.sh $@ $< flow/tile_cts.tcl flow/delay_cells.tcl constraints/jet_tile.func.sdc
 
 $(TILE)/route.stamp: $(TILE)/cts.odb FORCE
-	@flow/stamp.sh $@ $< flow/tile_route.tcl constraints/jet_tile.func.sdc
+	@flow/stamp.sh $@ $< flow/tile_route.tcl flow/detail_route.tcl constraints/jet_tile.func.sdc
 
 $(TILE)/eco.stamp: $(TILE)/routed.odb FORCE
-	@flow/stamp.sh $@ $< flow/eco.sh flow/extract.tcl flow/eco.tcl flow/delay_cells.tcl flow/scale_spef.py \
+	@flow/stamp.sh $@ $< flow/eco.sh flow/extract.tcl flow/eco.tcl flow/detail_route.tcl flow/delay_cells.tcl flow/scale_spef.py \
 	    constraints/jet_tile.func.sdc
 
 $(TILE)/finish.stamp: $(TILE)/eco.odb FORCE
@@ -182,10 +182,10 @@ $(TOP)/cts.stamp: $(TOP)/scan.odb $(TILE)/views/jet_tile_fast.lib FORCE
 	    constraints/jet_finder.func.sdc
 
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@flow/stamp.sh $@ $< flow/top_route.tcl constraints/jet_finder.func.sdc
+	@flow/stamp.sh $@ $< flow/top_route.tcl flow/detail_route.tcl constraints/jet_finder.func.sdc
 
 $(TOP)/eco.stamp: $(TOP)/routed.odb $(TILE)/views/jet_tile_fast.lib FORCE
-	@flow/stamp.sh $@ $< $(TILE)/views/jet_tile_slow.lib $(TILE)/views/jet_tile_fast.lib flow/eco.sh flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl \
+	@flow/stamp.sh $@ $< $(TILE)/views/jet_tile_slow.lib $(TILE)/views/jet_tile_fast.lib flow/eco.sh flow/extract.tcl flow/eco.tcl flow/detail_route.tcl flow/clock_balance.tcl \
 	    flow/delay_cells.tcl flow/scale_spef.py constraints/jet_finder.func.sdc
 
 $(TOP)/finish.stamp: $(TOP)/eco.odb $(TILE)/final.gds FORCE

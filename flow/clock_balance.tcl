@@ -58,15 +58,26 @@ proc subtree_arrival {subtree insertion} {
     return [expr {$total / $count}]
 }
 
+# A tile's clk pin carries 0.14 pF. Driven by sg13g2_buf_2 it saw 0.45 ns of
+# slew at the slow corner (run eco-closure), which the tile's view, timed
+# from an ideal edge, does not see, and flat timing put the tiles'
+# registers 0.15 ns later than the balance counted. A tile pin is driven by
+# sg13g2_buf_8.
 proc delay_root {root} {
-    lassign [[sta::sta_to_db_pin $root] getAvgXY] ok x y
+    set pin [sta::sta_to_db_pin $root]
+    lassign [$pin getAvgXY] ok x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $root -buffer_name clk_balance -net_name clk_balance_net \
+    set cell [expr {[[[$pin getInst] getMaster] isBlock] ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $cell -load_pins $root -buffer_name clk_balance -net_name clk_balance_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 6.0}]]
 }
 
-# Zones, clk gates and tiles, each as its root pin and its registers
+# Zones, clk gates and tiles, each as its root pin and its registers. The
+# clock arrivals are brought up to date first: without that, the gates had
+# no arrival yet at the clock tree stage, were left out of its balance and
+# sat 1.3 to 1.7 ns early until the ECO stage (run eco-closure).
 proc clock_subtrees {} {
+    sta::worst_slack_cmd max
     set subtrees {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]

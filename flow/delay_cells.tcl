@@ -25,9 +25,24 @@ proc sole_driver {iterm} {
     return NULL
 }
 
-# A register's data pin, or for an output port the input of its port buffer
+# A register's data pin, for an SRAM pin the input of the buffer that drives
+# it, or for an output port the input of its port buffer. A delay cell
+# between an SRAM pin and its buffer drove the pin at 1.09 ns of slew
+# against 0.595 ns (run eco-closure), so it goes before the buffer.
 proc endpoint_load {pin} {
-    if {![get_property $pin is_port]} { return [sta::sta_to_db_pin $pin] }
+    if {![get_property $pin is_port]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {[[[$iterm getInst] getMaster] isBlock] && $net ne "NULL" && [llength [$net getITerms]] == 2} {
+            foreach other [$net getITerms] {
+                set master [[[$other getInst] getMaster] getName]
+                if {[$other isOutputSignal] && [string match sg13g2_buf_* $master] && ![dict exists $::ladder $master]} {
+                    return [[$other getInst] findITerm A]
+                }
+            }
+        }
+        return $iterm
+    }
     set net [[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet]
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -64,6 +79,7 @@ proc balance_delays {split_hold {setup_margin 0.15} {hold_margin 0.08} {estimate
         set full [expr {$inst ne "NULL" && [[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1"}]
         if {($inst eq "NULL" || $full) && $split_hold && $sides eq "min"} {
             set location [[$iterm getInst] getLocation]
+            if {[[[$iterm getInst] getMaster] isBlock]} { set location [lrange [$iterm getAvgXY] 1 2] }
             # A net held by dont_touch takes no cell, and hold repair is
             # left to mend that register
             if {[catch {insert_buffer -buffer_cell sg13g2_buf_1 \

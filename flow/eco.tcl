@@ -128,9 +128,20 @@ if {$design eq "jet_tile"} {
 # are the routed parasitics. repair_design is left out, because with the
 # parasitics read from a file it falls back on wire load models (EST-0027)
 # and rebuffered the reset tree 0.2 ns slower.
+# At the top, the margins cover what the second round lost to the routes
+# of its own changes, which it times without parasitics: it repaired to
+# +0.032 ns of setup and sign-off read -0.109 ns, and hold went from
+# +0.030 to -0.010 ns (run eco-closure).
+if {$design eq "jet_finder"} {
+    set setup_margin 0.15
+    set hold_margin  0.06
+} else {
+    set setup_margin 0.03
+    set hold_margin  0.03
+}
 source flow/delay_cells.tcl
-set tuned [balance_delays 1 0.03 0.03 0]
-incr tuned [balance_delays 0 0.03 0.03 0]
+set tuned [balance_delays 1 0.03 $hold_margin 0]
+incr tuned [balance_delays 0 0.03 $hold_margin 0]
 slacks balanced
 
 # Setup repair leaves the delay cells alone, because upsizing them to gain
@@ -144,10 +155,10 @@ set delay_cells [lmap inst [$block getInsts] {
     } else continue
 }]
 set_dont_touch $delay_cells
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 unset_dont_touch $delay_cells
-repair_timing -hold -hold_margin 0.03
-incr tuned [balance_delays 0 0.03 0.03 0]
+repair_timing -hold -hold_margin $hold_margin
+incr tuned [balance_delays 0 0.03 $hold_margin 0]
 puts "eco: $tuned delay cells balanced"
 slacks repaired
 
@@ -187,13 +198,7 @@ global_route -end_incremental
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-    incr rounds
-}
-check_antennas -report_file $build/eco_antennas.rpt
+source flow/detail_route.tcl
+detail_route $build/eco_drc.rpt $build/eco_antennas.rpt
 
 write_db $::env(ECO_OUT_ODB)

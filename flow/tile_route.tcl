@@ -69,15 +69,7 @@ check_antennas
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-detailed_route -output_drc $build/route_drc.rpt -verbose 1
-
-# Antennas that detailed routing leaves get diodes and another pass
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route -output_drc $build/route_drc.rpt -verbose 1
-    incr rounds
-}
-check_antennas -report_file $build/route_antennas.rpt
+source flow/detail_route.tcl
+detail_route $build/route_drc.rpt $build/route_antennas.rpt
 
 write_db $build/routed.odb

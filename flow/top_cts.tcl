@@ -101,8 +101,52 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $output
 }
 
+# Far registers
+# The builder left registers of the scattered sort capture tree up to
+# 411 um from their leaf buffer, and the longest leaf wire reached 222 ps
+# of clock slew at the typical corner against 150 ps (run eco-closure).
+# Registers more than 120 um from their leaf buffer get a buffer of their
+# own group, placed among them.
+set far_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_(leaf_[0-9]+|[0-9]+_[0-9]+_[0-9]+)_} [$inst getName]]} continue
+    lassign [$inst getLocation] dx dy
+    set far {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [string match sg13g2_buf_* [$master getName]]
+            || [$master getName] eq "sg13g2_slgcp_1"} continue
+        lassign [[$iterm getInst] getLocation] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) > 120 * $dbu} { lappend far $iterm }
+    }
+    while {[llength $far]} {
+        lassign [[[lindex $far 0] getInst] getLocation] gx gy
+        set group {}
+        set rest {}
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] lx ly
+            if {abs($lx - $gx) + abs($ly - $gy) <= 60 * $dbu} { lappend group $iterm } else { lappend rest $iterm }
+        }
+        set far $rest
+        set x 0.0
+        set y 0.0
+        set loads {}
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] lx ly
+            set x [expr {$x + $lx / double([llength $group])}]
+            set y [expr {$y + $ly / double([llength $group])}]
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name clk_far -net_name clk_far_net \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        incr far_buffers
+    }
+}
+puts "top_cts: $far_buffers buffers for far registers"
+
 # SRAMs back on, each through a buffer of its own driven from the net above
-# the nearest register leaf
+# the nearest register leaf whose net has room for one more load within
+# the fanout limit of 8. Two SRAMs on one such net made 9 (run eco-closure).
 set leaves {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_*clk_zone_net_* [$inst getName]]} { lappend leaves $inst }
@@ -112,12 +156,14 @@ dict for {sram pins} $srams {
     set nearest ""
     set best 1e12
     foreach leaf $leaves {
+        set loads [expr {[llength [[[$leaf findITerm A] getNet] getITerms]] - 1}]
         lassign [$leaf getLocation] lx ly
-        if {abs($lx - $px) + abs($ly - $py) < $best} {
+        if {$loads < 8 && abs($lx - $px) + abs($ly - $py) < $best} {
             set nearest $leaf
             set best [expr {abs($lx - $px) + abs($ly - $py)}]
         }
     }
+    if {$nearest eq ""} { error "top_cts: no clk net with room for [$sram getName]" }
     set loads {}
     foreach iterm $pins {
         $iterm connect [[$nearest findITerm A] getNet]

@@ -97,15 +97,7 @@ check_antennas
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-detailed_route -output_drc $::env(TOP_REPORT_DIR)/route_drc.rpt -verbose 1
-
-# Antennas that detailed routing leaves get diodes and another pass
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route -output_drc $::env(TOP_REPORT_DIR)/route_drc.rpt -verbose 1
-    incr rounds
-}
-check_antennas -report_file $::env(TOP_REPORT_DIR)/route_antennas.rpt
+source flow/detail_route.tcl
+detail_route $::env(TOP_REPORT_DIR)/route_drc.rpt $::env(TOP_REPORT_DIR)/route_antennas.rpt
 
 write_db $::env(TOP_ROUTED_ODB)
