@@ -162,6 +162,53 @@ incr tuned [balance_delays 0 0.03 $hold_margin 0]
 puts "eco: $tuned delay cells balanced"
 slacks repaired
 
+# Top only: slow wires and bare ports
+# A net that the router took around an obstacle can carry several times the
+# capacitance that setup repair counts for it, and repair left it alone: an
+# sg13g2_o21ai_1 in the sort drove 103 fF at 1.55 ns of slew, 1.29 ns of the
+# path that missed setup by 0.072 ns (run cts-balance). Each signal driver
+# with more than 0.8 ns of slew at the slow corner gets a buffer beside it,
+# which takes the wire. Input ports that the scan chains stitched straight
+# to a register get the port buffer that sign-off asks for (scan_in[16] and
+# scan_in[17] in the same run).
+if {$design eq "jet_finder"} {
+    set slow_wires {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {[get_property $pin is_clock]} continue
+        if {[get_property $pin slew_max] > 0.8 && [get_property $pin slack_max] < 0.3} { lappend slow_wires [list $net $driver] }
+    }
+    foreach item $slow_wires {
+        lassign $item net driver
+        lassign [$driver getAvgXY] ok x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name slow_wire -net_name slow_wire_net \
+            -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    }
+    puts "eco: [llength $slow_wires] slow wires buffered"
+    set bare 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^sg13g2_(buf_|dlygate|antenna)} $master]} { set logic 1 }
+        }
+        if {!$logic} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set dbu [expr {double([$block getDbUnitsPerMicron])}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer_net \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+        incr bare
+    }
+    puts "eco: $bare input ports buffered"
+}
+
 # Only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
