@@ -122,10 +122,28 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 856,995 (own cells)
+   * - cts-balance (commit 6036eec)
+     - jet_finder
+     - sign-off
+     - -0.072
+     - -0.709
+     - +0.046
+     - 0
+     - 0
+     - 842,830 (own cells)
+   * - cts-balance (commit fcde13a)
+     - jet_finder
+     - finish (project's timing)
+     - +0.141
+     - 0
+     - +0.044
+     - 0
+     - not finished at landing
+     - not measured
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. The run records
 of ``trial-netlist``, ``tile-first-route``, the tile's sign-off runs (``tile-signoff.rst``) and the top's first
-routes (``top-first-signoff.rst``) and of the closure with the ECO stage (``eco-closure.rst``) are in this folder. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed
+routes (``top-first-signoff.rst``) and of the closure with the ECO stage (``eco-closure.rst``) and of the top closure with the clock gates in the balance (``cts-balance.rst``) are in this folder. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed
 databases of run ``trial-netlist``. The pictures ``jet_tile_final.png`` and ``jet_finder_final.png`` show the
-routed tile and top of run ``eco-closure``, reduced by ``make pictures``.
+routed tile and top of run ``cts-balance`` (top of commit ``fcde13a``), reduced by ``make pictures``.
