@@ -270,8 +270,45 @@ The outcomes where requests meet are given in the following table.
 
 The calibration reads table t = 2k + s for a raw jet of tile k (phi div 16) in raw jet slot s. The slot is 0 for
 lanes 0 and 1 of a four-column group (phi mod 4 below 2) and 1 for lanes 2 and 3. The entry address is 8 x folded
-ring + energy bin, where the folded ring is 19 - eta for eta below 20 and eta - 20 otherwise, and the energy bin is
-the bit position of the leading one of the raw ET minus 5, clamped to 0 to 7 (a raw ET of 0 uses bin 0).
+ring + energy bin, where the folded ring is 19 - eta for eta below 20 and eta - 20 otherwise. The energy bin is the
+bit position of the leading one of the raw ET minus 5, clamped to 0 to 7, with bit positions counted from 0 at the
+least significant bit. A raw ET of 0 uses bin 0. The raw ET range of each bin is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Energy bin
+     - Leading one at bit
+     - Raw ET
+   * - 0
+     - 5 or below
+     - 0 to 63
+   * - 1
+     - 6
+     - 64 to 127
+   * - 2
+     - 7
+     - 128 to 255
+   * - 3
+     - 8
+     - 256 to 511
+   * - 4
+     - 9
+     - 512 to 1,023
+   * - 5
+     - 10
+     - 1,024 to 2,047
+   * - 6
+     - 11
+     - 2,048 to 4,095
+   * - 7
+     - never
+     - none
+
+A raw ET has 12 bits, so bin 7 is never addressed and the entries 8 x folded ring + 7 are never read. Note that a
+raw ET of 32 to 63 uses bin 0, so a table written with bit positions counted from 1 sits one bin off from a raw ET
+of 32 up.
 
 6 Resets
 ========

@@ -254,6 +254,61 @@ def drains_case():
             return events, random_tables(rng, False)
 
 
+# ---------------------------------------------------------------------------
+# Energy bins
+# ---------------------------------------------------------------------------
+
+# Raw ET on both sides of every bin edge, counted from 0 or from 1, and a
+# window of 9 x 511 that saturates to 4095
+BIN_EDGES = (31, 32, 63, 64, 127, 128, 255, 256, 511, 512, 1023, 1024, 2047, 2048, 4095)
+BIN_RAWS = tuple((raw, raw) for raw in BIN_EDGES) + ((9 * model.TOWER_MAX, model.RAW_MAX),)
+
+
+def bin_factor(table, address):
+    # Bins of one row step through a permutation 768 apart, so any other bin of
+    # the row gives a different calibrated ET from a raw ET of 6 up.
+    row, energy = divmod(address, 8)
+    return 0x0800 + 0x0300 * ((3 * energy + row + table) % 8) + 0x10 * row + 4 * table
+
+
+def place_window(event, eta, phi, window):
+    # Towers of ring eta from phi-4 eastwards, so the window at (eta+4, phi) is
+    # the only jet and holds them all
+    column = phi - 4
+    while window > 0:
+        value = min(model.TOWER_MAX, window)
+        place(event, eta, column, value)
+        window -= value
+        column += 1
+
+
+def bins_case():
+    # Each tile carries the sixteen raw ETs once in each raw jet slot, four
+    # tower rows an event at eta offsets that vary the folded ring.
+    events = [empty_event() for _ in range(8)]
+    wanted = set()
+    for tile in range(4):
+        jets = [(slot, window, raw) for slot in range(2) for window, raw in BIN_RAWS]
+        for position, (slot, window, raw) in enumerate(jets):
+            event_number, row = divmod(position, 4)
+            tower_eta = event_number % 3 + 11 * row
+            phi = 16 * tile + 5 + slot
+            place_window(events[event_number], tower_eta, phi, window)
+            wanted.add((event_number, tower_eta + 4, phi, raw))
+
+    tables = [[bin_factor(t, a) for a in range(256)] for t in range(8)]
+
+    # The case must hold exactly these jets, and a neighbouring bin must change every result
+    raw_jets, _, _ = model.run(events, tables)
+    assert set((e, eta, phi, raw) for e, eta, phi, raw, _, _, _ in raw_jets) == wanted
+    assert len(raw_jets) == len(wanted) == 128
+    for _, _, _, raw, table, address, et in raw_jets:
+        for other in (address - 1, address + 1):
+            if other // 8 == address // 8:
+                assert model.calibrate(raw, tables[table][other]) != et
+    return events, tables
+
+
 CASES = (
     ("workload", workload_case, 0),
     ("random", random_case, 0),
@@ -261,6 +316,7 @@ CASES = (
     ("dense", dense_case, 1),
     ("r1", r1_case, 0),
     ("drains", drains_case, 0),
+    ("bins", bins_case, 0),
 )
 
 

@@ -36,6 +36,14 @@ module jet_tile #(
     output wire [47:0]          westward_out
 );
 
+    // Every width below is for four lanes. An undefined module stops
+    // elaboration in every tool, where Verilator treats $error as a warning.
+    generate
+        if (LANES != 4) begin : lanes_check
+            jet_tile_supports_only_four_lanes unsupported_lanes ();
+        end
+    endgenerate
+
     // Chains are stitched by the flow
     assign scan_out = 4'b0000;
 

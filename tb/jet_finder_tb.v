@@ -1371,6 +1371,25 @@ module jet_finder_tb;
                 expect_slverr(k, response);
             end
             check_counters(1);
+            run_bins;
+        end
+    endtask
+
+    // Case bins after a core reset, with its own tables: every bin of a row
+    // has its own factor, and jets sit on both sides of every bin edge
+    task run_bins;
+        begin
+            case_name = "bins";
+            load_case;
+            rst_n = 1'b0;
+            cycles(8);
+            rst_n = 1'b1;
+            cycles(8);
+            register_expect(STATUS, 0);
+            load_tables(160);
+            start_stream(1, 1'b0);
+            wait_stream_end;
+            check_counters(1);
         end
     endtask
 
