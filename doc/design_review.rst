@@ -10,9 +10,11 @@ Comal-JF jet finder: design review record
 ==========
 
 The plan was reviewed before design work by reviewers who had only the statement of work and the plan, and a
-second reading of the plan added cases C1 to C4. Each finding below gives the failing case, its severity, the fix
-that the specification now carries and the test or run that covers it. Runs named ``test=...`` are runs of the
-top-level testbench, and their results are in the run table under ``runs/``.
+second reading of the plan added cases C1 to C5. The design as landed after its first full pass through routing,
+at commit ``772c52b``, was then reviewed in the same way, which added findings O1 and O2. Each finding below gives
+the failing case, its severity, the fix that the specification now carries and the test or run that covers it.
+Runs named ``test=...`` are runs of the top-level testbench, and their results are in the run table under
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +111,36 @@ top-level testbench, and their results are in the run table under ``runs/``.
      - Specified: a table write answered with SLVERR may or may not have taken effect; software writes the entry
        again after the core reset (interface, section 4).
      - ``test=reset_core`` (read-back after such a write accepts the old or the new value, nothing else)
+   * - C5
+     - The energy bin counts the leading-one position from 0, so a 12-bit raw ET reaches bin 6 at most and the
+       clamp at 7 never acts. A calibration writer that counts from 1 loads every table one bin off from raw ET 32
+       up.
+     - medium
+     - The interface specification states the counting, gives the raw ET range of each bin and says that bin 7 is
+       never read (interface, section 5).
+     - ``test=edges``, case ``bins``: a different factor in every bin of every table row, and jets at raw ET 31
+       and 32, 63 and 64, and so on to 2,047 and 2,048, at 4,095 and at a window saturated to 4,095, in both slots
+       of every tile
+   * - O1
+     - The top's own cells came to about 37,900 against the 18,000 estimated, so the band needs 484 um at 53%.
+       With the tile at 970.56 x 910.98 um the die was 4,003.20 x 1,447.74 um (run ``cts-balance``), which is
+       2.77:1, and the chip's slot for a block of about 3:1 does not take it.
+     - high
+     - Planned sizes corrected to 18,000 cells a tile and 38,000 of the top's own. The tile is reshaped at the same
+       58% to a core aspect of 1.17 (1,017.12 x 869.40 um), which gives a die of 4,189.44 x 1,387.26 um (3.02:1)
+       within the die area limit. The floorplan script also stops on a die aspect ratio outside 2.9 to 3.1
+       (specification, section 8).
+     - The sign-off goals ``die_area_um2`` (top at most 5,900,000 um2, tile at most 900,000 um2) and
+       ``die_aspect_ratio`` (2.9 to 3.1), and the floorplan script's aspect stop, seen to fail on the 2.77:1 die
+   * - O2
+     - At the slow corner each tile's own clk spread was 0.507 ns, the band's 0.509 ns and the flat spread over both
+       levels 0.592 ns against the 0.6 ns limit (run ``cts-balance``). The flat spread is never smaller than either
+       level's own, so a fix of the tile tree alone leaves it above 0.5 ns, and any change to either level, the
+       reshape of O1 among them, can take it over 0.6 ns.
+     - medium
+     - The specification derives the flat spread from each level's spread and the offset of the level means and
+       shares it out: 0.20 ns for each level's own spread and 0.10 ns for the range of the means, 0.3 ns as the aim
+       and at most 0.5 ns flat at the slow corner. The tile's clock-gate subtrees are balanced to one mean arrival,
+       and the register leaves of both levels are buffered to their level's target (specification, section 10).
+     - ``make flat-timing``: the band's, each tile's and the flat spread at both corners against their shares,
+       failing above 0.5 ns at the slow corner

@@ -409,26 +409,72 @@ to the east). In the window cycle it carries the edge column's three windows, W(
 [31:16] and W(c-1) in [47:32] (column 0 to the west, column 15 to the east), already zeroed where the neighbouring
 ring lies outside the centre's event. In the halo cycle bits [47:36] are 0.
 
+7.3 Lanes
+---------
+
+The tile parameter ``LANES`` sets the number of columns that a tile takes in one cycle. Only 4 is supported, and any
+other value stops the elaboration of ``jet_tile`` in Yosys, Verilator and Icarus. The tile is written for four
+columns a cycle and a slot of four cycles (section 4.2). Its strip sums take groups of four towers, the local maximum
+keeps lanes 0 and 3 for the neighbouring groups, and the exchange word carries four halo towers. The top has no
+``LANES`` parameter, and its feeders deliver four towers a cycle to each tile. Three lanes cannot divide the 16
+columns of a sector.
+
+The statement of work accepts 2 to 4 lanes and the architecture plan 2 or 4 (section 12). Two lanes would need an
+8-cycle slot, an event of 320 cycles, their own stage table and the slot assignment by even and odd groups. None of
+this is built, so the two-lane rules are neither implemented nor tested.
+
 8 Floorplan
 ===========
 
 8.1 Tile
 --------
 
-The tile outline follows from its cell area at 58% utilization with an aspect near the plan's 920 x 860 um. After
-scan replacement the tile holds 504,000 um2 of cells, which gives the sizes in the following table (run
-``trial-netlist`` in the run table).
+The tile outline follows from its cell area at 58% utilization and a core aspect (width over height) of 1.17, which
+is chosen so that the top of section 8.2 comes to 3:1. The core is sized in whole rows of 3.78 um and whole sites of
+0.48 um, and a margin of 16 sites at the west and east edges and 2 rows at the north and south edges holds the pins.
+The sizes are derived in the following table from the cell area after scan replacement, which the floorplan log of
+run ``outline-3to1`` gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 26 48 26
 
    * - Item
+     - Derivation
      - Value
+   * - Cell area A
+     - after scan replacement
+     - 496,414 um2
+   * - Core area
+     - A / 0.58
+     - 855,886 um2
+   * - Rows
+     - round(sqrt(855,886 / 1.17) / 3.78) = round(226.27)
+     - 226, 854.28 um
+   * - Sites
+     - round(855,886 / (226 x 3.78) / 0.48) = round(2,087.25)
+     - 2,087, 1,001.76 um
+   * - Core aspect
+     - 1,001.76 / 854.28
+     - 1.173
    * - Die
-     - 970.56 x 910.98 um
-   * - Utilization at floorplan, cell area over core
+     - 1,001.76 + 2 x 16 x 0.48 wide, 854.28 + 2 x 2 x 3.78 high
+     - 1,017.12 x 869.40 um
+   * - Die area
+     - 1,017.12 x 869.40
+     - 884,284 um2 (limit 900,000 um2)
+   * - Utilization at floorplan
+     - A over the core's 855,784 um2
      - 58.0%
+
+The tile's pins are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - Placement
    * - West and east pins
      - Metal3, every west pin at the y of its east partner
    * - South pins
@@ -442,25 +488,74 @@ scan replacement the tile holds 504,000 um2 of cells, which gives the sizes in t
 The four tiles sit in a row along the north edge in phi order, all in R0, with channels of 20.16 um. Because every
 tile is the same master in the same orientation, a west pin of one tile and the east pin of its neighbour lie at
 exactly the same y, and each neighbour and wrap net crosses its channel as a straight wire with no cell. The die
-width follows from the tile row. The band below the tiles holds the top's own cells, the eight tables and the FIFO,
-and its height follows from the top's cell area at 53% over the band less the SRAMs, their 10 um halos and the
-keep-out. The resulting figures are given in the following table.
+width follows from the tile row. The band below the tiles holds the top's own cells, the eight tables and the FIFO.
+Its height follows from the top's cell area at 53% over the band, plus the rows lost to the SRAMs with their 10 um
+halos, to the keep-out and to the strip under the tiles, each rounded out to whole rows. Widths are rounded to the
+site grid, so the 30 um tile margin is 30.24 um, and the 10 um core margin is 10.08 um across and 11.34 um (3 rows)
+up. The sizes are derived in the following table from the top's cell area after scan replacement (floorplan of run
+``outline-3to1``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 26 48 26
 
    * - Item
+     - Derivation
      - Value
-   * - Die
-     - 4003.20 x 1447.74 um (2.77:1)
-   * - Band
-     - 483.84 um high, 128 rows
-   * - Band utilization at floorplan, cell area over the band's rows
-     - 52.7%
+   * - Die width W
+     - 2 x 30.24 + 4 x 1,017.12 + 3 x 20.16
+     - 4,189.44 um
+   * - Core width
+     - W - 2 x 10.08
+     - 4,169.28 um
+   * - Cell area B
+     - after scan replacement
+     - 696,158 um2
+   * - Row area for the cells
+     - B / 0.53
+     - 1,313,506 um2
+   * - Strip under the tiles
+     - 3 rows (the tiles' 10 um halo) over the core width
+     - 47,280 um2
+   * - Tables
+     - 38 rows (118.78 um, two halos and one row) over the core width less the four 503.52 um stretches between
+       each tile's two tables
+     - 309,573 um2
+   * - FIFO pair
+     - 39 rows (136.97 um and one halo) over 2 x 702.83 + 40 + 10 um
+     - 214,593 um2
    * - Keep-out
-     - x = W/2 - 500 to W/2 - 300 um, y = 30 to 230 um: no rows, a placement blockage, and routing blockages on
-       Metal1 to Metal4
+     - 54 rows (200 um and one row) over 200 um
+     - 40,824 um2
+   * - Band
+     - (1,313,506 + 612,270) / (4,169.28 x 3.78) = 122.19, rounded up
+     - 123 rows, 464.94 um
+   * - Die height H
+     - 11.34 + 464.94 + 869.40 + 30.24 + 11.34 (band top at 476.28)
+     - 1,387.26 um
+   * - Aspect
+     - W / H
+     - 3.020 (2.9 to 3.1)
+   * - Die area
+     - W x H
+     - 5,811,843 um2 (limit 5,900,000 um2)
+   * - Band utilization at floorplan
+     - B over the band's rows after the cuts, 1,325,514 um2
+     - 52.5%
+
+The placement of the macros, the keep-out and the pins is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Placement
+   * - Keep-out
+     - x = W/2 - 500 to W/2 - 300 um (1,594.72 to 1,794.72 um), y = 30 to 230 um: no rows, a placement blockage,
+       and routing blockages on Metal1 to Metal4
+   * - Channel pin pairs
+     - 192 in each of the three channels, every pair at equal y
    * - Tables
      - along the band's north side, two under each tile near its ends, pins facing south
    * - FIFO SRAMs
@@ -472,9 +567,17 @@ keep-out. The resulting figures are given in the following table.
    * - AXI4-Lite, clocks, resets and scan pins
      - south edge, east of the keep-out, near the centre
 
-The die is 2.77:1 rather than 3:1, because the band needs 484 um for 53% and the tile row is 3,983 um long. The
-floorplan script stops with an error when a macro's halo comes within 20 um of the keep-out or of another macro, or
-when the band's utilization leaves 53% by more than two points.
+The top's own cells came to about 37,900 against the 18,000 estimated, so the planned sizes are now 18,000 cells a
+tile and 38,000 of the top's own. With the tile of run ``cts-balance`` (970.56 x 910.98 um, core aspect 1.07) the
+same rules gave a band of 128 rows and a die of 4,003.20 x 1,447.74 um, which is 2.77:1. The tile is therefore
+reshaped at the same 58% to the core aspect of 1.17. With the same cell areas, these rules keep the die within 2.9
+to 3.1 for tile core aspects from about 1.12 (2.90) to 1.19 (3.07).
+
+The floorplan script stops with an error when a macro's halo comes within 20 um of the keep-out or of another macro,
+when the band's utilization leaves 53% by more than two points, or when the die's aspect ratio leaves 2.9 to 3.1. It
+stopped on the 2.77:1 die with the following line::
+
+    ERROR: die aspect ratio 2.765 (4003.20 x 1447.74 um) is outside 2.9 to 3.1
 
 9 Power
 =======
@@ -490,11 +593,14 @@ on the north and south edges.
 10 Clock tree
 =============
 
+10.1 Trees
+----------
+
 The ``clk`` tree of the top drives the four tile clock pins, the band's registers and the SRAM clocks. It is built
 with the tiles' clock insertion delay from their timing views, so that registers of the top and of every tile see
-the same mean arrival. The skew across tiles and top, measured flat over all registers of both levels, is at most
-0.6 ns, with 0.3 ns as the design aim. The ``aclk`` tree is balanced to the ``clk`` tree. The kit's fanout limit
-of 8 binds both trees.
+the same mean arrival. The skew across tiles and top is measured flat over all registers of both levels and is
+shared out between them as in section 10.2. The ``aclk`` tree is balanced to the ``clk`` tree. The kit's fanout
+limit of 8 binds both trees.
 
 The band's ungated registers are split into four zones, one under each tile, with the boundaries at the middle of
 the channels. Most of them lie under tile 0, and a single tree, which splits every level into halves of equal
@@ -504,6 +610,64 @@ the latest of them at the slow corner. A tile counts as its pin arrival plus the
 its view. The SRAM clock pins are left off while the tree is built, because the builder would put them on one
 macro tree with the tiles and delay them by the tiles' insertion, and each SRAM is then driven by a buffer of its
 own from the net above the nearest register leaf.
+
+10.2 Spread over both levels
+----------------------------
+
+The flat ``clk`` spread is the latest register arrival less the earliest, taken over the registers of both levels. A
+level is the band or one tile. The upper half of a level is its latest arrival less its mean, and its lower half is
+its mean less its earliest arrival, so the level's own spread is the sum of its two halves. The flat spread is
+then::
+
+    flat spread = max over levels (mean + upper half) - min over levels (mean - lower half)
+
+It can never be smaller than the own spread of any level. With roughly symmetric levels it is about the largest
+level spread plus the range of the level means. The spread is shared out as given in the following table. The
+0.5 ns holds at the slow corner and every other figure at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Share
+     - At most (ns)
+   * - Own spread of the band and of each tile
+     - 0.20
+   * - Range of the five level means
+     - 0.10
+   * - Flat spread, design aim
+     - 0.3
+   * - Flat spread, slow corner
+     - 0.5
+   * - Flat spread, limit
+     - 0.6
+
+10.3 Balance
+------------
+
+In run ``cts-balance`` the band's own spread was 0.509 ns, each tile's 0.507 ns and the flat spread 0.592 ns at the
+slow corner. In the tile, the builder made the subtree under each clock gate on its own, and nothing balanced the
+subtrees against each other, so their means ran from 2.03 ns for the history stages to 2.38 ns for the lane 0 peak
+gate. Within a gated subtree, leaves one buffer level shallower than the rest came 0.15 ns early (history stage 3,
+1.85 to 2.09 ns). In the band, registers more than 120 um from their leaf buffer are given a buffer of their own
+(a far-register buffer). Those of the sort capture tree, which sat behind such a buffer in series with their leaf
+buffer, came 0.2 to 0.37 ns after their subtree's mean, and the leaves of the zones spread over about 0.25 ns.
+
+The clock tree stage of each level therefore balances its tree in the following steps.
+
+#. In the tile, each clock gate's subtree is delayed at the gate's clock pin by plain buffers until the subtrees
+   meet at one mean arrival.
+#. In the band, a far-register buffer is driven from the net above its leaf buffer, where that net has room
+   within the fanout of 8, so that it sits at the depth of its leaf. One that still comes more than 0.07 ns after
+   the band's target is driven one level further up, and the wire into it gets an ``sg13g2_buf_8`` every 300 um.
+   Some registers of the sort capture tree are placed up to 1,200 um from the rest of it, and a single wire of
+   that length put 0.65 ns into their buffer.
+#. At both levels, every register leaf (the registers on one clock net) whose mean falls short of the level's
+   target by more than 0.07 ns gets ``sg13g2_buf_2`` buffers in series, placed among its registers, of about
+   0.14 ns each, to the nearest whole step. A leaf that comes late keeps its buffers, because taking them out
+   again on a database with estimated parasitics stopped the tool (EST-0104). The tile's target is its latest
+   leaf. The band's target is the tiles' mean register arrival, each tile counted as its pin arrival plus the
+   middle of the clock tree paths in its view. Tiles and SRAMs are not leaves.
 
 11 Boundary timing
 ==================
@@ -581,7 +745,8 @@ response and every counter with them. Its runs are given in the following table.
      - each reset alone and both together, asserted in every cycle of a waiting table access, at the minimum length,
        in mid-traffic, then an access in the first cycle after the reset ends (R6, C3, C4)
    * - ``edges``, ``random``
-     - phi wrap and tile seams, eta edges, ties, saturation and floor of the raw ET; random events
+     - phi wrap and tile seams, eta edges, ties, saturation and floor of the raw ET, and case ``bins`` (a distinct
+       factor in every bin of all eight tables and a jet on each side of every bin boundary, C5); random events
    * - ``test_mode``
      - ``test_mode`` held at 1 with ``scan_en`` at 0, so that every reset comes from its pin through the bypass:
        ``tower_ready`` rises within 4 edges of the ``rst_n`` release, an access after an ``aresetn`` pulse is

@@ -107,6 +107,24 @@ proc facing {inst} {
   return [expr {$bottom ? "south" : "north"}]
 }
 
+# A [[goal]] of a limits file by its figure, as {min max}; a bound that the
+# goal leaves out is empty
+proc goal_bounds {file figure} {
+  set script {import sys, tomllib
+goals = [g for g in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if g["figure"] == sys.argv[2]]
+print(goals[0].get("min", ""), goals[0].get("max", "")) if len(goals) == 1 else sys.exit(1)}
+  if {[catch {exec python3 -c $script $file $figure} bounds]} {
+    error "no single goal on $figure in $file"
+  }
+  return [split $bounds " "]
+}
+
+proc die_size {block} {
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+}
+
 # ---------------------------------------------------------------------------
 # Utilization at floorplan
 # ---------------------------------------------------------------------------
@@ -126,6 +144,29 @@ check "tile utilization" {
   set value [expr {100.0 * [cell_area $block] / $free}]
   list [expr {abs($value - $tile_utilization) <= $utilization_range}] \
     [format "%.1f %% cell area over core less macros (%.0f +- %.0f)" $value $tile_utilization $utilization_range]
+}
+
+# Outlines against their goals
+check "tile outline" {
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $tile_odb
+  lassign [die_size [[$database getChip] getBlock]] width height
+  lassign [goal_bounds $tile_limits die_area_um2] area_min area_max
+  list [expr {$area_max ne "" && $width * $height <= $area_max}] \
+    [format "die %.2f x %.2f um, %.0f um2 (at most %s)" $width $height [expr {$width * $height}] $area_max]
+}
+
+check "top outline" {
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $floorplan_odb
+  lassign [die_size [[$database getChip] getBlock]] width height
+  lassign [goal_bounds $top_limits die_area_um2] area_min area_max
+  lassign [goal_bounds $top_limits die_aspect_ratio] aspect_min aspect_max
+  set aspect [expr {$width / $height}]
+  list [expr {$area_max ne "" && $width * $height <= $area_max && $aspect_min ne "" && $aspect_max ne ""
+              && $aspect >= $aspect_min && $aspect <= $aspect_max}] \
+    [format "die %.2f x %.2f um, %.0f um2 (at most %s), aspect %.3f (%s to %s)" $width $height \
+       [expr {$width * $height}] $area_max $aspect $aspect_min $aspect_max]
 }
 
 # Band: cell area over its rows, which cover the band less SRAMs, halos and keep-out

@@ -64,6 +64,43 @@ proc block_of {level} {
   return [dict get $::blocks $level]
 }
 
+# A [[goal]] of a limits file by its figure, as {min max}, read by a TOML
+# parser; a bound that the goal leaves out is empty
+proc goal_bounds {file figure} {
+  if {![file readable $file]} {
+    error "cannot read $file"
+  }
+  set script {import sys, tomllib
+goals = [g for g in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if g["figure"] == sys.argv[2]]
+print(goals[0].get("min", ""), goals[0].get("max", "")) if len(goals) == 1 else sys.exit(1)}
+  if {[catch {exec python3 -c $script $file $figure} bounds]} {
+    error "no single goal on $figure in $file"
+  }
+  return [split $bounds " "]
+}
+
+# Die area and aspect ratio against their goals
+proc outline {level limits} {
+  set block [block_of $level]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set width  [expr {double([$die dx]) / $dbu}]
+  set height [expr {double([$die dy]) / $dbu}]
+  set area [expr {$width * $height}]
+  lassign [goal_bounds $limits die_area_um2] area_min area_max
+  set ok [expr {$area_max ne "" && $area <= $area_max}]
+  set text [format "%.0f um2" $area]
+  set note [format "die %.2f x %.2f um" $width $height]
+  if {$level eq "jet_finder"} {
+    lassign [goal_bounds $limits die_aspect_ratio] aspect_min aspect_max
+    set aspect [expr {$width / $height}]
+    set ok [expr {$ok && $aspect_min ne "" && $aspect_max ne "" && $aspect >= $aspect_min && $aspect <= $aspect_max}]
+    append text [format ", %.3f" $aspect]
+    set area_max "$area_max, $aspect_min to $aspect_max"
+  }
+  list $text "at most $area_max" $ok $note
+}
+
 # The [routing] table of a limits file, read by a TOML parser
 proc routing_limit {file key} {
   if {![file readable $file]} {
@@ -352,6 +389,10 @@ target jet_tile "final utilization" {
     "cell area over core less macros, [fill_count $block] fill and decap cells left out; the 58% target is the starting figure, held at the floorplan by check_floorplan.tcl"
 }
 
+target jet_tile "outline" {
+  outline jet_tile $tile_limits
+}
+
 target jet_tile "signal layers" {
   signal_layers jet_tile $tile_limits
 }
@@ -377,6 +418,10 @@ target jet_finder "final band utilization" {
   set value [expr {100.0 * [cell_area $block] / $rows}]
   list [format "%.1f %%" $value] "reported" 1 \
     "cell area over the band's rows, [fill_count $block] fill and decap cells left out; the 53% target is the starting figure, held at the floorplan by check_floorplan.tcl"
+}
+
+target jet_finder "outline" {
+  outline jet_finder $top_limits
 }
 
 target jet_finder "channel width" {

@@ -31,11 +31,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Core at 58% utilization, 1.07 wide to high, in whole sites and rows
+# Core at 58% utilization, 1.17 wide to high, in whole sites and rows
 set site_width 0.48
 set row_height 3.78
 set utilization 0.58
-set aspect 1.07
+set aspect 1.17
 set core_area [expr {$cell_area / $utilization}]
 set rows  [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]

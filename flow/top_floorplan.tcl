@@ -23,6 +23,8 @@ set table_inset       10.0
 set keepout_size      200.0
 set keepout_y         30.0
 set row_min_width     70.0
+set aspect_min        2.9
+set aspect_max        3.1
 
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
@@ -145,6 +147,13 @@ set die_height   [snap [expr {$band_top + $tile_height + $tile_margin + $core_ma
 puts [format "Top cells     %10.0f um2" $cell_area]
 puts [format "Die           %10.2f x %.2f um" $die_width $die_height]
 puts [format "Band          %10.2f um high, %d rows" [expr {$band_top - $band_bottom}] $band_rows]
+
+# The chip's slot takes a block of about 3:1
+set aspect [expr {$die_width / $die_height}]
+puts [format "Aspect        %10.3f" $aspect]
+if {$aspect < $aspect_min || $aspect > $aspect_max} {
+  fail [format "die aspect ratio %.3f (%.2f x %.2f um) is outside %.1f to %.1f" $aspect $die_width $die_height $aspect_min $aspect_max]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \

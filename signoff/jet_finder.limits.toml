@@ -70,3 +70,17 @@ max = 160
 [[goal]]
 figure = "bench_ring_latency"
 max = 48
+
+# Outline at RTL freeze: tiles at 58% and the top's own area at 53% gave a die
+# of 5,795,560 um2; the bound allows the outline to be reshaped to 3:1 at the
+# same utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 5900000
+
+# Outline about 3:1, tiles in a row along the north edge.
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 2.9
+max = 3.1

@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.20]
+
+# Tile outline at RTL freeze: 884,161 um2 at 58% utilization; the bound allows
+# a reshaped tile of the same utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 900000
