@@ -118,3 +118,166 @@ proc balance_clock_subtrees {subtrees insertion estimate} {
     }
     return $cells
 }
+
+# ---------------------------------------------------------------------------
+# Register leaves
+# ---------------------------------------------------------------------------
+# The builder balances each gated subtree on its own and leaves leaves one
+# level shallower than their neighbours: in the tile of run cts-balance the
+# history stages' registers spread over 0.25 ns each, and the leaves' means
+# over 0.53 ns. After the subtrees are balanced, every leaf whose mean falls
+# short of the target gets buffers of its own in series, placed among its
+# registers. Tiles and macros are no leaves.
+proc leaf_means {} {
+    sta::worst_slack_cmd max
+    set leaves {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        dict lappend leaves [[$iterm getNet] getName] [list $pin [dict get $corners slow]]
+    }
+    set means {}
+    dict for {net items} $leaves {
+        set total 0.0
+        foreach item $items { set total [expr {$total + [lindex $item 1]}] }
+        dict set means $net [list [expr {$total / [llength $items]}] [lmap item $items { lindex $item 0 }]]
+    }
+    return $means
+}
+
+proc delay_leaf {pins} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+        set x [expr {$x + $px / double([llength $pins])}]
+        set y [expr {$y + $py / double([llength $pins])}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name clk_leaf_delay -net_name clk_leaf_delay_net \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# One buffer adds about 0.14 ns to a leaf of 8 registers at the slow corner,
+# so a leaf more than half a step short is taken to the nearest whole step.
+# Buffers are not taken out again: destroying them left the estimated
+# parasitics inconsistent (EST-0104). An empty target means the latest leaf.
+proc balance_leaves {target tolerance} {
+    set step 0.14e-9
+    set cells 0
+    for {set pass 0} {$pass < 6} {incr pass} {
+        estimate_parasitics -placement
+        set means [leaf_means]
+        set times [lmap item [dict values $means] { lindex $item 0 }]
+        if {$target eq ""} { set target [tcl::mathfunc::max {*}$times] }
+        set short 0
+        dict for {net item} $means {
+            lassign $item time pins
+            if {$time >= $target - $tolerance} continue
+            set steps [expr {max(1, round(0.8 * ($target - $time) / $step))}]
+            for {set index 0} {$index < $steps} {incr index} { delay_leaf $pins }
+            incr cells $steps
+            incr short
+        }
+        puts [format "clock_balance: leaf pass %d, %d leaves from %.3f to %.3f ns, %d short of %.3f ns" $pass \
+            [dict size $means] [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}] \
+            $short [expr {$target * 1e9}]]
+        if {!$short} break
+    }
+    return $cells
+}
+
+# A far-register buffer beside its leaf buffer still came up to 0.36 ns late
+# (run outline-3to1, clock tree trial): some registers of the sort capture
+# tree are placed up to 1,200 um from the rest of it, and the single wire to
+# them put 0.65 ns into their buffer. A late one is driven one level further
+# up, which served 33 of 36, and one still late from the root net of its
+# subtree, the net of the builder's first buffer, through an sg13g2_buf_8
+# every 300 um, the last beside that buffer. The clock gate's own net is
+# left alone: five such wires on it made its whole subtree 0.9 ns later.
+# The leaf balance then pads them.
+proc late_far_buffers {target tolerance} {
+    estimate_parasitics -placement
+    set late {}
+    dict for {net item} [leaf_means] {
+        lassign $item time pins
+        if {$time <= $target + $tolerance} continue
+        set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+        if {[string match clk_far* [$buffer getName]]} { lappend late $buffer }
+    }
+    return $late
+}
+
+# Nets within the fanout of 8, counting the driver's own pin
+proc has_room {net} {
+    return [expr {[llength [$net getITerms]] <= 8}]
+}
+
+proc advance_far_leaves {target tolerance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # One level up first, while that is enough
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set raised 0
+        foreach buffer [late_far_buffers $target $tolerance] {
+            set input [$buffer findITerm A]
+            set above [[[$input getNet] getFirstOutput] getInst]
+            if {![string match clkbuf_* [$above getName]]} continue
+            set upstream [[$above findITerm A] getNet]
+            if {![has_room $upstream]} continue
+            $input disconnect
+            $input connect $upstream
+            incr raised
+        }
+        puts "clock_balance: far pass $pass, $raised far-register buffers driven one level up"
+        if {!$raised} break
+    }
+
+    # Then from the subtree's root
+    set moved {}
+    foreach buffer [late_far_buffers $target $tolerance] {
+        set root [[$buffer findITerm A] getNet]
+        while {1} {
+            set above [[[[$root getFirstOutput] getInst] findITerm A] getNet]
+            set driver [$above getFirstOutput]
+            if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+            set root $above
+        }
+        if {![has_room $root]} continue
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $root
+        lappend moved $buffer
+    }
+
+    # insert_buffer stops on parasitics older than the last connection (EST-0104)
+    estimate_parasitics -placement
+    foreach buffer $moved {
+        lassign [$buffer getLocation] bx by
+        lassign [[[[[$buffer findITerm A] getNet] getFirstOutput] getInst] getLocation] dx dy
+        set count [expr {int((abs($bx - $dx) + abs($by - $dy)) / (300.0 * $dbu)) + 1}]
+        for {set index 1} {$index <= $count} {incr index} {
+            set fraction [expr {double($index) / $count}]
+            set last [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+            set pin [get_pins [expr {$index > 1 ? [$last getName] : [$buffer getName]}]/A]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name clk_far_repeater -net_name clk_far_repeater_net \
+                -location [list [expr {($bx + $fraction * ($dx - $bx)) / $dbu}] [expr {($by + $fraction * ($dy - $by)) / $dbu}]]
+        }
+        puts "clock_balance: [$buffer getName] driven from its subtree's root through $count repeaters"
+    }
+    return [llength $moved]
+}
+
+# Subtrees of the tile's clock gates, each as its gate's clock pin and the
+# registers below it
+proc gate_subtrees {} {
+    sta::worst_slack_cmd max
+    set subtrees {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        set name [$inst getName]
+        dict set subtrees $name [list [get_pins $name/CLK] [registers_below [$inst findITerm GCLK]]]
+    }
+    return $subtrees
+}

@@ -47,6 +47,16 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc constraints/jet_tile.func.sdc
+
+# Clock gate subtrees to one mean arrival, then every register leaf to the
+# latest leaf
+source flow/clock_balance.tcl
+set balance_cells [balance_clock_subtrees [gate_subtrees] 0.0 1]
+incr balance_cells [balance_leaves "" 0.07e-9]
+puts "tile_cts: $balance_cells clock balance buffers"
+detailed_placement
+estimate_parasitics -placement
+read_sdc constraints/jet_tile.func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # Sign-off times the slow corner with 1.12 times the extracted capacitance

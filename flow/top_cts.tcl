@@ -140,6 +140,17 @@ foreach inst [$block getInsts] {
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name clk_far -net_name clk_far_net \
             -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
         incr far_buffers
+
+        # In series behind the leaf buffer, such a group came 0.2 to 0.37 ns
+        # after its subtree's mean (run cts-balance), so the buffer is moved
+        # beside the leaf buffer where its net has room within the fanout of 8.
+        set far_buffer [[[[lindex $group 0] getNet] getFirstOutput] getInst]
+        set upstream [[$inst findITerm A] getNet]
+        if {[llength [$upstream getITerms]] <= 8} {
+            set input [$far_buffer findITerm A]
+            $input disconnect
+            $input connect $upstream
+        }
     }
 }
 puts "top_cts: $far_buffers buffers for far registers"
@@ -190,7 +201,14 @@ dict for {name subtree} $subtrees {
     delay_root [lindex $subtree 0]
     incr balance_cells
 }
-incr balance_cells [balance_clock_subtrees $subtrees [tile_insertion $::env(TILE_SLOW_LIB)] 1]
+set insertion [tile_insertion $::env(TILE_SLOW_LIB)]
+incr balance_cells [balance_clock_subtrees $subtrees $insertion 1]
+
+# Band leaves up to the tiles' mean register arrival
+set tile_arrivals [lmap tile {u_tile0 u_tile1 u_tile2 u_tile3} { subtree_arrival [dict get $subtrees $tile] $insertion }]
+set tile_mean [expr {[tcl::mathop::+ {*}$tile_arrivals] / 4.0}]
+puts "top_cts: [advance_far_leaves $tile_mean 0.07e-9] far-register buffers driven from their subtree's root"
+incr balance_cells [balance_leaves $tile_mean 0.07e-9]
 detailed_placement
 estimate_parasitics -placement
 
