@@ -92,9 +92,11 @@ if {$design eq "jet_finder"} {
 
 # Lane repeaters
 # The placer's repeaters between a lane's output mux and its port buffer
-# were moved beside the pin with the launch register, where two in series
-# only add delay to the feedthrough. The one that drives the port buffer
-# goes, which leaves the launch path about 0.05 ns of its output hold.
+# were moved beside the pin with the launch register, where they only add
+# delay to the feedthrough. The one that drives the port buffer goes, which
+# leaves the launch path about 0.05 ns of its output hold. On the tile of
+# the 3:1 outline every lane had one such repeater 6 um from its port
+# buffer, and the feedthrough missed its 1.0 ns by 0.027 ns behind it.
 if {$design eq "jet_tile"} {
     set repeaters {}
     foreach bterm [$block getBTerms] {
@@ -105,7 +107,7 @@ if {$design eq "jet_tile"} {
             lappend chain $driver
             set driver [net_driver [[$driver findITerm A] getNet]]
         }
-        if {[llength $chain] >= 3} { lappend repeaters [[lindex $chain 1] getName] }
+        if {[llength $chain] >= 2} { lappend repeaters [[lindex $chain 1] getName] }
     }
     # By hand, because remove_buffers stops incremental global routing
     # (GRT-0703)
