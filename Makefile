@@ -303,15 +303,18 @@ pin-offsets: $(PIN_ODB)
 # ---------------------------------------------------------------------------
 # Flat timing over both levels
 # ---------------------------------------------------------------------------
-# One sta session for each corner and mode. A % in a SPEF name stands for the
-# corner, and none reads no parasitics. Each session writes its report and
-# fails on a missing input, an empty path group, a negative slack or a
-# latency spread over 0.6 ns.
+# Two sta sessions for each corner and mode: the top with the tile's Liberty
+# model, whose boundary slacks the flat session sets beside its own, and the
+# flat design. A % in a SPEF or Liberty name stands for the corner, and none
+# reads no parasitics. The flat session writes the report and fails on a
+# missing input, an empty path group, a negative slack, a model more than
+# 10 ps optimistic on a boundary path or a latency spread over its limit.
 FLAT_OUT          ?= build/flat
 FLAT_TOP_NETLIST  ?= $(TOP)/final.v
 FLAT_TOP_SPEF     ?= $(TOP)/final_%.spef
 FLAT_TILE_NETLIST ?= $(TILE)/final.v
 FLAT_TILE_SPEF    ?= $(TILE)/final_%.spef
+FLAT_TILE_LIB     ?= $(TILE)/views/jet_tile_%.lib
 FLAT_CORNERS      ?= slow fast
 FLAT_MODES        ?= func shift
 
@@ -320,15 +323,19 @@ flat-timing:
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	    for mode in $(FLAT_MODES); do \
-	        report=$(FLAT_OUT)/flat_$${mode}_$${corner}.rpt; \
-	        rm -f $$report; \
-	        FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/jet_finder.$$mode.sdc FLAT_REPORT=$$report \
-	        TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	        TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) TILE_SPEF=$(subst %,$$corner,$(FLAT_TILE_SPEF)) THREADS=$(THREADS) \
-	            $(TIMER) -o $(FLAT_OUT)/flat_$${mode}_$${corner}.time \
-	            sta -no_init -no_splash -exit flow/flat_timing.tcl > $(FLAT_OUT)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
-	        tail -n 1 $$report 2>/dev/null | grep -qx "FLAT TIMING PASS" || status=1; \
-	        echo "$$mode $$corner: $$(tail -n 1 $$report 2>/dev/null || echo 'no report, see the log')"; \
+	        run=$(FLAT_OUT)/flat_$${mode}_$${corner}; \
+	        model=$(FLAT_OUT)/model_$${mode}_$${corner}; \
+	        rm -f $$run.rpt $$model.txt; \
+	        export FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/jet_finder.$$mode.sdc THREADS=$(THREADS) \
+	            TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) \
+	            TILE_LIBERTY=$(subst %,$$corner,$(FLAT_TILE_LIB)) MODEL_SLACKS=$$model.txt; \
+	        $(TIMER) -o $$model.time \
+	            sta -no_init -no_splash -exit flow/model_compare.tcl > $$model.log 2>&1 || status=1; \
+	        FLAT_REPORT=$$run.rpt TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(subst %,$$corner,$(FLAT_TILE_SPEF)) \
+	            $(TIMER) -o $$run.time \
+	            sta -no_init -no_splash -exit flow/flat_timing.tcl > $$run.log 2>&1 || status=1; \
+	        tail -n 1 $$run.rpt 2>/dev/null | grep -qx "FLAT TIMING PASS" || status=1; \
+	        echo "$$mode $$corner: $$(tail -n 1 $$run.rpt 2>/dev/null || echo 'no report, see the log')"; \
 	    done; \
 	done; \
 	exit $$status
@@ -358,32 +365,77 @@ scan-top:
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# GDS, LEF, netlists, SPEF and SDC of both levels and the tile's Liberty of
-# each corner, gathered in one folder for chip integration
-HANDOFF := build/handoff
+# GDS, LEF, netlists, SPEF and SDC of both levels, the tile's Liberty of each
+# corner and the pin-offset report, with a manifest, for chip integration.
+# The target reads the final databases as they stand and builds no stage, so
+# a missing file stops it, and a failed hand-off leaves no MANIFEST.
+# HANDOFF_TILE and HANDOFF_TOP point it at other builds.
+HANDOFF      ?= build/handoff
+HANDOFF_WORK ?= $(HANDOFF).work
+HANDOFF_TILE ?= $(TILE)
+HANDOFF_TOP  ?= $(TOP)
 
-$(TOP)/views.stamp: $(TOP)/final.odb FORCE
-	@flow/stamp.sh $@ $< flow/top_views.tcl
+HANDOFF_INPUTS = $(foreach build,$(HANDOFF_TILE) $(HANDOFF_TOP),$(addprefix $(build)/,final.odb final.gds final.v final_slow.spef final.spef final_fast.spef)) \
+                 $(addprefix $(HANDOFF_TILE)/views/,jet_tile.lef jet_tile_slow.lib jet_tile_typ.lib jet_tile_fast.lib) \
+                 $(foreach level,jet_tile jet_finder,constraints/$(level).func.sdc constraints/$(level).shift.sdc)
 
-$(TOP)/jet_finder.lef: $(TOP)/views.stamp
-	TOP_FINAL_ODB=$(TOP)/final.odb TOP_LEF=$@ $(OPENROAD) flow/top_views.tcl
-
-handoff: $(VIEWS) $(TILE)/final.odb $(TOP)/final.odb $(TOP)/jet_finder.lef
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/jet_tile $(HANDOFF)/jet_finder
-	cp $(TILE)/final.gds $(HANDOFF)/jet_tile/jet_tile.gds
-	cp $(TILE)/final.v $(HANDOFF)/jet_tile/jet_tile.v
-	cp $(VIEWS) $(HANDOFF)/jet_tile/
-	for corner in slow fast; do cp $(TILE)/final_$$corner.spef $(HANDOFF)/jet_tile/jet_tile_$$corner.spef; done
-	cp $(TILE)/final.spef $(HANDOFF)/jet_tile/jet_tile_typ.spef
+# The finish stage writes final.spef as the nominal extraction, which serves
+# the typical corner. The tile's views are written again from its final
+# database and must equal those that the top was built and signed off with.
+handoff:
+	rm -rf $(HANDOFF)/MANIFEST $(HANDOFF)/MANIFEST.new $(HANDOFF)/jet_tile $(HANDOFF)/jet_finder $(HANDOFF_WORK)
+	@status=0; \
+	for file in $(HANDOFF_INPUTS); do \
+	    [ -s $$file ] || { echo "handoff: $$file is missing or empty"; status=1; }; \
+	done; \
+	exit $$status
+	mkdir -p $(HANDOFF)/jet_tile $(HANDOFF)/jet_finder $(HANDOFF_WORK)
+	cp $(HANDOFF_TILE)/final.gds       $(HANDOFF)/jet_tile/jet_tile.gds
+	cp $(HANDOFF_TILE)/final.v         $(HANDOFF)/jet_tile/jet_tile.v
+	cp $(HANDOFF_TILE)/final_slow.spef $(HANDOFF)/jet_tile/jet_tile_slow.spef
+	cp $(HANDOFF_TILE)/final.spef      $(HANDOFF)/jet_tile/jet_tile_typ.spef
+	cp $(HANDOFF_TILE)/final_fast.spef $(HANDOFF)/jet_tile/jet_tile_fast.spef
 	cp constraints/jet_tile.func.sdc constraints/jet_tile.shift.sdc $(HANDOFF)/jet_tile/
-	cp $(TOP)/final.gds $(HANDOFF)/jet_finder/jet_finder.gds
-	cp $(TOP)/final.v $(HANDOFF)/jet_finder/jet_finder.v
-	cp $(TOP)/jet_finder.lef $(HANDOFF)/jet_finder/
-	for corner in slow fast; do cp $(TOP)/final_$$corner.spef $(HANDOFF)/jet_finder/jet_finder_$$corner.spef; done
-	cp $(TOP)/final.spef $(HANDOFF)/jet_finder/jet_finder_typ.spef
+	cp $(HANDOFF_TOP)/final.gds        $(HANDOFF)/jet_finder/jet_finder.gds
+	cp $(HANDOFF_TOP)/final.v          $(HANDOFF)/jet_finder/jet_finder.v
+	cp $(HANDOFF_TOP)/final_slow.spef  $(HANDOFF)/jet_finder/jet_finder_slow.spef
+	cp $(HANDOFF_TOP)/final.spef       $(HANDOFF)/jet_finder/jet_finder_typ.spef
+	cp $(HANDOFF_TOP)/final_fast.spef  $(HANDOFF)/jet_finder/jet_finder_fast.spef
 	cp constraints/jet_finder.func.sdc constraints/jet_finder.shift.sdc $(HANDOFF)/jet_finder/
-	ls -l $(HANDOFF)/jet_tile $(HANDOFF)/jet_finder
+	for corner in slow typ fast; do \
+	    log=$(HANDOFF_WORK)/tile_views_$$corner.log; \
+	    BUILD_DIR=$(HANDOFF_WORK) THREADS=$(THREADS) CORNER=$$corner VIEW_DB=$(HANDOFF_TILE)/final.odb VIEW_SPEF=$(HANDOFF_TILE)/final \
+	        $(OPENROAD) -log $$log flow/tile_views.tcl > /dev/null || { tail -n 5 $$log; exit 1; }; \
+	done
+	for view in jet_tile.lef jet_tile_slow.lib jet_tile_typ.lib jet_tile_fast.lib; do \
+	    cmp -s $(HANDOFF_WORK)/views/$$view $(HANDOFF_TILE)/views/$$view || \
+	        { echo "handoff: $(HANDOFF_TILE)/views/$$view differs from the view of $(HANDOFF_TILE)/final.odb"; exit 1; }; \
+	    cp $(HANDOFF_WORK)/views/$$view $(HANDOFF)/jet_tile/; \
+	done
+	TOP_FINAL_ODB=$(HANDOFF_TOP)/final.odb TOP_LEF=$(HANDOFF)/jet_finder/jet_finder.lef \
+	    $(OPENROAD) -log $(HANDOFF_WORK)/top_views.log flow/top_views.tcl > /dev/null
+	CHECK_ODB=$(HANDOFF_TOP)/final.odb PIN_REPORT=$(HANDOFF)/jet_finder/jet_finder_pin_offsets.rpt \
+	    $(OPENROAD) flow/report_pin_offsets.tcl
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_TILE=$(HANDOFF_TILE) HANDOFF_TOP=$(HANDOFF_TOP) tclsh flow/handoff_manifest.tcl
+
+# Committed excerpt of the hand-off's pin-offset report: its header, the first
+# pair of each channel and bus, and the totals. HANDOFF_RUN names the run and
+# database that the hand-off was built from.
+PIN_EXCERPT := runs/pin-offsets.txt
+
+.PHONY: pin-offsets-excerpt
+pin-offsets-excerpt:
+	@[ -n "$(HANDOFF_RUN)" ] || { echo "pin-offsets-excerpt: HANDOFF_RUN must name the run of the databases"; exit 1; }
+	@report=$(HANDOFF)/jet_finder/jet_finder_pin_offsets.rpt; \
+	{ echo "# Excerpt of the hand-off's pin-offset report, generated by make pin-offsets-excerpt"; \
+	  echo "# Run $(HANDOFF_RUN)"; \
+	  echo; \
+	  awk 'NR <= 5 { print; next } \
+	       $$1 ~ /^u_tile[0-3]-u_tile[0-3]$$/ { bus = $$4; sub(/\[.*/, "", bus); if (!seen[$$1 " " bus]++) print; next } \
+	       $$1 == "Pairs" { print "" } \
+	       $$1 ~ /^(Pairs|Zero|Offset|Unmatched|Stray|Result)$$/ { print }' $$report; \
+	} > $(PIN_EXCERPT).new && grep -q '^Result ' $(PIN_EXCERPT).new && mv $(PIN_EXCERPT).new $(PIN_EXCERPT) || \
+	    { rm -f $(PIN_EXCERPT).new; echo "pin-offsets-excerpt: cannot read $$report"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Feed points of the top's supplies for the sign-off IR check

@@ -8,7 +8,6 @@ set report    $::env(FLAT_REPORT)
 set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 sta::set_thread_count $::env(THREADS)
 
-set skew_limit 0.6
 set failures   {}
 set sections   {}
 
@@ -37,7 +36,7 @@ proc section {title lines} {
 }
 
 proc write_report {} {
-    set expected {Inputs Constraints Parasitics Paths Groups Design {Clock skew} Summary}
+    set expected {Inputs Constraints Parasitics Paths Groups {Tile model} Design {Clock skew} Summary}
     foreach title $expected {
         if {![dict exists $::sections $title]} { fail "report section $title is missing" }
     }
@@ -83,6 +82,7 @@ set libraries [list \
 set netlists [list $::env(TOP_NETLIST) $::env(TILE_NETLIST)]
 set top_spef  $::env(TOP_SPEF)
 set tile_spef $::env(TILE_SPEF)
+set model_slacks $::env(MODEL_SLACKS)
 set parasitics [expr {$top_spef ne "none" || $tile_spef ne "none"}]
 
 set lines {}
@@ -107,6 +107,8 @@ if {$parasitics && ($top_spef eq "none" || $tile_spef eq "none")} {
 if {!$parasitics} {
     fail "no parasitics read, so wires are not timed"
 }
+lappend lines [format "%-14s %s" model_slacks $model_slacks]
+lappend lines [format "%-14s %s" tile_liberty $::env(TILE_LIBERTY)]
 lappend lines [format "%-14s %s" tile_paths $tiles]
 section Inputs $lines
 if {$missing} { write_report }
@@ -298,6 +300,205 @@ section Paths $path_lines
 section Groups $group_lines
 
 # ---------------------------------------------------------------------------
+# Tile model
+# ---------------------------------------------------------------------------
+# The top is signed off with each tile as its Liberty model, so the model's
+# slack on every boundary path is set beside the flat one. model_compare.tcl
+# times the top that way in a session of its own, with the same SDC, mode
+# and corner, and writes the table read here.
+#
+# Paths are matched by tile pin, which has the same name in both netlists.
+# For a tile input the slack is that of the worst path through the pin that
+# ends inside the same tile: in the model that is the check on the pin
+# itself, and flat it is the register behind it. Paths that go on through a
+# feedthrough count at the tile where they end. For a tile output it is the
+# worst path through the pin that ends outside the tile. A neighbour or wrap
+# path is thereby judged at its capture tile's input pin.
+set model_margin 0.010
+set ports {west_in[*] east_in[*] westward_in[*] eastward_in[*] feed_* raw_*}
+
+# Worst setup and hold path through each pin, by the rule above:
+# {pin {direction D max {slack start end} min {slack start end}}}. One
+# search through the whole port finds the endpoints, and each pin is then
+# searched only to those, because a search with -through alone visits every
+# endpoint.
+set path_limit 10000
+
+proc worst_through {pins} {
+    set found {}
+    foreach delay {max min} {
+        set ends {}
+        foreach path_end [find_timing_paths -through $pins -path_delay $delay \
+                -group_path_count $::path_limit -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend ends [get_property $path_end endpoint]
+        }
+        if {[llength $ends] >= $::path_limit} {
+            error "more than $::path_limit endpoints behind [get_full_name [lindex $pins 0]]"
+        }
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            set tile [lindex [split $name /] 0]
+            set inward [expr {[get_property $pin direction] eq "input"}]
+            set worst {}
+            if {[llength $ends]} {
+                foreach path_end [find_timing_paths -through $pin -to $ends -path_delay $delay \
+                        -group_path_count $::path_limit -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                    set end [get_full_name [get_property $path_end endpoint]]
+                    if {[string match $tile/* $end] != $inward} continue
+                    set slack [get_property $path_end slack]
+                    if {![llength $worst] || $slack < [lindex $worst 0]} {
+                        set worst [list $slack [get_full_name [get_property $path_end startpoint]] $end]
+                    }
+                }
+            }
+            dict set found $name direction [get_property $pin direction]
+            dict set found $name $delay [expr {[llength $worst] ? $worst : {- - -}}]
+        }
+    }
+    return $found
+}
+
+proc path_kind {pin} {
+    regexp {^(u_tile\d)/([a-z_]+)} $pin -> tile port
+    switch -glob -- $port {
+        west_in     { return east_out->west_in }
+        east_in     { return west_out->east_in }
+        westward_in { return [expr {$tile eq "u_tile0" ? "westward_wrap" : "westward_tap"}] }
+        eastward_in { return [expr {$tile eq "u_tile3" ? "eastward_wrap" : "eastward_tap"}] }
+        feed_*      { return feed }
+        raw_*       { return raw }
+    }
+    return other
+}
+
+# Model table: pin, direction, then slack, start and end for setup and hold
+set model {}
+set model_end ""
+if {![file readable $model_slacks]} {
+    fail "tile model: $model_slacks is missing"
+} else {
+    set file [open $model_slacks]
+    foreach line [split [string trim [read $file]] \n] {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            pin     { dict set model [lindex $fields 1] [lrange $fields 2 end] }
+            fail    { fail "tile model: [lindex $fields 1]" }
+            end     { set model_end [lindex $fields 1] }
+            default { fail "tile model: line not understood in $model_slacks: $line" }
+        }
+    }
+    close $file
+    if {$model_end eq ""} {
+        fail "tile model: $model_slacks has no end line"
+    } elseif {$model_end != [dict size $model]} {
+        fail "tile model: $model_slacks ends at $model_end rows but holds [dict size $model]"
+    }
+}
+
+set lines [list [format "%-26s %-18s %9s %9s %9s %9s %9s %9s  %s" pin group \
+    flat_setup model_setup difference flat_hold model_hold difference "flat setup end"]]
+set idle {}
+set optimistic {}
+set compared 0
+set largest {}
+set smallest {}
+set flat_pins {}
+if {![dict size $model]} {
+    fail "tile model: no pins in the model table"
+    set tiles_compared {}
+} else {
+    set tiles_compared $tiles
+}
+foreach tile $tiles_compared {
+    foreach port $ports {
+        set pins [get_pins -quiet $tile/$port]
+        if {![llength $pins]} {
+            fail "tile model: $tile has no pin $port"
+            continue
+        }
+        dict for {name flat} [worst_through $pins] {
+            lappend flat_pins $name
+            if {![dict exists $model $name]} {
+                fail "tile model: $name is not in the model table"
+                continue
+            }
+            set flat_setup [dict get $flat max]
+            set flat_hold  [dict get $flat min]
+            set entry [dict get $model $name]
+            set model_setup [lrange $entry 1 3]
+            set model_hold  [lrange $entry 4 6]
+            if {[lindex $entry 0] ne [dict get $flat direction]} {
+                fail "tile model: $name is [lindex $entry 0] in the model"
+            }
+            set slacks [list [lindex $flat_setup 0] [lindex $model_setup 0] [lindex $flat_hold 0] [lindex $model_hold 0]]
+            if {$slacks eq {- - - -}} {
+                dict incr idle [regsub {\[\d+\]$} $name {[*]}]
+                continue
+            }
+            set row [list $name [path_kind $name]]
+            foreach check {setup hold} {flat_slack model_slack} [list {*}[lrange $slacks 0 1] {*}[lrange $slacks 2 3]] {
+                if {$flat_slack eq "-" || $model_slack eq "-"} {
+                    fail "tile model: $check path through $name in [expr {$flat_slack eq "-" ? "the model" : "the flat design"}] only"
+                    lappend row [format %9s $flat_slack] [format %9s $model_slack] [format %9s -]
+                    continue
+                }
+                set difference [expr {$model_slack - $flat_slack}]
+                lappend row [format %9.3f $flat_slack] [format %9.3f $model_slack] [format %+9.3f $difference]
+                if {![dict exists $largest $check] || $difference > [lindex [dict get $largest $check] 0]} {
+                    dict set largest $check [list $difference $name]
+                }
+                if {![dict exists $smallest $check] || $difference < [lindex [dict get $smallest $check] 0]} {
+                    dict set smallest $check [list $difference $name]
+                }
+                if {$difference > $model_margin} {
+                    lappend optimistic [list $check $name $flat_slack $model_slack $difference]
+                }
+            }
+            lappend row [lindex $flat_setup 2]
+            lappend lines [format "%-26s %-18s %s %s %s %s %s %s  %s" {*}$row]
+            incr compared
+        }
+    }
+}
+foreach name [dict keys $model] {
+    if {$name ni $flat_pins} { fail "tile model: $name is in the model table only" }
+}
+if {!$compared} { fail "tile model: no boundary path compared" }
+
+lappend lines ""
+dict for {port count} $idle {
+    lappend lines [format "%-40s %5d pins without a path in either view" "idle $port" $count]
+}
+lappend lines [format "%-40s %5d" "pins compared" $compared]
+foreach check {setup hold} {
+    if {![dict exists $largest $check]} continue
+    lassign [dict get $largest $check] difference name
+    lappend lines [format "%-40s %+9.3f  %s" "largest_${check}_difference_ns" $difference $name]
+    lassign [dict get $smallest $check] difference name
+    lappend lines [format "%-40s %+9.3f  %s" "smallest_${check}_difference_ns" $difference $name]
+}
+
+# Optimistic paths, model slack above flat slack by more than the margin
+lappend lines ""
+lappend lines [format "%-26s %-8s %9s %9s %9s" "optimistic pin" check flat_ns model_ns difference]
+foreach check {setup hold} {
+    set count 0
+    set worst {}
+    foreach item $optimistic {
+        lassign $item item_check name flat_slack model_slack difference
+        if {$item_check ne $check} continue
+        lappend lines [format "%-26s %-8s %9.3f %9.3f %+9.3f" $name $check $flat_slack $model_slack $difference]
+        incr count
+        if {![llength $worst] || $difference > [lindex $worst 0]} { set worst [list $difference $name] }
+    }
+    if {$count} {
+        fail "tile model: $count $check paths optimistic by more than $model_margin ns, worst [format %+.3f [lindex $worst 0]] ns at [lindex $worst 1]"
+    }
+}
+if {![llength $optimistic]} { lappend lines "none over $model_margin ns" }
+section {Tile model} $lines
+
+# ---------------------------------------------------------------------------
 # Whole design
 # ---------------------------------------------------------------------------
 # The worst path of each path group of the flat design, setup then hold
@@ -327,6 +528,16 @@ section Design $lines
 # ---------------------------------------------------------------------------
 # Clock skew
 # ---------------------------------------------------------------------------
+# The flat spread is shared out between each level's own spread and the
+# range of the level means. The shares are only reported. The flat spread
+# fails above 0.5 ns at the slow corner, the limit of this release, and
+# above the specification's 0.6 ns at the other corners.
+set level_share     0.20
+set mean_share      0.10
+set skew_aim        0.30
+set slow_skew_limit 0.5
+set skew_limit      0.6
+
 # Latency of every register clock pin of every level, midway between early
 # and late, measured as the port budgets measure it. SRAM clock pins are no
 # registers and are left out, as sign-off leaves out macros.
@@ -334,7 +545,12 @@ set srams {}
 foreach cell [get_lib_cells -quiet */RM_IHPSG13_*] { lappend srams [get_name $cell] }
 set latencies [::clock_arrival::latencies [lsort -unique $srams]]
 
+proc share {value limit} {
+    return [expr {$value > $limit ? "over" : "pass"}]
+}
+
 set lines [list [format "%-8s %-8s %9s %9s %-52s %9s %-52s %9s %9s" clock level registers min_ns "earliest pin" max_ns "latest pin" mean_ns spread_ns]]
+set share_lines [list [format "%-8s %-8s %9s %9s %9s %9s  %s" clock level mean_ns spread_ns upper_ns lower_ns "share $level_share"]]
 set spreads {}
 set everything {}
 foreach clock {clk aclk} {
@@ -350,6 +566,9 @@ foreach clock {clk aclk} {
         foreach key [list $level all] { dict lappend levels $key [list $time $name] }
         lappend everything [list $time $name]
     }
+    set means {}
+    set tops {}
+    set bottoms {}
     foreach level [concat top $tiles all] {
         if {![dict exists $levels $level]} {
             lappend lines [format "%-8s %-8s %9d" $clock $level 0]
@@ -358,25 +577,54 @@ foreach clock {clk aclk} {
         set sorted [lsort -real -index 0 [dict get $levels $level]]
         set total 0.0
         foreach item $sorted { set total [expr {$total + [lindex $item 0]}] }
+        set mean [expr {$total / [llength $sorted]}]
         lassign [lindex $sorted 0] earliest earliest_pin
         lassign [lindex $sorted end] latest latest_pin
+        set spread [expr {$latest - $earliest}]
         lappend lines [format "%-8s %-8s %9d %9s %-52s %9s %-52s %9s %9s" $clock $level [llength $sorted] \
-            [ns $earliest] $earliest_pin [ns $latest] $latest_pin [ns [expr {$total / [llength $sorted]}]] \
-            [ns [expr {$latest - $earliest}]]]
+            [ns $earliest] $earliest_pin [ns $latest] $latest_pin [ns $mean] [ns $spread]]
+        if {$level eq "all"} continue
+        set upper [expr {$latest - $mean}]
+        set lower [expr {$mean - $earliest}]
+        lappend share_lines [format "%-8s %-8s %9s %9s %9s %9s  %s" $clock $level [ns $mean] [ns $spread] \
+            [ns $upper] [ns $lower] [share [ns $spread] $level_share]]
+        dict set means $level $mean
+        lappend tops    [list [expr {$mean + $upper}] $level]
+        lappend bottoms [list [expr {$mean - $lower}] $level]
     }
+
+    # Flat spread from the levels' halves
+    set sorted [lsort -real -index 1 [lmap {level mean} $means {list $level $mean}]]
+    lassign [lindex $sorted 0] low_level low_mean
+    lassign [lindex $sorted end] high_level high_mean
+    set mean_range [expr {$high_mean - $low_mean}]
+    lassign [lindex [lsort -real -index 0 $tops] end] top_edge top_level
+    lassign [lindex [lsort -real -index 0 $bottoms] 0] bottom_edge bottom_level
     set sorted [lsort -real -index 0 [dict get $levels all]]
     set spread [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]
-    dict set spreads $clock [list $spread [lindex $sorted 0 1] [lindex $sorted end 1]]
-    if {$spread * 1e9 > $skew_limit} {
-        fail "clock $clock: latency spread [ns $spread] ns over all levels, limit $skew_limit ns"
+    if {[dict size $means] > 1} {
+        lappend share_lines [format "%-8s %-28s %9s  %s to %s, share %s %s" $clock "range of level means" [ns $mean_range] \
+            $low_level $high_level $mean_share [share [ns $mean_range] $mean_share]]
+    }
+    lappend share_lines [format "%-8s %-28s %9s  = %s (mean + upper, %s) - %s (mean - lower, %s)" $clock "flat spread" \
+        [ns [expr {$top_edge - $bottom_edge}]] [ns $top_edge] $top_level [ns $bottom_edge] $bottom_level]
+    if {abs($top_edge - $bottom_edge - $spread) > 1e-12} {
+        fail "clock $clock: spread [ns $spread] ns over all registers, [ns [expr {$top_edge - $bottom_edge}]] ns from the levels"
+    }
+    set limit [expr {$corner eq "slow" ? $slow_skew_limit : $skew_limit}]
+    lappend share_lines [format "%-8s %-28s %9s  aim %s %s, limit %s %s" $clock "flat spread judged" [ns $spread] \
+        $skew_aim [share [ns $spread] $skew_aim] $limit [expr {[ns $spread] > $limit ? "fail" : "pass"}]]
+    dict set spreads $clock [list $spread [lindex $sorted 0 1] [lindex $sorted end 1] $limit]
+    if {[ns $spread] > $limit} {
+        fail "clock $clock: latency spread [ns $spread] ns over all levels, limit $limit ns at the $corner corner"
     }
 }
 # Both clocks together, which the balanced aclk tree aims at, is given but not judged
 if {[llength $everything]} {
     set sorted [lsort -real -index 0 $everything]
-    dict set spreads both [list [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}] [lindex $sorted 0 1] [lindex $sorted end 1]]
+    dict set spreads both [list [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}] [lindex $sorted 0 1] [lindex $sorted end 1] -]
 }
-section {Clock skew} $lines
+section {Clock skew} [concat $lines [list ""] $share_lines]
 
 # ---------------------------------------------------------------------------
 # Summary
@@ -389,8 +637,12 @@ dict for {group worst} $worst_setup {
 dict for {check worst} $design_worst {
     lappend lines [format "%-36s %9.3f  %s" "${check}_design_ns" [lindex $worst 0] [lindex $worst 1]]
 }
+dict for {check difference} $largest {
+    lappend lines [format "%-36s %+9.3f  %s" "model_${check}_difference_ns" {*}$difference]
+}
+lappend lines [format "%-36s %9d" model_optimistic_paths [llength $optimistic]]
 dict for {clock spread} $spreads {
-    set judged [expr {$clock eq "both" ? "(not judged)" : "(limit $skew_limit)"}]
+    set judged [expr {$clock eq "both" ? "(not judged)" : "(limit [lindex $spread 3])"}]
     lappend lines [format "%-36s %9s  %s to %s %s" "skew_${clock}_ns" [ns [lindex $spread 0]] [lindex $spread 1] [lindex $spread 2] $judged]
 }
 section Summary $lines

@@ -147,8 +147,136 @@ foreach line $model_lines {
     lappend merged $line
     incr number
 }
+
+# ---------------------------------------------------------------------------
+# Derated checks
+# ---------------------------------------------------------------------------
+# write_timing_model leaves the OCV derates out of its setup and hold arcs,
+# and the top derates only delay arcs, so each check is timed again here
+# with this session's derates and parasitics. Measured from the pin, with no
+# uncertainty, a setup slack is period + capture latency - register setup -
+# path, which makes the setup constraint period - slack - pin arrival. A hold
+# slack is path - capture latency - register hold, so the hold constraint is
+# pin arrival - slack. With the derates at 1.0 both give the model's own
+# values (feed_eta[5] and east_in[36] to 0.01 ps). The view keeps the larger
+# of the model's value and the derated one.
+unset_disable_timing [all_inputs -no_clocks]
+set_clock_uncertainty 0 [get_clocks clk]
+set period [get_property [get_clocks clk] period]
+
+# The check arcs are scalar, so each is timed at a sharp edge and at the
+# slowest edge that the top gives a tile pin, and the worst value is kept.
+# The slowest data pin is rst_n (1.35 ns at the slow corner, 0.48 ns at the
+# fast one), and clk reaches the tile at up to 0.13 and 0.05 ns. A slower
+# clock edge delays the capture clock, which raises the hold constraint. The
+# typical bounds are taken between the other two.
+set data_slews  [dict create slow {0 1.40} typ {0 0.90} fast {0 0.50}]
+set clock_slews [dict create slow {0 0.15} typ {0 0.10} fast {0 0.06}]
+
+set check_pins {}
+dict for {pin content} $model_pins {
+    foreach key [dict keys [dict get $content groups]] {
+        lassign $key related type
+        if {$type ni {setup_rising hold_rising}} continue
+        if {$related ne "clk"} {
+            error "tile_views: $pin has a $type check on $related"
+        }
+        if {$pin ni $check_pins} { lappend check_pins $pin }
+    }
+}
+set check_ports [get_ports $check_pins]
+set_input_delay -clock clk 0 $check_ports
+
+# Worst derated value: pin -> type -> rise|fall. Only paths that end inside
+# the tile count, since the lane outputs are timed at the top.
+set derated [dict create]
+set edges {}
+foreach slew [dict get $data_slews $corner] {
+    foreach clock_slew [dict get $clock_slews $corner] {
+        lappend edges $slew $clock_slew
+    }
+}
+foreach {slew clock_slew} $edges {
+    set_input_transition $slew $check_ports
+    set_input_transition $clock_slew [get_ports clk]
+    foreach pin $check_pins {
+        set port [get_ports $pin]
+        foreach {type delay} {setup_rising max hold_rising min} {
+            foreach edge {rise fall} {
+                set worst ""
+                foreach path_end [find_timing_paths -${edge}_from $port -path_delay $delay \
+                        -group_path_count 10000 -endpoint_path_count 1] {
+                    if {![string match */* [get_full_name [get_property $path_end endpoint]]]} continue
+                    set slack [get_property $path_end slack]
+                    if {abs($slack) > 1e6} continue
+                    set arrival [get_property [lindex [get_property $path_end points] 0] arrival]
+                    if {$type eq "setup_rising"} {
+                        set value [expr {$period - $slack - $arrival}]
+                    } else {
+                        set value [expr {$arrival - $slack}]
+                    }
+                    if {$worst eq "" || $value > $worst} { set worst $value }
+                }
+                if {$worst eq ""} continue
+                if {![dict exists $derated $pin $type $edge]
+                        || $worst > [dict get $derated $pin $type $edge]} {
+                    dict set derated $pin $type $edge $worst
+                }
+            }
+        }
+    }
+}
+
+# Write the larger value into each check
+set view_lines {}
+set written 0
+set pin ""
+set type ""
+set edge ""
+set raised 0
+set largest {0 -}
+foreach line $merged {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
+        if {$type in {setup_rising hold_rising} && $template ne "scalar"} {
+            error "tile_views: $pin $type has a $template table"
+        }
+    } elseif {$type in {setup_rising hold_rising}
+            && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head model_value tail]} {
+        if {![dict exists $derated $pin $type $edge]} {
+            error "tile_views: no path in the tile for $pin $type $edge"
+        }
+        set value [dict get $derated $pin $type $edge]
+        if {$value > $model_value} {
+            set line [format {%s%.5f%s} $head $value $tail]
+            incr raised
+            if {$value - $model_value > [lindex $largest 0]} {
+                set largest [list [expr {$value - $model_value}] "$pin $type $edge"]
+            }
+        }
+        incr written
+        set edge ""
+    }
+    lappend view_lines $line
+}
+set expected 0
+dict for {pin content} $model_pins {
+    dict for {key group} [dict get $content groups] {
+        if {[lindex $key 1] in {setup_rising hold_rising}} {
+            incr expected [llength [lsearch -all -regexp $group {_constraint\(}]]
+        }
+    }
+}
+if {$written != $expected} {
+    error "tile_views: $written check values written for $expected in the model"
+}
+puts [format "tile_views: %d of %d check values raised, most by %.3f ns at %s" \
+    $raised $written {*}$largest]
+
 set file [open $build/views/jet_tile_$corner.lib w]
-puts -nonewline $file [join $merged "\n"]
+puts -nonewline $file [join $view_lines "\n"]
 close $file
 
 # ---------------------------------------------------------------------------
