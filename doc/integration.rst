@@ -1,0 +1,563 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : what chip integration needs from the jet finder block
+.. ---------------------------------------------------------------------------
+
+======================================
+Comal-JF jet finder: integration notes
+======================================
+
+1 Block
+=======
+
+``jet_finder`` is a hard block in IHP SG13G2. It holds four instances of the hardened tile ``jet_tile`` in a row
+along its north edge, and below them a band of its own logic with ten SRAMs. The core runs on ``clk`` at 140 MHz and
+the AXI4-Lite slave on ``aclk`` at 70 MHz, both from ``VDD`` and ``VSS`` at 1.2 V. The function, the ports and the
+registers are given in the specification and the interface specification.
+
+The outline is that of run ``outline-3to1``, whose floorplan is settled. That run is not yet routed, so every
+figure below that comes from a routed database is one of run ``cts-balance`` and names it. That run was built on
+the earlier 2.77:1 outline of 4,003.20 x 1,447.74 um.
+
+2 Outline
+=========
+
+2.1 Die and pins
+----------------
+
+The die and the places of the tiles and the keep-out are given in the following table (floorplan of run
+``outline-3to1``, derived in the specification, section 8). The origin is the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 4,189.44 x 1,387.26 um, 5,811,843 um2, aspect 3.020
+   * - Tiles
+     - ``u_tile0`` to ``u_tile3`` in R0, 1,017.12 x 869.40 um each, at x = 30.24 + 1,037.28 k um and y = 476.28 um
+   * - Channels
+     - 20.16 um between the tiles, no cells, 192 neighbour and wrap pin pairs in each at equal y
+   * - Keep-out
+     - x = 1,594.72 to 1,794.72 um, y = 30 to 230 um (section 2.3)
+
+Every signal pin is on the west, east or south edge, in bus order and spread evenly over one stretch of its edge.
+The north edge has no pin. The pins are given in the following table. The stretches follow from the floorplan rules,
+and their figures are those of the routed outline of run ``cts-balance`` (2.77:1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 8 16 28
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer, size
+     - Stretch, run ``cts-balance``
+   * - west
+     - ``tower_data[143:0]``, ``tower_valid``, ``tower_ready``
+     - 146
+     - Metal3, 1.0 x 0.2 um
+     - y = 22.16 to 321.82 um, the logic strip below the tables
+   * - east
+     - ``jet_data[63:0]``, ``jet_valid``, ``jet_ready``
+     - 66
+     - Metal3, 1.0 x 0.2 um
+     - y = 190.58 to 492.76 um, above the FIFO
+   * - south
+     - ``s_axi_*`` (110), ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
+     - 156
+     - Metal2, 0.2 x 1.0 um
+     - x = 1,814.30 to 2,434.18 um at a 3.84 um pitch, centred between the keep-out and the FIFO
+   * - all
+     - ``VDD``, ``VSS``
+     - 2
+     - TopMetal1, TopMetal2
+     - straps over the whole die (section 3)
+
+2.2 Abstract view
+-----------------
+
+The LEF is written from the final database with ``write_abstract_lef -bloat_occupied_layers``. It holds the die as
+a ``CLASS BLOCK`` macro, every signal pin with its layer and rectangle, ``VDD`` and ``VSS`` as their TopMetal1 and
+TopMetal2 straps, and one obstruction over the whole die on each layer from Metal1 to TopMetal2. The chip can
+therefore route nothing over the block and joins it only at its pins. The tile's LEF is alike, with obstructions on
+Metal1 to Metal5. The tile's views are handed off because the block's netlist and flat timing take the tile as
+instances of ``jet_tile``.
+
+2.3 Keep-out
+------------
+
+The keep-out is 200 x 200 um, from x = W/2 - 500 to W/2 - 300 um and from y = 30 to 230 um, where W is the die
+width. It is left for the chip's process monitor and temperature sensor. It holds no cells, no rows and no shape on
+Metal1 to Metal4, so only Metal5 and above may cross it. The block's own wires that may cross it are signal wires
+on Metal5 and the TopMetal1 and TopMetal2 straps. The layout check found no cells, rows or Metal1 to Metal4 shapes
+in it on the routed top of run ``cts-balance``.
+
+Note that the LEF does not show the keep-out, because its obstructions cover the whole die on every layer
+(section 10).
+
+3 Power
+=======
+
+The block's grid is the Metal1 rails, Metal5 straps over the SRAMs, and TopMetal1 and TopMetal2 straps over the
+whole die. TopMetal1 lands on the Metal5 straps of every tile, which are the tile's supply pins. The chip's grid
+must join the block where the sign-off IR check feeds it, at the ends of the straps given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Layer
+     - Direction
+     - Width and pitch
+     - Fed at
+   * - TopMetal2
+     - west to east, die width
+     - 8.0 um, 60 um for each net, ``VDD`` and ``VSS`` alternating 30 um apart
+     - both ends, on the west and east edges
+   * - TopMetal1
+     - south to north, die height
+     - 6.0 um, 60 um for each net, ``VDD`` and ``VSS`` alternating 30 um apart
+     - both ends, on the south and north edges
+
+On the 2.77:1 outline of run ``cts-balance`` these were 180 strap ends for ``VDD`` and 182 for ``VSS`` (24
+TopMetal2 straps of each net, 66 TopMetal1 straps of ``VDD`` and 67 of ``VSS``). ``make power-sources`` writes the
+feed points of the final top into its sign-off configuration.
+
+The static IR-drop limit of 3% a rail is shared between the levels, since their drops add. The shares and the
+measured drops, at the typical corner and the power of the workload, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 28 46
+
+   * - Level
+     - Share
+     - Fed from
+     - Measured
+   * - ``jet_tile``
+     - 1%
+     - its Metal5 pins
+     - 0.12% (run ``eco-closure``; run ``cts-balance`` rebuilt the same tile views byte for byte)
+   * - ``jet_finder``
+     - 2%
+     - the strap ends above
+     - 0.20% on ``VDD``, 0.15% on ``VSS`` (run ``cts-balance``, database of commit ``6036eec``)
+
+The drop of the chip's own grid up to the strap ends is outside these shares.
+
+Power on the workload (the testbench's ``workload`` run, all tables loaded over AXI and eight back-to-back events,
+typical corner) is 103.1 mW for the whole block, with each tile counted at the power of its own sign-off (run
+``cts-balance``, database of commit ``6036eec``). That is about 86 mA from 1.2 V. A tile alone took 13.6 mW (run
+``eco-closure``).
+
+4 Clocks
+========
+
+``clk`` and ``aclk`` must come from one source in the chip's clock generator. ``aclk`` is ``clk`` divided by two,
+and every ``aclk`` rising edge is aligned with a ``clk`` rising edge at the block's pins. The constraints time the
+two as one synchronous pair with no clock groups, and no synchronizer sits between them, so the chip must keep that
+alignment. The clocks are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - func period
+     - shift period
+     - Uncertainty and derates
+   * - ``clk``
+     - 7.142 ns
+     - 50 ns
+     - 0.20 ns setup, 50 ps hold, 5% early and late on cells and nets
+   * - ``aclk``
+     - 14.284 ns
+     - 50 ns
+     - as ``clk``
+
+In shift mode the tester drives both clocks at 20 MHz in phase. Every input, ``clk`` and ``aclk`` included, is timed
+as driven by an ``sg13g2_buf_4``, so a slower edge from the chip's driver adds to the insertion delay below.
+
+The insertion delay from each clock pin to its registers is given in the following table (run ``cts-balance``,
+2.77:1 outline). Each figure is the latency of a register's clock pin midway between its early and late values, as
+the port budgets count it, over the registers of both levels. The SRAM clock pins are left out. The slow and fast
+figures are those of ``make flat-timing``. The typical ones come from an OpenSTA session of the same kind on the
+same database with the nominal extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 15 15 15 15
+
+   * - Pin
+     - Corner
+     - Registers
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - ``clk``
+     - slow
+     - 27,404
+     - 3.886
+     - 4.185
+     - 4.478
+     - 0.592
+   * - ``clk``
+     - typ
+     - 27,404
+     - 2.413
+     - 2.591
+     - 2.776
+     - 0.363
+   * - ``clk``
+     - fast
+     - 27,404
+     - 1.598
+     - 1.714
+     - 1.848
+     - 0.250
+   * - ``aclk``
+     - slow
+     - 125
+     - 3.778
+     - 3.837
+     - 4.017
+     - 0.240
+   * - ``aclk``
+     - typ
+     - 125
+     - 2.354
+     - 2.388
+     - 2.498
+     - 0.144
+   * - ``aclk``
+     - fast
+     - 125
+     - 1.578
+     - 1.601
+     - 1.674
+     - 0.096
+
+Inside a tile, the mean arrival from the tile's own ``clk`` pin is 2.025 ns at the slow corner and 0.813 ns at the
+fast one (run ``eco-closure``). The tile's timing views carry it for a top timed with the tile model.
+
+The constraints put both clock edges at their pins with no source latency. Any offset between the ``aclk`` and
+``clk`` edges at the pins is therefore taken from the slack of the paths between the two domains, whose worst
+slacks are given in the following table (run ``cts-balance``, func, in the same sessions as the insertion delay).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Paths
+     - Setup, slow / typ / fast (ns)
+     - Hold, slow / typ / fast (ns)
+   * - ``aclk`` to ``clk``
+     - +1.278 / +3.646 / +4.900
+     - +0.107 / +0.058 / +0.050
+   * - ``clk`` to ``aclk``
+     - +2.781 / +4.472 / +5.436
+     - +0.960 / +0.534 / +0.282
+
+An ``aclk`` edge that arrives early takes from the hold of the ``aclk`` to ``clk`` paths, and one that arrives late
+from the hold of the ``clk`` to ``aclk`` paths. On that database the chip must therefore deliver the ``aclk`` edge
+at most 0.050 ns ahead of the ``clk`` edge and at most 0.282 ns after it, as the fast corner binds. Both figures
+already hold the uncertainty of the table above.
+
+5 Resets
+========
+
+Each clock domain has its own active-low reset. Assertion is asynchronous, and release is synchronized inside the
+block by two-stage synchronizers, so the chip need not time either reset to a clock. The resets are given in the
+following table (specification, section 3.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 54
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Release
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - synchronized to ``clk`` for the core and to ``aclk`` for the AXI side; ``tower_ready`` may rise from the
+       fourth ``clk`` rising edge after release
+   * - ``aresetn``
+     - ``aclk``
+     - 4 ``aclk`` cycles
+     - synchronized to ``aclk``
+
+Both clocks must run during the minimum length. The resets may be asserted in any order and at any time, alone or
+together, and neither needs the other. The AXI side reports the core reset in ``STATUS[0]`` from the second
+``aclk`` rising edge after ``rst_n`` falls until the third after it rises (interface, section 6).
+
+With ``test_mode`` at 1, every asynchronous reset input is driven from ``rst_n`` or ``aresetn`` through a bypass
+after the last register of its reset path, which for the tiles is at each tile's ``rst_n`` input. Each reset then
+acts straight from its pin, and the reset distribution registers, which are scan flops, cannot clear the chains.
+The tester holds both resets released while it shifts. In functional use ``test_mode`` must be tied to 0.
+
+6 Scan
+======
+
+Every register is a scan flop in one of 20 chains, each with its own ports. No chain mixes ``clk`` and ``aclk``
+registers, and no chain ends on a synchronizer's first stage. The chains are given in the following table (chain
+reports of the scan stages of run ``cts-balance``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 14 26
+
+   * - ``scan_in``, ``scan_out`` bit
+     - Chain
+     - Clock
+     - Flops
+   * - 4k to 4k + 2 (k = 0 to 3)
+     - chains 0 to 2 of tile k
+     - ``clk``
+     - 1,354 each
+   * - 4k + 3
+     - chain 3 of tile k
+     - ``clk``
+     - 1,353
+   * - 16, 17
+     - top
+     - ``clk``
+     - 1,915 each
+   * - 18
+     - top
+     - ``clk``
+     - 1,914
+   * - 19
+     - top
+     - ``aclk``
+     - 125
+
+To shift, the tester sets ``scan_en`` and ``test_mode`` to 1 and drives ``clk`` and ``aclk`` at 20 MHz in phase.
+Every clock gate is then forced open by its test enable, which is ``scan_en``. The longest chain takes 1,915 shift
+cycles, 95.75 us a load. Capture runs at the func clocks with ``scan_en`` at 0. ``make scan-top`` shifted patterns
+through all 20 chains of the routed netlists of run ``cts-balance`` with 0 held in every reset distribution
+register, and passed.
+
+7 Port budgets
+==============
+
+The port budgets are counted from the block's mean register arrival of the port's clock (section 4), which lies one
+mean insertion delay after the edge at the clock pin. The chip's side of each path has the time in the following
+table, and every clocked port keeps a hold check from 0 ns. Each input is timed as driven by an ``sg13g2_buf_4`` and
+each output as loaded with 10 fF (specification, section 3.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 24 24
+
+   * - Ports
+     - Edge
+     - Clock
+     - func, in / out
+     - shift, in / out
+   * - ``tower_data``, ``tower_valid`` / ``tower_ready``
+     - west
+     - ``clk``
+     - 2.9 / 2.9 ns
+     - 2.9 / 2.9 ns
+   * - ``jet_ready`` / ``jet_data``, ``jet_valid``
+     - east
+     - ``clk``
+     - 3.2 / 3.2 ns
+     - 3.2 / 3.2 ns
+   * - ``s_axi_*``
+     - south
+     - ``aclk``
+     - 7.1 / 7.1 ns
+     - 7.1 / 7.1 ns
+   * - ``scan_in[18:0]`` / ``scan_out[18:0]``
+     - south
+     - ``clk``
+     - 2.0 / 2.0 ns
+     - 2.0 / 2.0 ns
+   * - ``scan_in[19]`` / ``scan_out[19]``
+     - south
+     - ``aclk``
+     - 2.0 / 2.0 ns
+     - 2.0 / 2.0 ns
+   * - ``rst_n``
+     - south
+     - none
+     - reaches its synchronizers within 7.142 ns, no hold check
+     - within 50 ns
+   * - ``aresetn``
+     - south
+     - none
+     - within 14.284 ns, no hold check
+     - within 50 ns
+   * - ``scan_en``, ``test_mode``
+     - south
+     - none
+     - held at 0
+     - held at 1
+
+Because the reference is the mean register arrival, the chip's registers that exchange data with the block must be
+clocked at the block's clock pin plus the mean insertion delay, or the difference must come out of the budgets
+above.
+
+8 Hand-off views
+================
+
+``make handoff`` collects the views of the final databases of both levels in ``build/handoff``. It writes the
+tile's views again from the tile's final database and stops if they differ from the views that the top was built
+with, writes the top's abstract LEF and pin-offset report, and ends with a manifest that gives the commit, whether
+the tree was clean, the databases, and every file with its size and SHA-256. It builds no stage, and a missing file
+stops it with no manifest. The views are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 16 24
+
+   * - File
+     - View
+     - Corner or mode
+     - Serves
+   * - ``jet_finder/jet_finder.gds``
+     - layout with the tiles, SRAMs and cells merged
+     - none
+     - chip assembly, DRC, LVS
+   * - ``jet_finder/jet_finder.lef``
+     - abstract (section 2.2)
+     - none
+     - placement and routing
+   * - ``jet_finder/jet_finder.v``
+     - netlist, the tiles as instances of ``jet_tile``
+     - none
+     - timing, LVS, simulation
+   * - ``jet_finder/jet_finder_slow.spef``
+     - parasitics, capacitance 1.12 x nominal
+     - slow_1p08V_125C
+     - setup and hold
+   * - ``jet_finder/jet_finder_typ.spef``
+     - parasitics, nominal extraction
+     - typ_1p20V_25C
+     - power and IR drop
+   * - ``jet_finder/jet_finder_fast.spef``
+     - parasitics, capacitance 0.88 x nominal
+     - fast_1p32V_m40C
+     - hold
+   * - ``jet_finder/jet_finder.func.sdc``
+     - constraints
+     - func
+     - functional timing
+   * - ``jet_finder/jet_finder.shift.sdc``
+     - constraints
+     - shift
+     - scan shift timing
+   * - ``jet_finder/jet_finder_pin_offsets.rpt``
+     - report
+     - none
+     - offset of every neighbour and wrap pin pair across the channels
+   * - ``jet_tile/jet_tile.v``
+     - the tile's netlist
+     - none
+     - flat timing
+   * - ``jet_tile/jet_tile.gds``, ``.lef``
+     - the tile's layout and abstract
+     - none
+     - reference only, since the block's GDS holds the tiles
+   * - ``jet_tile/jet_tile_slow.spef``, ``_typ``, ``_fast``
+     - the tile's parasitics, scaled as the top's
+     - each corner
+     - flat timing
+   * - ``jet_tile/jet_tile_slow.lib``, ``_typ``, ``_fast``
+     - the tile's timing model, one corner a file
+     - each corner
+     - timing the top with the tile model
+   * - ``jet_tile/jet_tile.func.sdc``, ``.shift.sdc``
+     - the tile's constraints
+     - func, shift
+     - timing the tile alone
+   * - ``MANIFEST``
+     - list
+     - none
+     - checksums and source revision
+
+The kit's extraction rules hold one nominal corner, so the slow and fast SPEF files are the nominal extraction with
+its capacitance scaled, as sign-off times them. The kit has no SRAM view at -40 C, so the project's timing reads
+the -55 C ones beside the cells' -40 C views at the fast corner.
+
+Every SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off tool, for ``at_mean_arrival``. It returns
+``-clock CLOCK -reference_pin PIN`` for the register whose clock arrival lies nearest the mean at every corner of
+the session, and only ``-clock CLOCK`` while the clock is ideal. The integrator must have that file or replace the
+two calls (``set core`` and ``set axi``) with a reference pin or a clock latency of its own. The mean is taken over
+the registers that the session sees, so a flat session takes it over both levels and one with the tile model over
+the top's own registers. In the flat timing of run ``cts-balance`` (func, slow) it chose
+``u_jet_sort.half_records[183]$_DFF_P_/CLK`` for ``clk`` and ``request_data[19]$_DFFE_PP_/CLK`` for ``aclk``.
+
+9 Timing the block
+==================
+
+``make flat-timing`` times the block at the slow and fast corners in func and shift, from the final netlists and
+SPEF of both levels. For each corner and mode it runs two OpenSTA sessions. One times the top with each tile as its
+Liberty model, and the other times the flat design and sets the model's slack beside the flat one on every tile
+boundary pin. The report lists every neighbour and wrap path, the worst path of each path group and the clock
+latency of each level against its share (specification, section 10.2). It fails on a missing input, a wired driver
+without parasitics, an empty path group, a negative slack, a model more than 10 ps optimistic on a boundary path,
+and a spread of either clock above 0.5 ns at the slow corner or 0.6 ns at the fast one. ``FLAT_TOP_NETLIST``,
+``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST``, ``FLAT_TILE_SPEF`` and ``FLAT_TILE_LIB`` point it at other views, such as
+those of the hand-off, with ``%`` standing for the corner.
+
+A chip session that times the block flat reads ``jet_finder.v`` and ``jet_tile.v``, links ``jet_finder``, reads
+``jet_finder_CORNER.spef`` and, for each of ``u_tile0`` to ``u_tile3``, ``jet_tile_CORNER.spef`` with ``-path``, and
+then the constraints. A session with the tile model reads ``jet_tile_CORNER.lib`` in place of the tile's netlist and
+parasitics, one corner a session, because each view holds the clock-to-output arcs of its own corner only. The model
+leaves the paths inside the tiles out, and those are covered by the tile's own sign-off.
+
+The results of ``make flat-timing`` in func are given in the following table (run ``cts-balance``, 2.77:1 outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - slow
+     - fast
+   * - Worst neighbour path, setup / hold (ns)
+     - +4.471 / +1.052
+     - +5.920 / +0.373
+   * - Worst wrap path, setup / hold (ns)
+     - +2.668 / +2.347
+     - +5.153 / +0.966
+   * - Design, setup / hold (ns)
+     - +0.061 / +0.107
+     - +2.393 / +0.033
+   * - ``clk`` spread over both levels (ns)
+     - 0.592
+     - 0.250
+
+10 Open items and known limitations
+===================================
+
+The following items are open or limit the use of the hand-off.
+
+- The top is not signed off. No sign-off run of the top has yet ended in SIGNOFF PASS, and ``make signoff`` has
+  not run end to end on the current flow.
+- Run ``outline-3to1`` is not yet routed. Its pin stretches, strap ends, insertion delays, crossing slacks, IR drop,
+  power and flat timing are not yet measured, and the figures above are those of run ``cts-balance``, whose
+  2.77:1 die lies outside the die aspect ratio of 2.9 to 3.1.
+- The abstract LEF has an obstruction over the whole die on every layer, the keep-out included. A chip flow that
+  places its sensors from the LEF must open the keep-out on Metal1 to Metal4 itself.
+- Inside the block the mean arrival of the ``aclk`` registers is 0.348 ns ahead of that of the ``clk`` registers at
+  the slow corner and 0.113 ns ahead at the fast one (run ``cts-balance``), although the clock tree stage delays
+  ``aclk`` to meet ``clk`` on the placed database. The crossing slacks of section 4 include this offset.
+- The typical-corner insertion delays and crossing slacks come from a separate OpenSTA session, because
+  ``make flat-timing`` runs the slow and fast corners only.
+- The slow and fast SPEF files are scaled from the nominal extraction and are not extractions of their own corners.
+- No timing model of ``jet_finder`` itself is delivered. The chip times the block flat or with the tile model.
+- The tile model's slack against the flat slack on the boundary paths is not yet measured on a routed database,
+  because that comparison joined ``make flat-timing`` after run ``cts-balance``.
+- No test patterns and no fault coverage are delivered, only the chains and the scan flush simulation. No mode of
+  the constraints times a capture with ``test_mode`` at 1.
+- Power is measured on the workload at the typical corner only. Peak power and dynamic IR drop are not measured.
