@@ -145,17 +145,31 @@ proc leaf_means {} {
     return $means
 }
 
+# Registers of one clock net can lie far apart: a buffer at the centroid of
+# three registers 480 um apart drove them at 189 ps of clock slew at the
+# typical corner (run outline-3to1, first tile). Each group of registers
+# within 60 um of its first gets a buffer of its own.
 proc delay_leaf {pins} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
-        set x [expr {$x + $px / double([llength $pins])}]
-        set y [expr {$y + $py / double([llength $pins])}]
+    while {[llength $pins]} {
+        lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] gx gy
+        set group {}
+        set rest {}
+        foreach pin $pins {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+            if {abs($px - $gx) + abs($py - $gy) <= 60 * $dbu} { lappend group $pin } else { lappend rest $pin }
+        }
+        set pins $rest
+        set x 0.0
+        set y 0.0
+        foreach pin $group {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+            set x [expr {$x + $px / double([llength $group])}]
+            set y [expr {$y + $py / double([llength $group])}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $group -buffer_name clk_leaf_delay -net_name clk_leaf_delay_net \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name clk_leaf_delay -net_name clk_leaf_delay_net \
-        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
 # One buffer adds about 0.14 ns to a leaf of 8 registers at the slow corner,
