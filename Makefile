@@ -18,7 +18,7 @@ TOP_RTL  := $(filter-out rtl/jet_tile.v rtl/tile_%.v,$(sort $(wildcard rtl/*.v))
 .PHONY: all tile tile-synth tile-floorplan tile-pdn tile-place tile-views tile-scan tile-cts tile-route tile-eco tile-finish top top-synth top-floorplan top-pdn top-place \
         top-scan top-cts top-route top-eco top-finish \
         clean-tile clean-top cases check-model function-tile function-top mutants-tile mutants-top early-tile early-top \
-        coverage-top coverage-tile check-floorplan check-sram-resets check-supplies check-layout pin-offsets flat-timing power-sources handoff signoff \
+        coverage-top coverage-tile check-floorplan check-sram-resets check-supplies check-layout pin-offsets flat-timing tile-model power-sources handoff signoff \
         pictures fourstate scan-tile scan-top ci FORCE
 
 all: top
@@ -340,6 +340,19 @@ flat-timing:
 	done; \
 	exit $$status
 
+# The tile model's verdict in the same reports: a boundary path where the
+# model is more than 10 ps optimistic is a miss of the tile's view script
+tile-model:
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    for mode in $(FLAT_MODES); do \
+	        report=$(FLAT_OUT)/flat_$${mode}_$${corner}.rpt; \
+	        grep -qx "TILE MODEL PASS" $$report 2>/dev/null || status=1; \
+	        echo "$$mode $$corner: $$(grep -x 'TILE MODEL \(PASS\|FAIL\)' $$report 2>/dev/null || echo 'no verdict, run make flat-timing')"; \
+	    done; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Scan flush simulation on stitched netlists
 # ---------------------------------------------------------------------------
@@ -452,7 +465,7 @@ power-sources: $(TOP)/final.odb
 # checks. Each step runs even when an earlier one fails, and the target fails
 # if any did. The top is built in a second pass, once the tile's final
 # database exists, so that its views come from the routed tile.
-SIGNOFF_STEPS := fourstate scan-tile scan-top flat-timing check-layout pin-offsets
+SIGNOFF_STEPS := fourstate scan-tile scan-top flat-timing tile-model check-layout pin-offsets
 
 signoff:
 	$(MAKE) tile-finish

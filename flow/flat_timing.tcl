@@ -15,6 +15,13 @@ proc fail {reason} {
     lappend ::failures $reason
 }
 
+# A tile model that is optimistic is a miss of the model, judged on a line of
+# its own, since the flat paths are timed without it
+set model_misses {}
+proc model_miss {reason} {
+    lappend ::model_misses $reason
+}
+
 # Output of a command as a string. An error in it stops the run, because
 # sta's own with_output_to_variable would swallow it.
 proc output_of {command} {
@@ -50,6 +57,8 @@ proc write_report {} {
         foreach line $lines { puts $file $line }
     }
     puts $file ""
+    foreach reason $::model_misses { puts $file "MISS: $reason" }
+    puts $file [expr {[llength $::model_misses] ? "TILE MODEL FAIL" : "TILE MODEL PASS"}]
     foreach reason $::failures { puts $file "FAIL: $reason" }
     puts $file [expr {[llength $::failures] ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"}]
     close $file
@@ -63,6 +72,7 @@ proc write_report {} {
             exit 1
         }
     }
+    foreach reason $::model_misses { puts "MISS: $reason" }
     foreach reason $::failures { puts "FAIL: $reason" }
     puts "$::report: [lindex [split [string trim $text] \n] end]"
     exit [expr {[llength $::failures] ? 1 : 0}]
@@ -492,7 +502,7 @@ foreach check {setup hold} {
         if {![llength $worst] || $difference > [lindex $worst 0]} { set worst [list $difference $name] }
     }
     if {$count} {
-        fail "tile model: $count $check paths optimistic by more than $model_margin ns, worst [format %+.3f [lindex $worst 0]] ns at [lindex $worst 1]"
+        model_miss "tile model: $count $check paths optimistic by more than $model_margin ns, worst [format %+.3f [lindex $worst 0]] ns at [lindex $worst 1]"
     }
 }
 if {![llength $optimistic]} { lappend lines "none over $model_margin ns" }

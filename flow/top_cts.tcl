@@ -256,6 +256,28 @@ estimate_parasitics -placement
 read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+
+# Slow wires
+# Setup repair leaves a gate that drives a long wire at a slow edge alone:
+# an sg13g2_o21ai_1 in the sort drove 67 fF at 1.03 ns of slew, 0.84 ns of a
+# path that missed setup by 0.50 ns at this stage (run outline-3to1). Each
+# signal driver with more than 0.8 ns of slew gets a buffer beside it, as
+# the ECO stage does on the routed top.
+set slow_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {[get_property $pin is_clock] || [get_property $pin slew_max] <= 0.8} continue
+  lassign [$driver getAvgXY] ok x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name slow_wire -net_name slow_wire_net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr slow_wires
+}
+puts "top_cts: $slow_wires slow wires buffered"
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 

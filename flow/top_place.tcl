@@ -45,6 +45,41 @@ global_placement -timing_driven -routability_driven -density 0.60
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# Tied tile pins
+# The end tiles' idle lane and neighbour inputs on the outer edges are tied
+# low, one tie cell each from the band's corner. On the 3:1 outline the 96
+# wires up the 30 um margin beside tile 3 overflowed global routing into
+# the tile (123 overflows). Pins of one edge share a tie cell in groups of
+# 8 along the edge, the fanout limit.
+set tied {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
+  set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] { $iterm isOutputSignal }] 1]] getNet]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne "jet_tile"} continue
+  set load [lindex $loads 0]
+  lassign [$load getAvgXY] ok x y
+  dict lappend tied [list [[$load getInst] getName] $master $x] [list $y $inst $net $load]
+}
+set shared 0
+dict for {edge pins} $tied {
+  set pins [lsort -integer -index 0 $pins]
+  for {set first 0} {$first < [llength $pins]} {incr first 8} {
+    set group [lrange $pins $first [expr {$first + 7}]]
+    set net [lindex $group 0 2]
+    foreach pin [lrange $group 1 end] {
+      lassign $pin y inst old load
+      $load disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      $load connect $net
+      incr shared
+    }
+  }
+}
+puts "top_place: $shared tied tile pins moved onto shared tie cells"
+
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
