@@ -14,9 +14,10 @@ along its north edge, and below them a band of its own logic with ten SRAMs. The
 the AXI4-Lite slave on ``aclk`` at 70 MHz, both from ``VDD`` and ``VSS`` at 1.2 V. The function, the ports and the
 registers are given in the specification and the interface specification.
 
-The outline is that of run ``outline-3to1``, whose floorplan is settled. That run is not yet routed, so every
-figure below that comes from a routed database is one of run ``cts-balance`` and names it. That run was built on
-the earlier 2.77:1 outline of 4,003.20 x 1,447.74 um.
+The figures below are those of run ``outline-3to1``, which is ``make signoff`` on a clean checkout at commit
+``18e5910``, unless a figure names another run. They were measured on the final databases of both levels of that
+run, in OpenSTA and OpenROAD sessions of their own where no report of the run gives them. Figures of run
+``cts-balance`` come from the earlier 2.77:1 outline of 4,003.20 x 1,447.74 um and are named with it.
 
 2 Outline
 =========
@@ -38,13 +39,15 @@ The die and the places of the tiles and the keep-out are given in the following 
    * - Tiles
      - ``u_tile0`` to ``u_tile3`` in R0, 1,017.12 x 869.40 um each, at x = 30.24 + 1,037.28 k um and y = 476.28 um
    * - Channels
-     - 20.16 um between the tiles, no cells, 192 neighbour and wrap pin pairs in each at equal y
+     - 20.16 um between the tiles, no cells, 192 neighbour and wrap pin pairs in each at equal y (all 576 pairs
+       at zero offset in the pin-offset report of the hand-off of run ``outline-3to1``)
    * - Keep-out
      - x = 1,594.72 to 1,794.72 um, y = 30 to 230 um (section 2.3)
 
 Every signal pin is on the west, east or south edge, in bus order and spread evenly over one stretch of its edge.
-The north edge has no pin. The pins are given in the following table. The stretches follow from the floorplan rules,
-and their figures are those of the routed outline of run ``cts-balance`` (2.77:1).
+The north edge has no pin. The pins are given in the following table, with the stretches as pin centres on the
+final top of run ``outline-3to1``. The pitch alternates between two values because every pin sits on the routing
+grid of its layer.
 
 .. list-table::
    :header-rows: 1
@@ -54,23 +57,23 @@ and their figures are those of the routed outline of run ``cts-balance`` (2.77:1
      - Pins
      - Count
      - Layer, size
-     - Stretch, run ``cts-balance``
+     - Stretch
    * - west
      - ``tower_data[143:0]``, ``tower_valid``, ``tower_ready``
      - 146
      - Metal3, 1.0 x 0.2 um
-     - y = 22.16 to 321.82 um, the logic strip below the tables
+     - y = 22.26 to 302.82 um, the logic strip below the tables
    * - east
      - ``jet_data[63:0]``, ``jet_valid``, ``jet_ready``
      - 66
      - Metal3, 1.0 x 0.2 um
-     - y = 190.58 to 492.76 um, above the FIFO
+     - y = 190.68 to 474.18 um, above the FIFO
    * - south
      - ``s_axi_*`` (110), ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
        ``scan_out[19:0]``
      - 156
      - Metal2, 0.2 x 1.0 um
-     - x = 1,814.30 to 2,434.18 um at a 3.84 um pitch, centred between the keep-out and the FIFO
+     - x = 1,954.08 to 2,573.76 um at pitches of 3.84 and 4.32 um, centred between the keep-out and the FIFO
    * - all
      - ``VDD``, ``VSS``
      - 2
@@ -82,10 +85,13 @@ and their figures are those of the routed outline of run ``cts-balance`` (2.77:1
 
 The LEF is written from the final database with ``write_abstract_lef -bloat_occupied_layers``. It holds the die as
 a ``CLASS BLOCK`` macro, every signal pin with its layer and rectangle, ``VDD`` and ``VSS`` as their TopMetal1 and
-TopMetal2 straps, and one obstruction over the whole die on each layer from Metal1 to TopMetal2. The chip can
-therefore route nothing over the block and joins it only at its pins. The tile's LEF is alike, with obstructions on
-Metal1 to Metal5. The tile's views are handed off because the block's netlist and flat timing take the tile as
-instances of ``jet_tile``.
+TopMetal2 straps, and obstructions over the whole die on Metal5, TopMetal1 and TopMetal2. The view script then
+writes the obstructions of Metal1 to Metal4 again, as four rectangles a layer that cover the die around the
+keep-out and leave it open. The chip can therefore route nothing over the block outside the keep-out and joins it
+only at its pins. The tile's LEF has one
+obstruction on each layer from Metal1 to Metal5, over the tile up to y = 862.06 um of its 869.40 um height. The
+tile's views are handed off because the block's netlist and flat timing take the tile as instances of
+``jet_tile``.
 
 2.3 Keep-out
 ------------
@@ -93,11 +99,9 @@ instances of ``jet_tile``.
 The keep-out is 200 x 200 um, from x = W/2 - 500 to W/2 - 300 um and from y = 30 to 230 um, where W is the die
 width. It is left for the chip's process monitor and temperature sensor. It holds no cells, no rows and no shape on
 Metal1 to Metal4, so only Metal5 and above may cross it. The block's own wires that may cross it are signal wires
-on Metal5 and the TopMetal1 and TopMetal2 straps. The layout check found no cells, rows or Metal1 to Metal4 shapes
-in it on the routed top of run ``cts-balance``.
-
-Note that the LEF does not show the keep-out, because its obstructions cover the whole die on every layer
-(section 10).
+on Metal5 and the TopMetal1 and TopMetal2 straps. On the final top of run ``outline-3to1`` an OpenROAD session
+found no cells and no rows in it, and its DEF holds no Metal1 to Metal4 wire or via there. The shapes over it are
+Metal5 signal wires, the TopMetal1 and TopMetal2 straps and the vias between those two layers.
 
 3 Power
 =======
@@ -123,9 +127,9 @@ must join the block where the sign-off IR check feeds it, at the ends of the str
      - 6.0 um, 60 um for each net, ``VDD`` and ``VSS`` alternating 30 um apart
      - both ends, on the south and north edges
 
-On the 2.77:1 outline of run ``cts-balance`` these were 180 strap ends for ``VDD`` and 182 for ``VSS`` (24
-TopMetal2 straps of each net, 66 TopMetal1 straps of ``VDD`` and 67 of ``VSS``). ``make power-sources`` writes the
-feed points of the final top into its sign-off configuration.
+On the final top of run ``outline-3to1`` these are 182 strap ends for ``VDD`` and 186 for ``VSS`` (22 TopMetal2
+straps of ``VDD`` and 23 of ``VSS``, 69 TopMetal1 straps of ``VDD`` and 70 of ``VSS``). ``make power-sources`` writes
+these feed points into the top's sign-off configuration.
 
 The static IR-drop limit of 3% a rail is shared between the levels, since their drops add. The shares and the
 measured drops, at the typical corner and the power of the workload, are given in the following table.
@@ -141,18 +145,17 @@ measured drops, at the typical corner and the power of the workload, are given i
    * - ``jet_tile``
      - 1%
      - its Metal5 pins
-     - 0.12% (run ``eco-closure``; run ``cts-balance`` rebuilt the same tile views byte for byte)
+     - 0.164% on ``VDD``, 0.104% on ``VSS`` (tile sign-off of run ``outline-3to1``)
    * - ``jet_finder``
      - 2%
      - the strap ends above
-     - 0.20% on ``VDD``, 0.15% on ``VSS`` (run ``cts-balance``, database of commit ``6036eec``)
+     - 0.187% on ``VDD``, 0.157% on ``VSS`` (top sign-off of run ``outline-3to1``)
 
 The drop of the chip's own grid up to the strap ends is outside these shares.
 
 Power on the workload (the testbench's ``workload`` run, all tables loaded over AXI and eight back-to-back events,
-typical corner) is 103.1 mW for the whole block, with each tile counted at the power of its own sign-off (run
-``cts-balance``, database of commit ``6036eec``). That is about 86 mA from 1.2 V. A tile alone took 13.6 mW (run
-``eco-closure``).
+typical corner) is 109.8 mW for the whole block (top sign-off of run ``outline-3to1``). That is about 91 mA from
+1.2 V. A tile alone takes 14.86 mW (tile sign-off of run ``outline-3to1``).
 
 4 Clocks
 ========
@@ -182,11 +185,11 @@ alignment. The clocks are given in the following table.
 In shift mode the tester drives both clocks at 20 MHz in phase. Every input, ``clk`` and ``aclk`` included, is timed
 as driven by an ``sg13g2_buf_4``, so a slower edge from the chip's driver adds to the insertion delay below.
 
-The insertion delay from each clock pin to its registers is given in the following table (run ``cts-balance``,
-2.77:1 outline). Each figure is the latency of a register's clock pin midway between its early and late values, as
-the port budgets count it, over the registers of both levels. The SRAM clock pins are left out. The slow and fast
-figures are those of ``make flat-timing``. The typical ones come from an OpenSTA session of the same kind on the
-same database with the nominal extraction.
+The insertion delay from each clock pin to its registers is given in the following table (run ``outline-3to1``).
+Each figure is the latency of a register's clock pin midway between its early and late values, as the port budgets
+count it, over the registers of both levels. The SRAM clock pins are left out. The figures come from one flat
+OpenSTA session a corner on the final netlists and SPEF of both levels, with the func constraints, measured as in
+``make flat-timing``.
 
 .. list-table::
    :header-rows: 1
@@ -202,52 +205,53 @@ same database with the nominal extraction.
    * - ``clk``
      - slow
      - 27,404
-     - 3.886
-     - 4.185
+     - 4.316
      - 4.478
-     - 0.592
+     - 4.670
+     - 0.354
    * - ``clk``
      - typ
      - 27,404
-     - 2.413
-     - 2.591
-     - 2.776
-     - 0.363
+     - 2.669
+     - 2.779
+     - 2.902
+     - 0.233
    * - ``clk``
      - fast
      - 27,404
-     - 1.598
-     - 1.714
-     - 1.848
-     - 0.250
+     - 1.762
+     - 1.845
+     - 1.933
+     - 0.171
    * - ``aclk``
      - slow
      - 125
-     - 3.778
-     - 3.837
-     - 4.017
-     - 0.240
+     - 4.231
+     - 4.286
+     - 4.422
+     - 0.190
    * - ``aclk``
      - typ
      - 125
-     - 2.354
-     - 2.388
-     - 2.498
-     - 0.144
+     - 2.635
+     - 2.669
+     - 2.755
+     - 0.120
    * - ``aclk``
      - fast
      - 125
-     - 1.578
-     - 1.601
-     - 1.674
-     - 0.096
+     - 1.768
+     - 1.790
+     - 1.847
+     - 0.079
 
-Inside a tile, the mean arrival from the tile's own ``clk`` pin is 2.025 ns at the slow corner and 0.813 ns at the
-fast one (run ``eco-closure``). The tile's timing views carry it for a top timed with the tile model.
+Inside a tile, the mean arrival from the tile's own ``clk`` pin is 2.325 ns at the slow corner, 1.435 ns at the
+typical one and 0.940 ns at the fast one (tile sign-off of run ``outline-3to1``). The tile's timing views carry it
+for a top timed with the tile model.
 
 The constraints put both clock edges at their pins with no source latency. Any offset between the ``aclk`` and
 ``clk`` edges at the pins is therefore taken from the slack of the paths between the two domains, whose worst
-slacks are given in the following table (run ``cts-balance``, func, in the same sessions as the insertion delay).
+slacks are given in the following table (run ``outline-3to1``, func, in the same sessions as the insertion delay).
 
 .. list-table::
    :header-rows: 1
@@ -257,15 +261,15 @@ slacks are given in the following table (run ``cts-balance``, func, in the same 
      - Setup, slow / typ / fast (ns)
      - Hold, slow / typ / fast (ns)
    * - ``aclk`` to ``clk``
-     - +1.278 / +3.646 / +4.900
-     - +0.107 / +0.058 / +0.050
+     - +1.661 / +3.885 / +5.025
+     - +0.264 / +0.149 / +0.104
    * - ``clk`` to ``aclk``
-     - +2.781 / +4.472 / +5.436
-     - +0.960 / +0.534 / +0.282
+     - +2.405 / +4.276 / +5.320
+     - +0.940 / +0.511 / +0.270
 
 An ``aclk`` edge that arrives early takes from the hold of the ``aclk`` to ``clk`` paths, and one that arrives late
-from the hold of the ``clk`` to ``aclk`` paths. On that database the chip must therefore deliver the ``aclk`` edge
-at most 0.050 ns ahead of the ``clk`` edge and at most 0.282 ns after it, as the fast corner binds. Both figures
+from the hold of the ``clk`` to ``aclk`` paths. The chip must therefore deliver the ``aclk`` edge at most 0.104 ns
+ahead of the ``clk`` edge and at most 0.270 ns after it, as the fast corner binds. Both figures
 already hold the uncertainty of the table above.
 
 5 Resets
@@ -307,7 +311,7 @@ The tester holds both resets released while it shifts. In functional use ``test_
 
 Every register is a scan flop in one of 20 chains, each with its own ports. No chain mixes ``clk`` and ``aclk``
 registers, and no chain ends on a synchronizer's first stage. The chains are given in the following table (chain
-reports of the scan stages of run ``cts-balance``).
+reports of the scan stages of run ``outline-3to1``, the same lengths as in run ``cts-balance``).
 
 .. list-table::
    :header-rows: 1
@@ -340,9 +344,9 @@ reports of the scan stages of run ``cts-balance``).
 
 To shift, the tester sets ``scan_en`` and ``test_mode`` to 1 and drives ``clk`` and ``aclk`` at 20 MHz in phase.
 Every clock gate is then forced open by its test enable, which is ``scan_en``. The longest chain takes 1,915 shift
-cycles, 95.75 us a load. Capture runs at the func clocks with ``scan_en`` at 0. ``make scan-top`` shifted patterns
-through all 20 chains of the routed netlists of run ``cts-balance`` with 0 held in every reset distribution
-register, and passed.
+cycles, 95.75 us a load. Capture runs at the func clocks with ``scan_en`` at 0. ``make scan-top`` shifts patterns
+through all 20 chains of the routed netlists with 0 held in every reset distribution register. On the netlists of
+run ``outline-3to1`` it passed with no mismatch in any chain.
 
 7 Port budgets
 ==============
@@ -493,8 +497,9 @@ Every SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off tool, for `
 the session, and only ``-clock CLOCK`` while the clock is ideal. The integrator must have that file or replace the
 two calls (``set core`` and ``set axi``) with a reference pin or a clock latency of its own. The mean is taken over
 the registers that the session sees, so a flat session takes it over both levels and one with the tile model over
-the top's own registers. In the flat timing of run ``cts-balance`` (func, slow) it chose
-``u_jet_sort.half_records[183]$_DFF_P_/CLK`` for ``clk`` and ``request_data[19]$_DFFE_PP_/CLK`` for ``aclk``.
+the top's own registers. In a flat session on the final netlists of run ``outline-3to1`` (func, slow) it chose
+``u_tile1/u_strip.delay_4[3]$_DFF_P_/CLK`` for ``clk`` and ``request_addr[10]$_DFFE_PP_/CLK`` for ``aclk``. The
+choice is made again in every session, so it can differ between corners.
 
 9 Timing the block
 ==================
@@ -504,8 +509,9 @@ SPEF of both levels. For each corner and mode it runs two OpenSTA sessions. One 
 Liberty model, and the other times the flat design and sets the model's slack beside the flat one on every tile
 boundary pin. The report lists every neighbour and wrap path, the worst path of each path group and the clock
 latency of each level against its share (specification, section 10.2). It fails on a missing input, a wired driver
-without parasitics, an empty path group, a negative slack, a model more than 10 ps optimistic on a boundary path,
-and a spread of either clock above 0.5 ns at the slow corner or 0.6 ns at the fast one. ``FLAT_TOP_NETLIST``,
+without parasitics, an empty path group, a negative slack, and a spread of either clock above 0.5 ns at the slow
+corner or 0.6 ns at the fast one. A boundary path on which the model is more than 10 ps optimistic is a miss of the
+model, which the report gives on a line of its own and ``make tile-model`` judges. ``FLAT_TOP_NETLIST``,
 ``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST``, ``FLAT_TILE_SPEF`` and ``FLAT_TILE_LIB`` point it at other views, such as
 those of the hand-off, with ``%`` standing for the corner.
 
@@ -515,49 +521,73 @@ then the constraints. A session with the tile model reads ``jet_tile_CORNER.lib`
 parasitics, one corner a session, because each view holds the clock-to-output arcs of its own corner only. The model
 leaves the paths inside the tiles out, and those are covered by the tile's own sign-off.
 
-The results of ``make flat-timing`` in func are given in the following table (run ``cts-balance``, 2.77:1 outline).
+The results of ``make flat-timing`` in func are given in the following table. The neighbour figure is the worst of
+the ``east_out`` and ``west_out`` paths, and the wrap figure the worst of the two wrap groups. The columns of run
+``cts-balance`` come from the 2.77:1 outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 36 16 16 16 16
 
    * - Figure
-     - slow
-     - fast
+     - ``outline-3to1``, slow
+     - ``outline-3to1``, fast
+     - ``cts-balance``, slow
+     - ``cts-balance``, fast
    * - Worst neighbour path, setup / hold (ns)
+     - +4.446 / +0.921
+     - +5.914 / +0.336
      - +4.471 / +1.052
      - +5.920 / +0.373
    * - Worst wrap path, setup / hold (ns)
+     - +2.797 / +2.067
+     - +5.200 / +0.836
      - +2.668 / +2.347
      - +5.153 / +0.966
    * - Design, setup / hold (ns)
+     - -0.117 / +0.111
+     - +2.445 / +0.036
      - +0.061 / +0.107
      - +2.393 / +0.033
    * - ``clk`` spread over both levels (ns)
+     - 0.354
+     - 0.171
      - 0.592
      - 0.250
+
+The report ended in FLAT TIMING FAIL at the slow corner, on the design's setup slack alone, and in FLAT TIMING PASS
+at the fast one. The slack of the top timed with the tile model, set beside the flat slack on every tile boundary
+pin, was at most 0.003 ns optimistic in setup at the slow corner and pessimistic in setup at the fast one. In hold
+the model was optimistic by more than 0.010 ns on 79 paths at the slow corner (worst 0.054 ns at
+``u_tile3/raw_eta[1]``) and on 135 paths at the fast one (worst 0.026 ns, also at ``u_tile3/raw_eta[1]``), so both
+reports end in TILE MODEL FAIL (section 10).
 
 10 Open items and known limitations
 ===================================
 
 The following items are open or limit the use of the hand-off.
 
-- The top is not signed off. No sign-off run of the top has yet ended in SIGNOFF PASS, and ``make signoff`` has
-  not run end to end on the current flow.
-- Run ``outline-3to1`` is not yet routed. Its pin stretches, strap ends, insertion delays, crossing slacks, IR drop,
-  power and flat timing are not yet measured, and the figures above are those of run ``cts-balance``, whose
-  2.77:1 die lies outside the die aspect ratio of 2.9 to 3.1.
-- The abstract LEF has an obstruction over the whole die on every layer, the keep-out included. A chip flow that
-  places its sensors from the LEF must open the keep-out on Metal1 to Metal4 itself.
-- Inside the block the mean arrival of the ``aclk`` registers is 0.348 ns ahead of that of the ``clk`` registers at
-  the slow corner and 0.113 ns ahead at the fast one (run ``cts-balance``), although the clock tree stage delays
-  ``aclk`` to meet ``clk`` on the placed database. The crossing slacks of section 4 include this offset.
-- The typical-corner insertion delays and crossing slacks come from a separate OpenSTA session, because
-  ``make flat-timing`` runs the slow and fast corners only.
+- The top is not signed off. In run ``outline-3to1`` the tile ended in SIGNOFF PASS. The top's sign-off ended in
+  FAIL on its slack check alone, at -0.117 ns of setup at the slow corner on 9 endpoints in the sort (0.352 ns in
+  all), and every other check of the top passed or did not apply. Each round of the top's ECO predicted a gain
+  of +0.10 to +0.15 ns and read 0.22 to 0.25 ns worse once routed.
+- In run ``outline-3to1`` the shift-mode reports of ``make flat-timing`` at the fast corner, the layout check and
+  the pin-offset check of ``make signoff`` are not yet measured.
+- The tile model's clock to ``raw_*`` arcs are optimistic by up to 0.054 ns of hold at the slow corner in run
+  ``outline-3to1`` (0.055 ns on the databases of run ``cts-balance``). The likely cause is the tile's ``clk`` pin,
+  which the top sees as a lumped 0.139 pF, and it is not confirmed. These paths are misses of the model, judged by
+  ``make tile-model``. A chip that times the block with the tile model must therefore allow 0.055 ns more hold on
+  them, or time the block flat.
+- Every SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off tool (section 8). A chip flow without that
+  file must replace the two ``at_mean_arrival`` calls.
+- Inside the block the mean arrival of the ``aclk`` registers is 0.192 ns ahead of that of the ``clk`` registers at
+  the slow corner, 0.110 ns at the typical one and 0.055 ns at the fast one (run ``outline-3to1``), although the
+  clock tree stage delays ``aclk`` to meet ``clk`` on the placed database. The crossing slacks of section 4 include
+  this offset.
+- ``make flat-timing`` runs the slow and fast corners only, so the typical figures of section 4 come from an
+  OpenSTA session of its own.
 - The slow and fast SPEF files are scaled from the nominal extraction and are not extractions of their own corners.
 - No timing model of ``jet_finder`` itself is delivered. The chip times the block flat or with the tile model.
-- The tile model's slack against the flat slack on the boundary paths is not yet measured on a routed database,
-  because that comparison joined ``make flat-timing`` after run ``cts-balance``.
 - No test patterns and no fault coverage are delivered, only the chains and the scan flush simulation. No mode of
   the constraints times a capture with ``test_mode`` at 1.
 - Power is measured on the workload at the typical corner only. Peak power and dynamic IR drop are not measured.

@@ -140,10 +140,28 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - not finished at landing
      - not measured
+   * - outline-3to1
+     - jet_tile
+     - sign-off
+     - +0.008
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 595,290
+   * - outline-3to1
+     - jet_finder
+     - sign-off
+     - -0.117
+     - -0.352
+     - +0.045
+     - 0
+     - 0
+     - 855,118 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. The run records
 of ``trial-netlist``, ``tile-first-route``, the tile's sign-off runs (``tile-signoff.rst``) and the top's first
-routes (``top-first-signoff.rst``) and of the closure with the ECO stage (``eco-closure.rst``) and of the top closure with the clock gates in the balance (``cts-balance.rst``) are in this folder. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed
+routes (``top-first-signoff.rst``) and of the closure with the ECO stage (``eco-closure.rst``), of the top closure with the clock gates in the balance (``cts-balance.rst``) and of the closure on the 3:1 outline (``outline-3to1.rst``) are in this folder. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed
 databases of run ``trial-netlist``. The pictures ``jet_tile_final.png`` and ``jet_finder_final.png`` show the
-routed tile and top of run ``cts-balance`` (top of commit ``fcde13a``), reduced by ``make pictures``.
+routed tile and top of run ``outline-3to1``, reduced by ``make pictures``.
