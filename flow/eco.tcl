@@ -133,9 +133,12 @@ if {$design eq "jet_tile"} {
 # At the top, the margins cover what the second round lost to the routes
 # of its own changes, which it times without parasitics: it repaired to
 # +0.032 ns of setup and sign-off read -0.109 ns, and hold went from
-# +0.030 to -0.010 ns (run eco-closure).
+# +0.030 to -0.010 ns (run eco-closure). On the 3:1 outline each round lost
+# 0.22 to 0.25 ns that way at a setup margin of 0.15 ns and ended at
+# -0.117 ns; at 0.35 ns the second round read +0.097 ns once routed
+# (run outline-3to1, ECO trial).
 if {$design eq "jet_finder"} {
-    set setup_margin 0.15
+    set setup_margin 0.35
     set hold_margin  0.06
 } else {
     set setup_margin 0.03
