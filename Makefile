@@ -89,7 +89,7 @@ $(TILE)/scan.stamp: $(TILE)/placed.odb FORCE
 	@flow/stamp.sh $@ $< flow/tile_scan.tcl flow/scan_chains.tcl constraints/jet_tile.func.sdc
 
 $(TILE)/cts.stamp: $(TILE)/scan.odb FORCE
-	@flow/stamp.sh $@ $< flow/tile_cts.tcl flow/delay_cells.tcl constraints/jet_tile.func.sdc
+	@flow/stamp.sh $@ $< flow/tile_cts.tcl flow/clock_balance.tcl flow/delay_cells.tcl constraints/jet_tile.func.sdc
 
 $(TILE)/route.stamp: $(TILE)/cts.odb FORCE
 	@flow/stamp.sh $@ $< flow/tile_route.tcl flow/detail_route.tcl constraints/jet_tile.func.sdc
