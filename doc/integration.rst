@@ -14,9 +14,12 @@ along its north edge, and below them a band of its own logic with ten SRAMs. The
 the AXI4-Lite slave on ``aclk`` at 70 MHz, both from ``VDD`` and ``VSS`` at 1.2 V. The function, the ports and the
 registers are given in the specification and the interface specification.
 
-The figures below are those of run ``outline-3to1``, which is ``make signoff`` on a clean checkout at commit
-``18e5910``, unless a figure names another run. They were measured on the final databases of both levels of that
-run, in OpenSTA and OpenROAD sessions of their own where no report of the run gives them. Figures of run
+The figures below are those of run ``outline-3to1``, which is ``make signoff`` on a clean checkout, unless a
+figure names another run. Its first pass built the top at commit ``18e5910``, and the second rebuilt the top from
+its ECO stage at commit ``7d3c069`` with a larger setup margin; the tile is the same in both. Sign-off and flat
+timing figures are those of the second pass. The clock, power and IR figures were measured on the first pass's
+databases, in OpenSTA and OpenROAD sessions of their own where no report of the run gives them, and the ECO of the
+second pass changed only data paths and clock subtree roots. Figures of run
 ``cts-balance`` come from the earlier 2.77:1 outline of 4,003.20 x 1,447.74 um and are named with it.
 
 2 Outline
@@ -535,44 +538,40 @@ the ``east_out`` and ``west_out`` paths, and the wrap figure the worst of the tw
      - ``cts-balance``, slow
      - ``cts-balance``, fast
    * - Worst neighbour path, setup / hold (ns)
-     - +4.446 / +0.921
+     - +4.446 / +0.922
      - +5.914 / +0.336
      - +4.471 / +1.052
      - +5.920 / +0.373
    * - Worst wrap path, setup / hold (ns)
-     - +2.797 / +2.067
-     - +5.200 / +0.836
+     - +2.800 / +2.064
+     - +5.201 / +0.834
      - +2.668 / +2.347
      - +5.153 / +0.966
    * - Design, setup / hold (ns)
-     - -0.117 / +0.111
-     - +2.445 / +0.036
+     - +0.072 / +0.120
+     - +2.446 / +0.036
      - +0.061 / +0.107
      - +2.393 / +0.033
    * - ``clk`` spread over both levels (ns)
-     - 0.354
+     - 0.355
      - 0.171
      - 0.592
      - 0.250
 
-The report ended in FLAT TIMING FAIL at the slow corner, on the design's setup slack alone, and in FLAT TIMING PASS
-at the fast one. The slack of the top timed with the tile model, set beside the flat slack on every tile boundary
-pin, was at most 0.003 ns optimistic in setup at the slow corner and pessimistic in setup at the fast one. In hold
-the model was optimistic by more than 0.010 ns on 79 paths at the slow corner (worst 0.054 ns at
-``u_tile3/raw_eta[1]``) and on 135 paths at the fast one (worst 0.026 ns, also at ``u_tile3/raw_eta[1]``), so both
-reports end in TILE MODEL FAIL (section 10).
+Every report ended in FLAT TIMING PASS, func and shift at both corners. The slack of the top timed with the tile
+model, set beside the flat slack on every tile boundary pin, was at most 0.003 ns optimistic in setup at the slow
+corner and pessimistic in setup at the fast one. In hold the model was optimistic by more than 0.010 ns on 79
+paths at the slow corner (worst 0.054 ns at ``u_tile3/raw_eta[1]``) and on 134 paths at the fast one (worst
+0.026 ns, also at ``u_tile3/raw_eta[1]``), so every report ends in TILE MODEL FAIL (section 10).
 
 10 Open items and known limitations
 ===================================
 
 The following items are open or limit the use of the hand-off.
 
-- The top is not signed off. In run ``outline-3to1`` the tile ended in SIGNOFF PASS. The top's sign-off ended in
-  FAIL on its slack check alone, at -0.117 ns of setup at the slow corner on 9 endpoints in the sort (0.352 ns in
-  all), and every other check of the top passed or did not apply. Each round of the top's ECO predicted a gain
-  of +0.10 to +0.15 ns and read 0.22 to 0.25 ns worse once routed.
-- In run ``outline-3to1`` the shift-mode reports of ``make flat-timing`` at the fast corner, the layout check and
-  the pin-offset check of ``make signoff`` are not yet measured.
+- In the first pass of run ``outline-3to1`` the top missed setup by 0.117 ns at the slow corner, because each
+  round of its ECO read 0.22 to 0.25 ns worse once routed than it predicted. The second pass, with a setup margin
+  of 0.35 ns, meets it, and both levels end in SIGNOFF PASS.
 - The tile model's clock to ``raw_*`` arcs are optimistic by up to 0.054 ns of hold at the slow corner in run
   ``outline-3to1`` (0.055 ns on the databases of run ``cts-balance``). The likely cause is the tile's ``clk`` pin,
   which the top sees as a lumped 0.139 pF, and it is not confirmed. These paths are misses of the model, judged by

@@ -114,10 +114,10 @@ at the fast one). Two rewrites of those arcs were tried and made hold worse, and
 clock pin seen as a lumped 0.139 pF by the top, is not confirmed. These paths are misses of the model, judged by
 ``make tile-model``.
 
-3 Results
-=========
+3 Results of the first pass
+===========================
 
-Sign-off of both levels on the databases of run ``outline-3to1``::
+Sign-off of both levels on the databases of the first pass (section 5 gives the second)::
 
     SIGNOFF PASS jet_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
     SIGNOFF FAIL jet_finder (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
@@ -231,11 +231,55 @@ because the top issues slots on a 4-cycle grid and the mutated conditions (metad
 drain-slot eta in the history, the raw jet eta outside ``output_load``) only act off that grid or on entries that
 are never read. The tile's own testbench catches them (control 80% in the ordinary run).
 
-5 What was not closed
+5 Second pass: top ECO margin
+=============================
+
+The first pass's top ECO lost 0.22 to 0.25 ns of setup in each round to the routes of its own changes, which the
+round times without parasitics. A trial of both rounds at a setup margin of 0.35 ns on the routed top of the first
+pass read +0.097 ns of setup and +0.048 ns of fast hold once routed. A third round at 0.15 ns on the first pass's
+final top had ended at -0.146 ns. The margin went into the flow (commit ``7d3c069``), and the same checkout was
+brought to it and rebuilt by make. The tile's ECO stage ran again, because its stamp names the ECO script, and
+wrote a database identical byte for byte, so nothing after it was rebuilt. The top was rebuilt from its ECO stage
+and its sign-off ran again with every check. The project's checks ran on the new top with the Makefile of the
+first pass, because the next commit (``f98758e``) adds ``clock_balance.tcl`` to the tile's clock tree stamp, which
+would have made the checkout rebuild an unchanged tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top, slow corner
+     - First pass (0.15 ns)
+     - Second pass (0.35 ns)
+   * - ECO round one, predicted / routed
+     - +0.150 / -0.098 ns
+     - +0.178 / -0.045 ns
+   * - ECO round two, predicted / routed
+     - +0.102 / -0.117 ns
+     - +0.215 / +0.097 ns
+   * - Flat timing, design setup / hold
+     - -0.117 / +0.111 ns
+     - +0.072 / +0.120 ns
+   * - Flat ``clk`` spread
+     - 0.354 ns
+     - 0.355 ns
+
+Sign-off of the second pass's top, with every check, ended::
+
+    SIGNOFF PASS jet_finder: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.097 / +1.702 / +2.448 ns and hold +0.120 / +0.084 / +0.048 ns at the slow, typical and fast
+corners, IR drop 0.19% on ``VDD`` and 0.16% on ``VSS``, 109.8 mW at the workload, 0 DRC markers and LVS passed.
+The tile's SIGNOFF PASS of the first pass stands for the same tile database. Every report of
+``make flat-timing`` ends in FLAT TIMING PASS on the second pass, and the worst boundary paths are
+within 3 ps of the first pass's. Scan flush through every chain, the four-state simulation, the layout checks and
+pin offsets (576 of 576 at zero) pass. ``make tile-model`` still fails on the clock to ``raw_*`` hold arcs.
+
+6 What was not closed
 =====================
 
-- Top setup at the slow corner. Each ECO round predicts from the routed parasitics of its input and reroutes its
-  changes, and in this run each round read 0.22 to 0.25 ns worse once routed (round one +0.150 predicted, -0.098
-  routed; round two +0.102, -0.117). A third round on the final database ended at -0.146 ns.
+- Why the top's ECO loses 0.2 ns to its own routes on this outline and lost little on the earlier one is not
+  known. The margin of 0.35 ns covers it in this run.
 - The tile model's clock to ``raw_*`` arcs.
-- Release 1.0.
+- Release 1.0: the tile's release run fails on mutants (section 4), and the top's release run was made on the
+  first pass's database only.

@@ -158,6 +158,15 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 855,118 (own cells)
+   * - outline-3to1 (second pass)
+     - jet_finder
+     - sign-off
+     - +0.097
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 857,694 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. The run records

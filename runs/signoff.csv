@@ -3,20 +3,20 @@ jet_finder,bench_event_cycles,160
 jet_finder,bench_ring_latency,40
 jet_finder,bench_traffic_end_ns,188327
 jet_finder,bench_traffic_start_ns,178400
-jet_finder,cell_area_um2,855118
+jet_finder,cell_area_um2,857694
 jet_finder,core_area_um2,5.68932e+06
 jet_finder,die_area_um2,5.81184e+06
 jet_finder,die_aspect_ratio,3.01994
 jet_finder,excepted_endpoints,898
 jet_finder,exceptions,10
-jet_finder,hold_slack_ns,0.045205
+jet_finder,hold_slack_ns,0.048365
 jet_finder,max_delays_ns,71.426
 jet_finder,period_ns,7.142
-jet_finder,power_mw,109.773
-jet_finder,setup_slack_ns,-0.116608
+jet_finder,power_mw,109.783
+jet_finder,setup_slack_ns,0.096653
 jet_finder,synth_cells,44738
 jet_finder,timed_endpoints,27079
-jet_finder,wire_length_um,3.14638e+06
+jet_finder,wire_length_um,3.15053e+06
 jet_tile,bench_event_cycles,160
 jet_tile,bench_ring_latency,40
 jet_tile,bench_traffic_end_ns,188327
