@@ -281,5 +281,5 @@ pin offsets (576 of 576 at zero) pass. ``make tile-model`` still fails on the cl
 - Why the top's ECO loses 0.2 ns to its own routes on this outline and lost little on the earlier one is not
   known. The margin of 0.35 ns covers it in this run.
 - The tile model's clock to ``raw_*`` arcs.
-- Release 1.0: the tile's release run fails on mutants (section 4), and the top's release run was made on the
-  first pass's database only.
+- Release 1.0: the tile's release run fails on mutants (section 4). The top's release run on the second pass's
+  databases ended in SIGNOFF PASS with 31 checks.
