@@ -20,6 +20,8 @@ set fifo              RM_IHPSG13_2P_256x32_c2_bm_bist
 
 set failures 0
 
+source flow/layout_common.tcl
+
 # Run one check; a check that cannot run fails
 proc check {name body} {
   if {[catch {uplevel #0 $body} result]} {
@@ -105,18 +107,6 @@ proc facing {inst} {
     set bottom [expr {!$bottom}]
   }
   return [expr {$bottom ? "south" : "north"}]
-}
-
-# A [[goal]] of a limits file by its figure, as {min max}; a bound that the
-# goal leaves out is empty
-proc goal_bounds {file figure} {
-  set script {import sys, tomllib
-goals = [g for g in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if g["figure"] == sys.argv[2]]
-print(goals[0].get("min", ""), goals[0].get("max", "")) if len(goals) == 1 else sys.exit(1)}
-  if {[catch {exec python3 -c $script $file $figure} bounds]} {
-    error "no single goal on $figure in $file"
-  }
-  return [split $bounds " "]
 }
 
 proc die_size {block} {
@@ -252,38 +242,10 @@ check "keep-out contents" {
 check "keep-out metal" {
   set found {}
   foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-          set level [[$via getBottomLayer] getRoutingLevel]
-        } else {
-          set level [[$sbox getTechLayer] getRoutingLevel]
-        }
-        if {$level >= 1 && $level <= 4 && [overlaps $sbox {*}$keepout]} {
-          lappend found [$net getName]
-        }
-      }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set paths [odb::dbWirePathItr]
-      set path  [odb::dbWirePath]
-      set piece [odb::dbWirePathShape]
-      $paths begin $wire
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-          set shape [$piece cget -shape]
-          if {[$shape isVia]} {
-            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-            set layer [$via getBottomLayer]
-          } else {
-            set layer [$shape getTechLayer]
-          }
-          if {[$layer getRoutingLevel] <= 4 && [overlaps $shape {*}$keepout]} {
-            lappend found [$net getName]
-          }
-        }
+    foreach_shape $net shape {
+      set bottom [lindex [shape_levels $shape] 0]
+      if {$bottom >= 1 && $bottom <= 4 && [overlaps $shape {*}$keepout]} {
+        lappend found [$net getName]
       }
     }
   }

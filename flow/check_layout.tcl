@@ -18,6 +18,8 @@ set keepout_top_level  4
 
 set failures 0
 
+source flow/layout_common.tcl
+
 # ---------------------------------------------------------------------------
 # Helpers
 # ---------------------------------------------------------------------------
@@ -62,21 +64,6 @@ proc block_of {level} {
     error [dict get $::load_errors $level]
   }
   return [dict get $::blocks $level]
-}
-
-# A [[goal]] of a limits file by its figure, as {min max}, read by a TOML
-# parser; a bound that the goal leaves out is empty
-proc goal_bounds {file figure} {
-  if {![file readable $file]} {
-    error "cannot read $file"
-  }
-  set script {import sys, tomllib
-goals = [g for g in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if g["figure"] == sys.argv[2]]
-print(goals[0].get("min", ""), goals[0].get("max", "")) if len(goals) == 1 else sys.exit(1)}
-  if {[catch {exec python3 -c $script $file $figure} bounds]} {
-    error "no single goal on $figure in $file"
-  }
-  return [split $bounds " "]
 }
 
 # Die area and aspect ratio against their goals
@@ -193,51 +180,12 @@ proc scan_wiring {block keepout} {
     set hit 0
     set shapes 0
 
-    # Special wiring
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-          set bottom [[$via getBottomLayer] getRoutingLevel]
-          set top [[$via getTopLayer] getRoutingLevel]
-        } else {
-          set bottom [[$sbox getTechLayer] getRoutingLevel]
-          set top $bottom
-        }
-        incr shapes
-        set highest [expr {max($highest, $top)}]
-        if {[llength $keepout] == 4 && $bottom <= $::keepout_top_level && [inside $sbox {*}$keepout]} {
-          set hit 1
-        }
-      }
-    }
-
-    # Routed wiring
-    # The path iterator refills one shape object, so each shape is judged
-    # before the next is read.
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set paths [odb::dbWirePathItr]
-      set path  [odb::dbWirePath]
-      set piece [odb::dbWirePathShape]
-      $paths begin $wire
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-          set shape [$piece cget -shape]
-          if {[$shape isVia]} {
-            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-            set bottom [[$via getBottomLayer] getRoutingLevel]
-            set top [[$via getTopLayer] getRoutingLevel]
-          } else {
-            set bottom [[$shape getTechLayer] getRoutingLevel]
-            set top $bottom
-          }
-          incr shapes
-          set highest [expr {max($highest, $top)}]
-          if {[llength $keepout] == 4 && $bottom <= $::keepout_top_level && [inside $shape {*}$keepout]} {
-            set hit 1
-          }
-        }
+    foreach_shape $net shape {
+      lassign [shape_levels $shape] bottom top
+      incr shapes
+      set highest [expr {max($highest, $top)}]
+      if {[llength $keepout] == 4 && $bottom <= $::keepout_top_level && [inside $shape {*}$keepout]} {
+        set hit 1
       }
     }
 

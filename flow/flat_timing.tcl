@@ -136,8 +136,22 @@ if {[catch {link_design jet_finder} result] || !$result} {
 # ---------------------------------------------------------------------------
 set lines {}
 if {$parasitics} {
-    read_spef $top_spef
-    foreach tile $tiles { read_spef -path $tile $tile_spef }
+    # sta drops a coupling capacitance that the tile's SPEF puts on a port
+    # node, which is a hierarchical pin here, so both files are read as
+    # copies with every coupling grounded on its own net (ground_spef.py)
+    set grounded {}
+    foreach {level file} [list top $top_spef tile $tile_spef] {
+        set copy [file rootname $report]_$level.spef
+        if {[catch {exec python3 flow/ground_spef.py $file $copy} result]} {
+            fail "ground_spef.py $file: $result"
+            write_report
+        }
+        lappend lines "$level: $result"
+        lappend grounded $copy
+    }
+    read_spef [lindex $grounded 0]
+    foreach tile $tiles { read_spef -path $tile [lindex $grounded 1] }
+    file delete {*}$grounded
     set annotation [output_of {report_parasitic_annotation -report_unannotated}]
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -325,48 +339,7 @@ section Groups $group_lines
 # worst path through the pin that ends outside the tile. A neighbour or wrap
 # path is thereby judged at its capture tile's input pin.
 set model_margin 0.010
-set ports {west_in[*] east_in[*] westward_in[*] eastward_in[*] feed_* raw_*}
-
-# Worst setup and hold path through each pin, by the rule above:
-# {pin {direction D max {slack start end} min {slack start end}}}. One
-# search through the whole port finds the endpoints, and each pin is then
-# searched only to those, because a search with -through alone visits every
-# endpoint.
-set path_limit 10000
-
-proc worst_through {pins} {
-    set found {}
-    foreach delay {max min} {
-        set ends {}
-        foreach path_end [find_timing_paths -through $pins -path_delay $delay \
-                -group_path_count $::path_limit -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            lappend ends [get_property $path_end endpoint]
-        }
-        if {[llength $ends] >= $::path_limit} {
-            error "more than $::path_limit endpoints behind [get_full_name [lindex $pins 0]]"
-        }
-        foreach pin $pins {
-            set name [get_full_name $pin]
-            set tile [lindex [split $name /] 0]
-            set inward [expr {[get_property $pin direction] eq "input"}]
-            set worst {}
-            if {[llength $ends]} {
-                foreach path_end [find_timing_paths -through $pin -to $ends -path_delay $delay \
-                        -group_path_count $::path_limit -endpoint_path_count 1 -unique_paths_to_endpoint] {
-                    set end [get_full_name [get_property $path_end endpoint]]
-                    if {[string match $tile/* $end] != $inward} continue
-                    set slack [get_property $path_end slack]
-                    if {![llength $worst] || $slack < [lindex $worst 0]} {
-                        set worst [list $slack [get_full_name [get_property $path_end startpoint]] $end]
-                    }
-                }
-            }
-            dict set found $name direction [get_property $pin direction]
-            dict set found $name $delay [expr {[llength $worst] ? $worst : {- - -}}]
-        }
-    }
-    return $found
-}
+source flow/boundary_paths.tcl
 
 proc path_kind {pin} {
     regexp {^(u_tile\d)/([a-z_]+)} $pin -> tile port
