@@ -238,6 +238,24 @@ fourstate:
 	RTL_DIR=$(or $(RTL_DIR),rtl) OUT=$(or $(FOURSTATE_OUT),build/fourstate) tests/fourstate/run.sh
 
 # ---------------------------------------------------------------------------
+# Tile pin recordings
+# ---------------------------------------------------------------------------
+# The tile's own bench replays pins recorded from passing runs of the
+# four-tile bench. tile-lanes writes the committed recordings again, and
+# check-lanes fails when what the RTL and benches give now differs from them.
+.PHONY: tile-lanes check-lanes
+LANES_OUT  ?= build/lanes
+LANES_WORK ?= build/lanes.work
+
+tile-lanes:
+	THREADS=$(THREADS) WORK=$(LANES_WORK) tests/lanes/record.sh tests/lanes
+
+check-lanes:
+	rm -rf $(LANES_OUT)
+	THREADS=$(THREADS) WORK=$(LANES_WORK) tests/lanes/record.sh $(LANES_OUT)
+	diff -r -x '*.v' -x '*.sh' -x '*.rst' $(LANES_OUT) tests/lanes
+
+# ---------------------------------------------------------------------------
 # Sign-off runs used while working and in CI
 # ---------------------------------------------------------------------------
 SIGNOFF := signoff run -j $(THREADS)
@@ -479,4 +497,4 @@ signoff:
 	done; \
 	exit $$status
 
-ci: check-model cases fourstate function-top function-tile coverage-top coverage-tile mutants-top mutants-tile tile early-tile top-synth early-top check-sram-resets top check-floorplan check-supplies pin-offsets
+ci: check-model cases check-lanes fourstate function-top function-tile coverage-top coverage-tile mutants-top mutants-tile tile early-tile top-synth early-top check-sram-resets top check-floorplan check-supplies pin-offsets

@@ -21,51 +21,29 @@
     "sync": false
   },
   "bench": {
-    "top": "jet_finder_tb",
+    "top": "jet_tile_replay_tb",
     "files": [
-      "rtl/axi_slave.v",
-      "rtl/calib_lane.v",
-      "rtl/core_access.v",
-      "rtl/event_counters.v",
-      "rtl/jet_fifo.v",
-      "rtl/jet_finder.v",
-      "rtl/jet_sort.v",
-      "rtl/reset_bypass.v",
-      "rtl/reset_sync.v",
-      "rtl/reset_tree.v",
-      "rtl/ring_feeder.v",
-      "rtl/slot_control.v",
-      "rtl/sort_exchange.v",
-      "rtl/sort_level.v",
-      "rtl/sort_select.v",
-      "rtl/sram_fifo.v",
-      "rtl/sram_table.v",
-      "rtl/tower_input.v",
-      "tb/axi_master.v",
-      "tb/tower_source.v",
-      "tb/jet_monitor.v",
-      "tb/jet_finder_tb.v"
+      "tb/jet_tile_replay_tb.v"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/lanes"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload",
-      "+test=gaps",
-      "+test=backpressure",
-      "+test=axi_dense",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both",
-      "+test=edges",
-      "+test=random",
-      "+test=random +seed=2",
-      "+test=gaps +seed=2",
-      "+test=test_mode"
+      "+test=drains +tile=0",
+      "+test=drains +tile=3",
+      "+test=drains +tile=1",
+      "+test=edges +tile=0",
+      "+test=edges +tile=3",
+      "+test=edges +tile=2",
+      "+test=dense +tile=1",
+      "+test=dense +tile=2",
+      "+test=random +tile=3",
+      "+test=random +tile=2",
+      "+test=reset +tile=0",
+      "+test=reset +tile=1"
     ]
   },
   "macros": [],

@@ -752,8 +752,44 @@ response and every counter with them. Its runs are given in the following table.
        ``tower_ready`` rises within 4 edges of the ``rst_n`` release, an access after an ``aresetn`` pulse is
        answered sooner than in functional mode, and case ``r1`` runs in full
 
-A tile-level testbench (``tb/jet_tile_tb.v``) wires four tiles as the top does and plays the feeders with the slot
-rules of section 5, including drains with every hold from 0 to 6, and puts random values on the slot pins outside
-``feed_first`` and on ``feed_towers`` while ``feed_valid`` is low. It checks every ``raw_*`` pin of every tile in
-every cycle against the raw jets of the cases, with ``raw_start`` exactly at P+11. Its runs are ``drains``,
-``edges``, ``dense``, ``random`` and ``reset`` (a second reset in mid-traffic).
+The tile has two testbenches of its own. The four-tile testbench (``tb/jet_tile_tb.v``) wires four tiles as the
+top does and plays the feeders with the slot rules of section 5, including drains with every hold from 0 to 6, and
+puts random values on the slot pins outside ``feed_first`` and on ``feed_towers`` while ``feed_valid`` is low. It
+checks every ``raw_*`` pin of every tile in every cycle against the raw jets of the cases, with ``raw_start``
+exactly at P+11. Its runs are ``drains``, ``edges``, ``dense``, ``random`` and ``reset`` (a second reset in
+mid-traffic).
+
+The tile's sign-off testbench (``tb/jet_tile_replay_tb.v``) holds a single tile and replays the pins of one tile of
+a four-tile run, recorded cycle by cycle under ``tests/lanes``. A recording is taken only from a run that ends in
+``BENCH PASS``, so its raw jets have been checked against the cases. The testbench drives ``rst_n`` and the feed
+pins at the falling edge and the lane inputs a quarter period after the rising edge, as the neighbours' registers
+change them. When ``rst_n`` falls it clears the lane inputs at once, as the neighbours' lane registers clear. From
+the first reset on, every output pin but ``scan_out`` is compared with the recording in every cycle, valid or not,
+so the exchange words and the wrap feedthrough are checked as well as the raw jets. ``scan_out`` is left out because
+the scan chains drive it in the netlist. ``make tile-lanes`` writes the recordings, and ``make check-lanes`` writes
+them again and fails when one differs from the committed file. The runs (``+test=RUN +tile=K``) are given in the
+following table. Together they cover the lane launch and capture registers of both end tiles and the feedthrough of
+both middle tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Run
+     - Tiles
+     - Content
+   * - ``drains``
+     - 0, 1, 3
+     - drain slots with every hold from 0 to 6
+   * - ``edges``
+     - 0, 2, 3
+     - phi wrap through the lanes, tile seams, eta edges, ties, saturation and floor of the raw ET
+   * - ``dense``
+     - 1, 2
+     - a lattice of jets, the densest of the cases
+   * - ``random``
+     - 2, 3
+     - random events with 40% of the rings late
+   * - ``reset``
+     - 0, 1
+     - a second reset in mid-traffic

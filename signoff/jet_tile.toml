@@ -13,7 +13,7 @@ synth = "$build/synth.v"
 odb   = "$build/final.odb"
 gds   = "$build/final.gds"
 
-# The tile's bench is the top's, whose SRAMs need their models here too.
+# The top's bench, an extra bench of the tile, needs the SRAM models here too.
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
@@ -188,11 +188,32 @@ stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
 
 # ---------------------------------------------------------------------------
-# Tile-level bench
+# Further benches
 # ---------------------------------------------------------------------------
-# Four tiles wired as in the top, fed with random values on the slot pins
-# outside feed_first, checked on every raw output pin against the cases.
+# The design's bench replays recorded pins of one tile of the four-tile
+# bench. The four-tile bench wires four tiles as the top does and checks
+# every raw output pin against the cases. The top's bench runs the tile as
+# instance u_tile0 of the whole block, with its feeders, tables and sort.
 [[extra_bench]]
 top      = "jet_tile_tb"
 files    = ["tb/jet_tile_tb.v"]
 plusargs = ["+test=drains", "+test=edges", "+test=dense", "+test=random", "+test=reset"]
+
+[[extra_bench]]
+top      = "jet_finder_tb"
+files    = ["rtl/axi_slave.v", "rtl/calib_lane.v", "rtl/core_access.v", "rtl/event_counters.v",
+            "rtl/jet_fifo.v", "rtl/jet_finder.v", "rtl/jet_sort.v", "rtl/reset_bypass.v",
+            "rtl/reset_sync.v", "rtl/reset_tree.v", "rtl/ring_feeder.v", "rtl/slot_control.v",
+            "rtl/sort_exchange.v", "rtl/sort_level.v", "rtl/sort_select.v", "rtl/sram_fifo.v",
+            "rtl/sram_table.v", "rtl/tower_input.v", "tb/axi_master.v", "tb/tower_source.v",
+            "tb/jet_monitor.v", "tb/jet_finder_tb.v"]
+plusargs = ["+test=workload", "+test=gaps", "+test=backpressure", "+test=axi_dense", "+test=reset_core",
+            "+test=reset_axi", "+test=reset_both", "+test=edges", "+test=random", "+test=random +seed=2",
+            "+test=gaps +seed=2", "+test=test_mode"]
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The densest run, four events with the most jets, on a middle tile
+[power]
+workload = "test=dense,tile=1"
