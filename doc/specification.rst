@@ -756,8 +756,8 @@ The tile has two testbenches of its own. The four-tile testbench (``tb/jet_tile_
 top does and plays the feeders with the slot rules of section 5, including drains with every hold from 0 to 6, and
 puts random values on the slot pins outside ``feed_first`` and on ``feed_towers`` while ``feed_valid`` is low. It
 checks every ``raw_*`` pin of every tile in every cycle against the raw jets of the cases, with ``raw_start``
-exactly at P+11. Its runs are ``drains``, ``edges``, ``dense``, ``random`` and ``reset`` (a second reset in
-mid-traffic).
+exactly at P+11. Its runs are ``drains``, ``edges``, ``dense``, ``random``, ``reset`` (a second reset in
+mid-traffic) and ``workload`` (case ``workload`` with every ring on time).
 
 The tile's sign-off testbench (``tb/jet_tile_replay_tb.v``) holds a single tile and replays the pins of one tile of
 a four-tile run, recorded cycle by cycle under ``tests/lanes``. A recording is taken only from a run that ends in
@@ -769,7 +769,8 @@ so the exchange words and the wrap feedthrough are checked as well as the raw je
 the scan chains drive it in the netlist. ``make tile-lanes`` writes the recordings, and ``make check-lanes`` writes
 them again and fails when one differs from the committed file. The runs (``+test=RUN +tile=K``) are given in the
 following table. Together they cover the lane launch and capture registers of both end tiles and the feedthrough of
-both middle tiles.
+both middle tiles. The tile's power is taken on a further replay, ``+test=workload +tile=1``, in which the
+eight events of the top's workload case stream through a middle tile at the full rate.
 
 .. list-table::
    :header-rows: 1

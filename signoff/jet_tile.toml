@@ -197,7 +197,7 @@ reason = "scan flops are swapped in at the floorplan and stitched after placemen
 [[extra_bench]]
 top      = "jet_tile_tb"
 files    = ["tb/jet_tile_tb.v"]
-plusargs = ["+test=drains", "+test=edges", "+test=dense", "+test=random", "+test=reset"]
+plusargs = ["+test=drains", "+test=edges", "+test=dense", "+test=random", "+test=reset", "+test=workload"]
 
 [[extra_bench]]
 top      = "jet_finder_tb"
@@ -214,6 +214,7 @@ plusargs = ["+test=workload", "+test=gaps", "+test=backpressure", "+test=axi_den
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
-# The densest run, four events with the most jets, on a middle tile
+# The workload case of the top's workload run, streamed at full rate into
+# the four tiles and replayed on a middle tile
 [power]
-workload = "test=dense,tile=1"
+workload = "+test=workload +tile=1"

@@ -489,6 +489,7 @@ module jet_tile_tb;
             "dense":  begin case_name = "dense";  pause_offset = 5; late_percent = 10; end
             "random": begin case_name = "random"; pause_offset = 2; late_percent = 40; end
             "reset":  begin case_name = "random"; pause_offset = 6; reset_mid = 1; end
+            "workload": begin case_name = "workload"; pause_offset = 0; late_percent = 0; end
             default: begin
                 $display("ERROR: unknown test %0s", test_name);
                 $display("BENCH FAIL");

@@ -16,13 +16,16 @@ fail() {
 
 # Runs of the four-tile bench, and the recordings that the replay runs of
 # the design file name (+test=RUN +tile=K)
-TESTS="drains edges dense random reset"
+TESTS="drains edges dense random reset workload"
 KEEP=$(python3 -c '
 import json, re
 for plusargs in json.load(open("designs/jet_tile.json"))["bench"]["plusargs"]:
     run = re.fullmatch(r"\+test=(\w+) \+tile=([0-3])", plusargs)
     print(f"{run[1]}_tile{run[2]}")
 ') || fail "cannot read the replay runs of designs/jet_tile.json"
+
+# The power run of signoff/jet_tile.toml
+KEEP="$KEEP workload_tile1"
 
 command -v verilator >/dev/null || fail "verilator is not installed"
 
