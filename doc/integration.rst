@@ -148,17 +148,20 @@ measured drops, at the typical corner and the power of the workload, are given i
    * - ``jet_tile``
      - 1%
      - its Metal5 pins
-     - 0.164% on ``VDD``, 0.104% on ``VSS`` (tile sign-off of run ``outline-3to1``)
+     - 0.352% on ``VDD``, 0.272% on ``VSS`` (tile sign-off of run ``tile-replay``)
    * - ``jet_finder``
      - 2%
      - the strap ends above
-     - 0.187% on ``VDD``, 0.157% on ``VSS`` (top sign-off of run ``outline-3to1``)
+     - 0.618% on ``VDD``, 0.595% on ``VSS`` (top release run of run ``tile-replay``)
 
 The drop of the chip's own grid up to the strap ends is outside these shares.
 
-Power on the workload (the testbench's ``workload`` run, all tables loaded over AXI and eight back-to-back events,
-typical corner) is 109.8 mW for the whole block (top sign-off of run ``outline-3to1``). That is about 91 mA from
-1.2 V. A tile alone takes 14.86 mW (tile sign-off of run ``outline-3to1``).
+Power on the workload (typical corner) is 355.0 mW for the whole block, about 296 mA from 1.2 V (top release run
+of run ``tile-replay``). The top's own cells take 49.8 mW over the traffic of the testbench's ``workload`` run
+(eight back-to-back events). Each tile takes 76.2 mW, measured on the tile's own testbench while the eight events
+of the same case stream through it at the full rate. The IR drops above were taken at these powers. Earlier records
+give 109.8 mW for the block, with each tile counted over the whole workload run, most of which loads the tables
+with the tiles idle.
 
 4 Clocks
 ========
@@ -520,7 +523,11 @@ those of the hand-off, with ``%`` standing for the corner.
 
 A chip session that times the block flat reads ``jet_finder.v`` and ``jet_tile.v``, links ``jet_finder``, reads
 ``jet_finder_CORNER.spef`` and, for each of ``u_tile0`` to ``u_tile3``, ``jet_tile_CORNER.spef`` with ``-path``, and
-then the constraints. A session with the tile model reads ``jet_tile_CORNER.lib`` in place of the tile's netlist and
+then the constraints. OpenSTA drops every coupling capacitance that the tile's SPEF puts on a port node, because
+the port is a hierarchical pin in the flat netlist. On ``u_tile3/raw_eta[1]`` it kept 0.0073 pF of wire for the
+0.0138 pF that the two files give, and the clock-to-``raw_*`` paths came out up to 0.05 ns early. ``make
+flat-timing`` therefore reads copies of both files in which ``flow/ground_spef.py`` has grounded every coupling
+capacitance on its own net, as sign-off and the tile's views treat them, and a chip session must do the same. A session with the tile model reads ``jet_tile_CORNER.lib`` in place of the tile's netlist and
 parasitics, one corner a session, because each view holds the clock-to-output arcs of its own corner only. The model
 leaves the paths inside the tiles out, and those are covered by the tile's own sign-off.
 
@@ -538,13 +545,13 @@ the ``east_out`` and ``west_out`` paths, and the wrap figure the worst of the tw
      - ``cts-balance``, slow
      - ``cts-balance``, fast
    * - Worst neighbour path, setup / hold (ns)
-     - +4.446 / +0.922
-     - +5.914 / +0.336
+     - +4.441 / +0.922
+     - +5.913 / +0.336
      - +4.471 / +1.052
      - +5.920 / +0.373
    * - Worst wrap path, setup / hold (ns)
-     - +2.800 / +2.064
-     - +5.201 / +0.834
+     - +2.800 / +2.065
+     - +5.199 / +0.835
      - +2.668 / +2.347
      - +5.153 / +0.966
    * - Design, setup / hold (ns)
@@ -558,11 +565,14 @@ the ``east_out`` and ``west_out`` paths, and the wrap figure the worst of the tw
      - 0.592
      - 0.250
 
-Every report ended in FLAT TIMING PASS, func and shift at both corners. The slack of the top timed with the tile
-model, set beside the flat slack on every tile boundary pin, was at most 0.003 ns optimistic in setup at the slow
-corner and pessimistic in setup at the fast one. In hold the model was optimistic by more than 0.010 ns on 79
-paths at the slow corner (worst 0.054 ns at ``u_tile3/raw_eta[1]``) and on 134 paths at the fast one (worst
-0.026 ns, also at ``u_tile3/raw_eta[1]``), so every report ends in TILE MODEL FAIL (section 10).
+The ``outline-3to1`` columns come from the flat timing of run ``tile-replay`` on those databases, with the
+couplings grounded. The ``cts-balance`` columns were taken before that change. Every report ended in FLAT TIMING PASS, func
+and shift at both corners. The slack of the top timed with the tile model, set beside the flat slack on every tile
+boundary pin, was at most 0.003 ns optimistic in setup at the slow corner and pessimistic in setup at the fast one.
+In hold the model was optimistic by more than 0.010 ns on 2 paths at the slow corner (worst 0.0104 ns at
+``u_tile3/raw_eta[1]``) and on 94 paths at the fast one (worst 0.015 ns at ``u_tile0/raw_phi[7]``), so every report
+ends in TILE MODEL FAIL (section 10). Before the couplings were grounded the same databases read 0.054 ns on 79
+paths and 0.026 ns on 134 paths.
 
 10 Open items and known limitations
 ===================================
@@ -572,11 +582,13 @@ The following items are open or limit the use of the hand-off.
 - In the first pass of run ``outline-3to1`` the top missed setup by 0.117 ns at the slow corner, because each
   round of its ECO read 0.22 to 0.25 ns worse once routed than it predicted. The second pass, with a setup margin
   of 0.35 ns, meets it, and both levels end in SIGNOFF PASS.
-- The tile model's clock to ``raw_*`` arcs are optimistic by up to 0.054 ns of hold at the slow corner in run
-  ``outline-3to1`` (0.055 ns on the databases of run ``cts-balance``). The likely cause is the tile's ``clk`` pin,
-  which the top sees as a lumped 0.139 pF, and it is not confirmed. These paths are misses of the model, judged by
-  ``make tile-model``. A chip that times the block with the tile model must therefore allow 0.055 ns more hold on
-  them, or time the block flat.
+- The tile model's clock-to-``raw_*`` arcs are optimistic by up to 0.015 ns of hold at the fast corner and 0.010 ns
+  at the slow one (run ``tile-replay``). The tile's ``clk`` port reaches its first two clock buffers through a wire tree
+  of 0.099 pF and 631 ohm. The model gives that wire as a lumped pin capacitance, so the top's clock buffer
+  (``sg13g2_buf_8``) drives an effective 0.100 pF in the model and 0.042 pF flat, and the tile's clock arrives
+  0.014 ns later in the model than flat at the fast corner. A clock buffer at the tile's ``clk`` pin would remove
+  the difference. Until then, a chip that times the block with the tile model must allow 0.015 ns more hold on
+  these paths, or time the block flat.
 - Every SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off tool (section 8). A chip flow without that
   file must replace the two ``at_mean_arrival`` calls.
 - Inside the block the mean arrival of the ``aclk`` registers is 0.192 ns ahead of that of the ``clk`` registers at

@@ -167,10 +167,30 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 857,694 (own cells)
+   * - tile-replay
+     - jet_tile
+     - release
+     - +0.008
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 595,290
+   * - tile-replay
+     - jet_finder
+     - release
+     - +0.097
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 857,694 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
-extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. The run records
-of ``trial-netlist``, ``tile-first-route``, the tile's sign-off runs (``tile-signoff.rst``) and the top's first
-routes (``top-first-signoff.rst``) and of the closure with the ECO stage (``eco-closure.rst``), of the top closure with the clock gates in the balance (``cts-balance.rst``) and of the closure on the 3:1 outline (``outline-3to1.rst``) are in this folder. The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed
-databases of run ``trial-netlist``. The pictures ``jet_tile_final.png`` and ``jet_finder_final.png`` show the
-routed tile and top of run ``outline-3to1``, reduced by ``make pictures``.
+extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. This folder holds
+the run records of ``trial-netlist``, ``tile-first-route``, the tile's sign-off runs (``tile-signoff.rst``), the
+top's first routes (``top-first-signoff.rst``), the closure with the ECO stage (``eco-closure.rst``), the top
+closure with the clock gates in the balance (``cts-balance.rst``), the closure on the 3:1 outline
+(``outline-3to1.rst``) and the release runs with the tile's own testbench (``tile-replay.rst``). The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed
+databases of run ``trial-netlist``, and ``jet_tile_final.png`` and ``jet_finder_final.png`` the routed tile and top
+of run ``outline-3to1`` (the same databases as run ``tile-replay``), reduced by ``make pictures``.

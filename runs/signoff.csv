@@ -12,15 +12,11 @@ jet_finder,exceptions,10
 jet_finder,hold_slack_ns,0.048365
 jet_finder,max_delays_ns,71.426
 jet_finder,period_ns,7.142
-jet_finder,power_mw,109.783
+jet_finder,power_mw,355.031
 jet_finder,setup_slack_ns,0.096653
 jet_finder,synth_cells,44738
 jet_finder,timed_endpoints,27079
 jet_finder,wire_length_um,3.15053e+06
-jet_tile,bench_event_cycles,160
-jet_tile,bench_ring_latency,40
-jet_tile,bench_traffic_end_ns,188327
-jet_tile,bench_traffic_start_ns,178400
 jet_tile,cell_area_um2,595290
 jet_tile,core_area_um2,855784
 jet_tile,die_area_um2,884284
@@ -29,7 +25,7 @@ jet_tile,exceptions,14
 jet_tile,hold_slack_ns,0.030643
 jet_tile,max_delays_ns,227.171
 jet_tile,period_ns,7.142
-jet_tile,power_mw,14.8558
+jet_tile,power_mw,76.1678
 jet_tile,setup_slack_ns,0.00794
 jet_tile,synth_cells,23184
 jet_tile,timed_endpoints,23026
