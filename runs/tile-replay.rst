@@ -175,6 +175,10 @@ same databases, with the couplings grounded, is given in the following table.
      - 0.289, 0.336, 0.355 ns
      - 0.119, 0.159, 0.171 ns
 
+``make handoff`` at commit ``447d230`` wrote the 20 files of the hand-off and its manifest. The Liberty, LEF and
+netlist files have the checksums of the hand-off of run ``outline-3to1``. The SPEF and GDS files were written again
+and have other checksums.
+
 The project's checks on the same databases passed: flat timing in func and shift at both corners, scan flush
 through every chain of both levels, the four-state simulation, pin offsets (576 of 576 at zero) and the layout
 checks. ``make tile-model`` failed on the misses of section 2.3, so ``make signoff`` ended in an error.
