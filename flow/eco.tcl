@@ -149,6 +149,63 @@ set tuned [balance_delays 1 0.03 $hold_margin 0]
 incr tuned [balance_delays 0 0.03 $hold_margin 0]
 slacks balanced
 
+# A lone delay cell that still misses a margin at its best size, because
+# one step of the ladder is too coarse, gets a second cell in front of it
+# and the pair is sized together: on the entry-buffer tile a lane capture
+# cell (sg13g2_dlygate4sd3_1) missed setup by 0.019 ns at the slow corner
+# with 0.094 ns of hold to spare at the fast one, and a step down to
+# sg13g2_dlygate4sd2_1 takes 0.30 ns at the slow corner and 0.12 ns at the
+# fast one. The pair's delay counts the second cell's own sg13g2_buf_1
+# delay, which the ladder leaves out: 0.15 ns (slow) and 0.05 ns (fast), read
+# on that capture path.
+proc split_coarse_delays {setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set own {0.15 0.05}
+    set masters [lmap master [dict keys $::ladder] { if {[string match sg13g2_dlygate* $master]} { set master } else continue }]
+    set split 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $masters} continue
+        set name   [$inst getName]
+        set setup  [get_property [get_pins $name/X] slack_max]
+        set hold   [get_property [get_pins $name/X] slack_min]
+        if {$setup >= $setup_margin && $hold >= $hold_margin} continue
+        if {[sole_driver [$inst findITerm A]] ne "NULL"} continue
+        lassign [dict get $::ladder $master] slow fast
+        set best_single -1e9
+        foreach choice [dict keys $::ladder] {
+            lassign [dict get $::ladder $choice] new_slow new_fast
+            set best_single [expr {max($best_single, min($setup + $slow - $new_slow - $setup_margin, $hold - $fast + $new_fast - $hold_margin))}]
+        }
+        set best ""
+        set best_pair -1e9
+        foreach first [dict keys $::ladder] {
+            foreach second [dict keys $::ladder] {
+                lassign [dict get $::ladder $first]  first_slow first_fast
+                lassign [dict get $::ladder $second] second_slow second_fast
+                set new_slow [expr {[lindex $own 0] + $first_slow + $second_slow}]
+                set new_fast [expr {[lindex $own 1] + $first_fast + $second_fast}]
+                set score [expr {min($setup + $slow - $new_slow - $setup_margin, $hold - $fast + $new_fast - $hold_margin)}]
+                if {$score > $best_pair} {
+                    set best [list $first $second]
+                    set best_pair $score
+                }
+            }
+        }
+        if {$best_pair <= $best_single + 0.005} continue
+        lassign [$inst getLocation] x y
+        set dbu [expr {double([$block getDbUnitsPerMicron])}]
+        insert_buffer -buffer_cell [lindex $best 0] -load_pins [get_pins $name/A] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name delay_split -net_name delay_split_net
+        replace_cell [sta::find_instance $name] [lindex $best 1]
+        puts [format "eco: %s (%s, setup %.3f, hold %.3f ns) split into %s" $name $master $setup $hold [join $best " + "]]
+        incr split
+    }
+    return $split
+}
+puts "eco: [split_coarse_delays 0.03 $hold_margin] delay cells split"
+slacks split
+
 # Setup repair leaves the delay cells alone, because upsizing them to gain
 # setup took the hold delay away (a lane capture cell went to sg13g2_buf_2
 # and missed hold by 0.09 ns). It removes no buffers, because that move

@@ -37,6 +37,22 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 detailed_placement
 
+# Clock entry buffer
+# The clk pin reached the subtree roots through a wire tree of 0.099 pF and
+# 631 ohm, which the tile's view can only give as a lumped pin capacitance:
+# the top's buffer then drove 0.100 pF in the view and 0.042 pF flat, and the
+# view's clock came 0.014 ns late (fast corner, run outline-3to1). One buffer at
+# the pin leaves a single gate input on it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
+set clock_y [expr {[$clock_box yMax] / double($dbu) + 6.0}]
+insert_buffer -buffer_cell sg13g2_buf_8 \
+    -load_pins [get_pins -of_objects [get_nets clk] -filter "direction == input"] \
+    -location [list $clock_x $clock_y] -buffer_name clk_entry -net_name clk_entry_net
+detailed_placement
+
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------

@@ -34,8 +34,32 @@ if {$spef ne ""} {
 } else {
     estimate_parasitics -placement
 }
-# After the parasitics, since the lane bounds read the mean arrival
-read_sdc constraints/jet_tile.func.sdc
+# After the parasitics, since the lane bounds read the mean arrival.
+# The constraints are read without their output load, because
+# write_timing_model keeps the 0.010 pF on every output inside its clk to
+# output arcs, and the top adds its own load to the view's pin capacitance:
+# clk to raw_et[16] came 0.046 ns slow at the slow corner, which made the
+# top's hold on raw_* optimistic against flat timing (run entry-buffer,
+# trial top).
+set file [open constraints/jet_tile.func.sdc]
+set constraints [read $file]
+close $file
+set load_line {^set_load 0\.010 \[all_outputs\]$}
+if {[llength [regexp -all -inline -line $load_line $constraints]] != 1} {
+    error "tile_views: the output load is not once in constraints/jet_tile.func.sdc"
+}
+regsub -line $load_line $constraints "" constraints
+set file [open $build/views_${corner}.sdc w]
+puts -nonewline $file $constraints
+close $file
+read_sdc $build/views_${corner}.sdc
+
+# The clk to output arcs take one clock edge at the pin. The top drives each
+# tile's clk pin from an sg13g2_buf_8 beside it, with slews of 0.038 to
+# 0.043 ns at the slow corner and 0.016 to 0.018 ns at the fast one (run
+# entry-buffer, trial top), and the entry buffer's delay moves by about
+# 0.55 ns per ns of slew there, so the middle values leave under 2 ps.
+set_input_transition [dict get {slow 0.040 typ 0.026 fast 0.017} $corner] [get_ports clk]
 
 # ---------------------------------------------------------------------------
 # Timing model
