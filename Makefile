@@ -334,6 +334,8 @@ FLAT_TILE_NETLIST ?= $(TILE)/final.v
 FLAT_TILE_SPEF    ?= $(TILE)/final_%.spef
 FLAT_TILE_LIB     ?= $(TILE)/views/jet_tile_%.lib
 FLAT_CORNERS      ?= slow fast
+# The typical corner reads the nominal SPEF files: FLAT_CORNERS=typ with
+# FLAT_TOP_SPEF=$(TOP)/final.spef and FLAT_TILE_SPEF=$(TILE)/final.spef.
 FLAT_MODES        ?= func shift
 
 flat-timing:

@@ -81,9 +81,9 @@ proc write_report {} {
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
-set cell_liberty [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set cell_liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 # The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one
-set sram_liberty [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set sram_liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set tiles        {u_tile0 u_tile1 u_tile2 u_tile3}
 set libraries [list \
     $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_liberty.lib \
@@ -504,6 +504,23 @@ foreach {check delay} {setup max hold min} {
         if {![dict exists $design_worst $check] || $slack < [lindex [dict get $design_worst $check] 0]} {
             dict set design_worst $check [list $slack $end]
         }
+    }
+}
+# The worst path between the two clocks each way, which the integration
+# notes give as what an offset between the two edges at the pins may take.
+# A mode without such paths says so.
+foreach {from to} {aclk clk clk aclk} {
+    foreach {check delay} {setup max hold min} {
+        set path_ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+            -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $path_ends]} {
+            lappend lines [format "%-13s %-9s no paths" "cross_$check" $from>$to]
+            continue
+        }
+        set path_end [lindex $path_ends 0]
+        lappend lines [format "%-13s %-9s %-60s %-60s %9.3f" "cross_$check" $from>$to \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+            [get_property $path_end slack]]
     }
 }
 section Design $lines

@@ -34,8 +34,8 @@ proc output_of {command} {
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
-set cell_liberty [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_liberty [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set tiles        {u_tile0 u_tile1 u_tile2 u_tile3}
 set libraries [list \
     $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_liberty.lib \
