@@ -14,13 +14,10 @@ along its north edge, and below them a band of its own logic with ten SRAMs. The
 the AXI4-Lite slave on ``aclk`` at 70 MHz, both from ``VDD`` and ``VSS`` at 1.2 V. The function, the ports and the
 registers are given in the specification and the interface specification.
 
-The figures below are those of run ``outline-3to1``, which is ``make signoff`` on a clean checkout, unless a
-figure names another run. Its first pass built the top at commit ``18e5910``, and the second rebuilt the top from
-its ECO stage at commit ``7d3c069`` with a larger setup margin; the tile is the same in both. Sign-off and flat
-timing figures are those of the second pass. The clock, power and IR figures were measured on the first pass's
-databases, in OpenSTA and OpenROAD sessions of their own where no report of the run gives them, and the ECO of the
-second pass changed only data paths and clock subtree roots. Figures of run
-``cts-balance`` come from the earlier 2.77:1 outline of 4,003.20 x 1,447.74 um and are named with it.
+The figures below are those of run ``entry-buffer``, which built both levels with ``make signoff`` from an empty
+build folder at commit ``df39df8`` and on whose databases release 1.0 was signed off, unless a figure names another
+run. Figures of run ``cts-balance`` come from the earlier 2.77:1 outline of 4,003.20 x 1,447.74 um and are named with
+it.
 
 2 Outline
 =========
@@ -29,7 +26,7 @@ second pass changed only data paths and clock subtree roots. Figures of run
 ----------------
 
 The die and the places of the tiles and the keep-out are given in the following table (floorplan of run
-``outline-3to1``, derived in the specification, section 8). The origin is the south-west corner of the die.
+``entry-buffer``, derived in the specification, section 8). The origin is the south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +40,13 @@ The die and the places of the tiles and the keep-out are given in the following 
      - ``u_tile0`` to ``u_tile3`` in R0, 1,017.12 x 869.40 um each, at x = 30.24 + 1,037.28 k um and y = 476.28 um
    * - Channels
      - 20.16 um between the tiles, no cells, 192 neighbour and wrap pin pairs in each at equal y (all 576 pairs
-       at zero offset in the pin-offset report of the hand-off of run ``outline-3to1``)
+       at zero offset in the pin-offset report of the hand-off of run ``entry-buffer``)
    * - Keep-out
      - x = 1,594.72 to 1,794.72 um, y = 30 to 230 um (section 2.3)
 
 Every signal pin is on the west, east or south edge, in bus order and spread evenly over one stretch of its edge.
 The north edge has no pin. The pins are given in the following table, with the stretches as pin centres on the
-final top of run ``outline-3to1``. The pitch alternates between two values because every pin sits on the routing
+final top of run ``entry-buffer``. The pitch alternates between two values because every pin sits on the routing
 grid of its layer.
 
 .. list-table::
@@ -102,9 +99,10 @@ tile's views are handed off because the block's netlist and flat timing take the
 The keep-out is 200 x 200 um, from x = W/2 - 500 to W/2 - 300 um and from y = 30 to 230 um, where W is the die
 width. It is left for the chip's process monitor and temperature sensor. It holds no cells, no rows and no shape on
 Metal1 to Metal4, so only Metal5 and above may cross it. The block's own wires that may cross it are signal wires
-on Metal5 and the TopMetal1 and TopMetal2 straps. On the final top of run ``outline-3to1`` an OpenROAD session
-found no cells and no rows in it, and its DEF holds no Metal1 to Metal4 wire or via there. The shapes over it are
-Metal5 signal wires, the TopMetal1 and TopMetal2 straps and the vias between those two layers.
+on Metal5 and the TopMetal1 and TopMetal2 straps. On the final top of run ``entry-buffer`` the layout check
+(``make check-layout``) found no instances and no rows in it and no net with a Metal1 to Metal4 wire, via or pin
+inside. Run ``outline-3to1`` looked at its DEF by hand: the shapes over the keep-out were Metal5 signal wires, the
+TopMetal1 and TopMetal2 straps and the vias between those two layers.
 
 3 Power
 =======
@@ -130,7 +128,7 @@ must join the block where the sign-off IR check feeds it, at the ends of the str
      - 6.0 um, 60 um for each net, ``VDD`` and ``VSS`` alternating 30 um apart
      - both ends, on the south and north edges
 
-On the final top of run ``outline-3to1`` these are 182 strap ends for ``VDD`` and 186 for ``VSS`` (22 TopMetal2
+On the final top of run ``entry-buffer`` these are 182 strap ends for ``VDD`` and 186 for ``VSS`` (22 TopMetal2
 straps of ``VDD`` and 23 of ``VSS``, 69 TopMetal1 straps of ``VDD`` and 70 of ``VSS``). ``make power-sources`` writes
 these feed points into the top's sign-off configuration.
 
@@ -191,11 +189,11 @@ alignment. The clocks are given in the following table.
 In shift mode the tester drives both clocks at 20 MHz in phase. Every input, ``clk`` and ``aclk`` included, is timed
 as driven by an ``sg13g2_buf_4``, so a slower edge from the chip's driver adds to the insertion delay below.
 
-The insertion delay from each clock pin to its registers is given in the following table (run ``outline-3to1``).
+The insertion delay from each clock pin to its registers is given in the following table (run ``entry-buffer``).
 Each figure is the latency of a register's clock pin midway between its early and late values, as the port budgets
-count it, over the registers of both levels. The SRAM clock pins are left out. The figures come from one flat
-OpenSTA session a corner on the final netlists and SPEF of both levels, with the func constraints, measured as in
-``make flat-timing``.
+count it, over the registers of both levels. The SRAM clock pins are left out. The figures come from the clock skew section of ``make flat-timing`` in func, on
+the final netlists and SPEF of both levels, at the slow and fast corners and, with the nominal SPEF, at the typical
+one.
 
 .. list-table::
    :header-rows: 1
@@ -211,53 +209,55 @@ OpenSTA session a corner on the final netlists and SPEF of both levels, with the
    * - ``clk``
      - slow
      - 27,404
-     - 4.316
-     - 4.478
-     - 4.670
-     - 0.354
+     - 4.331
+     - 4.510
+     - 4.700
+     - 0.370
    * - ``clk``
      - typ
      - 27,404
-     - 2.669
-     - 2.779
-     - 2.902
+     - 2.689
+     - 2.796
+     - 2.922
      - 0.233
    * - ``clk``
      - fast
      - 27,404
-     - 1.762
-     - 1.845
-     - 1.933
-     - 0.171
+     - 1.783
+     - 1.854
+     - 1.943
+     - 0.161
    * - ``aclk``
      - slow
      - 125
-     - 4.231
-     - 4.286
-     - 4.422
-     - 0.190
+     - 4.416
+     - 4.459
+     - 4.512
+     - 0.096
    * - ``aclk``
      - typ
      - 125
-     - 2.635
-     - 2.669
-     - 2.755
-     - 0.120
+     - 2.743
+     - 2.770
+     - 2.805
+     - 0.061
    * - ``aclk``
      - fast
      - 125
-     - 1.768
-     - 1.790
-     - 1.847
-     - 0.079
+     - 1.835
+     - 1.851
+     - 1.874
+     - 0.039
 
-Inside a tile, the mean arrival from the tile's own ``clk`` pin is 2.325 ns at the slow corner, 1.435 ns at the
-typical one and 0.940 ns at the fast one (tile sign-off of run ``outline-3to1``). The tile's timing views carry it
-for a top timed with the tile model.
+Inside a tile, the mean arrival from the tile's own ``clk`` pin is 2.345 ns at the slow corner, 1.454 ns at the
+typical one and 0.959 ns at the fast one (tile sign-off of run ``entry-buffer``). The tile's timing views carry it
+for a top timed with the tile model. The tile's ``clk`` pin drives one ``sg13g2_buf_8`` inside the tile, and its
+pin capacitance in the views is 0.0207 pF at the slow corner, 0.0200 pF at the typical one and 0.0194 pF at the
+fast one.
 
 The constraints put both clock edges at their pins with no source latency. Any offset between the ``aclk`` and
 ``clk`` edges at the pins is therefore taken from the slack of the paths between the two domains, whose worst
-slacks are given in the following table (run ``outline-3to1``, func, in the same sessions as the insertion delay).
+slacks are given in the following table (run ``entry-buffer``, func, in the same sessions as the insertion delay).
 
 .. list-table::
    :header-rows: 1
@@ -267,15 +267,15 @@ slacks are given in the following table (run ``outline-3to1``, func, in the same
      - Setup, slow / typ / fast (ns)
      - Hold, slow / typ / fast (ns)
    * - ``aclk`` to ``clk``
-     - +1.661 / +3.885 / +5.025
-     - +0.264 / +0.149 / +0.104
+     - +0.948 / +3.383 / +4.736
+     - +0.378 / +0.250 / +0.174
    * - ``clk`` to ``aclk``
-     - +2.405 / +4.276 / +5.320
-     - +0.940 / +0.511 / +0.270
+     - +3.204 / +4.720 / +5.571
+     - +0.789 / +0.409 / +0.207
 
 An ``aclk`` edge that arrives early takes from the hold of the ``aclk`` to ``clk`` paths, and one that arrives late
-from the hold of the ``clk`` to ``aclk`` paths. The chip must therefore deliver the ``aclk`` edge at most 0.104 ns
-ahead of the ``clk`` edge and at most 0.270 ns after it, as the fast corner binds. Both figures
+from the hold of the ``clk`` to ``aclk`` paths. The chip must therefore deliver the ``aclk`` edge at most 0.174 ns
+ahead of the ``clk`` edge and at most 0.207 ns after it, as the fast corner binds. Both figures
 already hold the uncertainty of the table above.
 
 5 Resets
@@ -317,7 +317,8 @@ The tester holds both resets released while it shifts. In functional use ``test_
 
 Every register is a scan flop in one of 20 chains, each with its own ports. No chain mixes ``clk`` and ``aclk``
 registers, and no chain ends on a synchronizer's first stage. The chains are given in the following table (chain
-reports of the scan stages of run ``outline-3to1``, the same lengths as in run ``cts-balance``).
+reports of the scan stages of run ``entry-buffer``, the same lengths as in runs ``cts-balance`` and
+``outline-3to1``).
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +353,7 @@ To shift, the tester sets ``scan_en`` and ``test_mode`` to 1 and drives ``clk`` 
 Every clock gate is then forced open by its test enable, which is ``scan_en``. The longest chain takes 1,915 shift
 cycles, 95.75 us a load. Capture runs at the func clocks with ``scan_en`` at 0. ``make scan-top`` shifts patterns
 through all 20 chains of the routed netlists with 0 held in every reset distribution register. On the netlists of
-run ``outline-3to1`` it passed with no mismatch in any chain.
+run ``entry-buffer`` it passed with no mismatch in any chain, for each of its four start patterns.
 
 7 Port budgets
 ==============
@@ -504,14 +505,16 @@ the session, and only ``-clock CLOCK`` while the clock is ideal. The integrator 
 two calls (``set core`` and ``set axi``) with a reference pin or a clock latency of its own. The mean is taken over
 the registers that the session sees, so a flat session takes it over both levels and one with the tile model over
 the top's own registers. In a flat session on the final netlists of run ``outline-3to1`` (func, slow) it chose
-``u_tile1/u_strip.delay_4[3]$_DFF_P_/CLK`` for ``clk`` and ``request_addr[10]$_DFFE_PP_/CLK`` for ``aclk``. The
+``u_tile1/u_strip.delay_4[3]$_DFF_P_/CLK`` for ``clk`` and ``request_addr[10]$_DFFE_PP_/CLK`` for ``aclk``; this
+was not repeated on the databases of run ``entry-buffer``. The
 choice is made again in every session, so it can differ between corners.
 
 9 Timing the block
 ==================
 
 ``make flat-timing`` times the block at the slow and fast corners in func and shift, from the final netlists and
-SPEF of both levels. For each corner and mode it runs two OpenSTA sessions. One times the top with each tile as its
+SPEF of both levels. ``FLAT_CORNERS=typ`` with ``FLAT_TOP_SPEF`` and ``FLAT_TILE_SPEF`` set to the nominal
+``final.spef`` files times it at the typical corner too. For each corner and mode it runs two OpenSTA sessions. One times the top with each tile as its
 Liberty model, and the other times the flat design and sets the model's slack beside the flat one on every tile
 boundary pin. The report lists every neighbour and wrap path, the worst path of each path group and the clock
 latency of each level against its share (specification, section 10.2). It fails on a missing input, a wired driver
@@ -533,70 +536,79 @@ leaves the paths inside the tiles out, and those are covered by the tile's own s
 
 The results of ``make flat-timing`` in func are given in the following table. The neighbour figure is the worst of
 the ``east_out`` and ``west_out`` paths, and the wrap figure the worst of the two wrap groups. The columns of run
-``cts-balance`` come from the 2.77:1 outline.
+``outline-3to1`` come from the flat timing of run ``tile-replay`` on its databases, before the tile's clock entry
+buffer.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 16 16 16 16
 
    * - Figure
+     - ``entry-buffer``, slow
+     - ``entry-buffer``, fast
      - ``outline-3to1``, slow
      - ``outline-3to1``, fast
-     - ``cts-balance``, slow
-     - ``cts-balance``, fast
    * - Worst neighbour path, setup / hold (ns)
+     - +4.454 / +0.934
+     - +5.949 / +0.359
      - +4.441 / +0.922
      - +5.913 / +0.336
-     - +4.471 / +1.052
-     - +5.920 / +0.373
    * - Worst wrap path, setup / hold (ns)
+     - +2.726 / +2.083
+     - +5.148 / +0.859
      - +2.800 / +2.065
      - +5.199 / +0.835
-     - +2.668 / +2.347
-     - +5.153 / +0.966
    * - Design, setup / hold (ns)
+     - +0.074 / +0.074
+     - +2.446 / +0.042
      - +0.072 / +0.120
      - +2.446 / +0.036
-     - +0.061 / +0.107
-     - +2.393 / +0.033
    * - ``clk`` spread over both levels (ns)
+     - 0.370
+     - 0.161
      - 0.355
      - 0.171
-     - 0.592
-     - 0.250
+   * - Tile model, largest optimism, setup / hold (ns)
+     - 0.008 / 0.001
+     - 0.004 / 0.000
+     - 0.003 / 0.0104
+     - pessimistic / 0.015
+   * - Tile model, paths optimistic by more than 0.010 ns
+     - 0
+     - 0
+     - 2
+     - 94
 
-The ``outline-3to1`` columns come from the flat timing of run ``tile-replay`` on those databases, with the
-couplings grounded. The ``cts-balance`` columns were taken before that change. Every report ended in FLAT TIMING PASS, func
-and shift at both corners. The slack of the top timed with the tile model, set beside the flat slack on every tile
-boundary pin, was at most 0.003 ns optimistic in setup at the slow corner and pessimistic in setup at the fast one.
-In hold the model was optimistic by more than 0.010 ns on 2 paths at the slow corner (worst 0.0104 ns at
-``u_tile3/raw_eta[1]``) and on 94 paths at the fast one (worst 0.015 ns at ``u_tile0/raw_phi[7]``), so every report
-ends in TILE MODEL FAIL (section 10). Before the couplings were grounded the same databases read 0.054 ns on 79
-paths and 0.026 ns on 134 paths.
+Every report of run ``entry-buffer`` ended in FLAT TIMING PASS and TILE MODEL PASS, func and shift at both corners,
+and the typical corner in func ended in FLAT TIMING PASS and TILE MODEL PASS too (largest optimism 0.006 ns of setup
+and 0.001 ns of hold). The largest optimism in setup is at ``u_tile1/raw_valid[1]`` at both corners, and in hold at
+``u_tile0/raw_et[16]`` (slow) and ``u_tile3/raw_phi[6]`` (fast). Where the model differs more, it is pessimistic:
+by up to 0.510 ns of setup at ``u_tile2/east_in[7]`` and 1.638 ns of hold at ``u_tile3/eastward_in[39]`` at the slow
+corner, because a check value of the model holds the worst of the tile's paths from its pin. The tile's ``clk`` pin
+drives one ``sg13g2_buf_8`` inside the tile, which the view gives exactly as a pin capacitance, and the views are
+written without the constraints' output load and with the clock slew that the top gives at the tile's pin (0.040,
+0.026 and 0.017 ns at the slow, typical and fast corners), since ``write_timing_model`` would keep the first inside
+every clock-to-output arc and uses the second for all of them. A chip that times the block with the tile model
+should drive the tiles' ``clk`` pins with slews near these.
 
 10 Open items and known limitations
 ===================================
 
 The following items are open or limit the use of the hand-off.
 
-- In the first pass of run ``outline-3to1`` the top missed setup by 0.117 ns at the slow corner, because each
-  round of its ECO read 0.22 to 0.25 ns worse once routed than it predicted. The second pass, with a setup margin
-  of 0.35 ns, meets it, and both levels end in SIGNOFF PASS.
-- The tile model's clock-to-``raw_*`` arcs are optimistic by up to 0.015 ns of hold at the fast corner and 0.010 ns
-  at the slow one (run ``tile-replay``). The tile's ``clk`` port reaches its first two clock buffers through a wire tree
-  of 0.099 pF and 631 ohm. The model gives that wire as a lumped pin capacitance, so the top's clock buffer
-  (``sg13g2_buf_8``) drives an effective 0.100 pF in the model and 0.042 pF flat, and the tile's clock arrives
-  0.014 ns later in the model than flat at the fast corner. A clock buffer at the tile's ``clk`` pin would remove
-  the difference. Until then, a chip that times the block with the tile model must allow 0.015 ns more hold on
-  these paths, or time the block flat.
+- Each round of the top's timing ECO reads worse once routed than it predicted: in run ``entry-buffer`` the first
+  round predicted +0.069 ns of setup at the slow corner and read -0.090 ns once routed and extracted, and the
+  second round closed it. The cause has not been looked into.
+- The tile model's slacks lie within 0.010 ns of flat timing only for the clock slews given in section 9 at the
+  tiles' ``clk`` pins. Other slews have not been tried.
 - Every SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off tool (section 8). A chip flow without that
   file must replace the two ``at_mean_arrival`` calls.
-- Inside the block the mean arrival of the ``aclk`` registers is 0.192 ns ahead of that of the ``clk`` registers at
-  the slow corner, 0.110 ns at the typical one and 0.055 ns at the fast one (run ``outline-3to1``), although the
-  clock tree stage delays ``aclk`` to meet ``clk`` on the placed database. The crossing slacks of section 4 include
-  this offset.
-- ``make flat-timing`` runs the slow and fast corners only, so the typical figures of section 4 come from an
-  OpenSTA session of its own.
+- Inside the block the mean arrival of the ``aclk`` registers is 0.051 ns ahead of that of the ``clk`` registers at
+  the slow corner, 0.026 ns at the typical one and 0.003 ns at the fast one (run ``entry-buffer``). The crossing
+  slacks of section 4 include this offset.
+- The flat ``clk`` spread of 0.370 ns at the slow corner is over the design aim of 0.3 ns and below the 0.5 ns
+  bound, and the own spreads of the band (0.323 ns) and of each tile (0.281 ns) are over their 0.20 ns share
+  (specification, section 10.2; run ``entry-buffer``).
 - The slow and fast SPEF files are scaled from the nominal extraction and are not extractions of their own corners.
 - No timing model of ``jet_finder`` itself is delivered. The chip times the block flat or with the tile model.
 - No test patterns and no fault coverage are delivered, only the chains and the scan flush simulation. No mode of

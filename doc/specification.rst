@@ -611,6 +611,11 @@ its view. The SRAM clock pins are left off while the tree is built, because the 
 macro tree with the tiles and delay them by the tiles' insertion, and each SRAM is then driven by a buffer of its
 own from the net above the nearest register leaf.
 
+In the tile, the ``clk`` pin drives a single ``sg13g2_buf_8`` (``clk_entry``) 6 um inside the pin, which drives the
+subtree roots. The pin's load is then one gate input, which the tile's timing view gives exactly as a pin
+capacitance. Without it the pin drove a wire tree of about 0.1 pF and 630 ohm, which the view could only give as a
+lumped capacitance, and the view's clock came about 0.014 ns late at the fast corner against flat timing.
+
 10.2 Spread over both levels
 ----------------------------
 
