@@ -146,16 +146,16 @@ measured drops, at the typical corner and the power of the workload, are given i
    * - ``jet_tile``
      - 1%
      - its Metal5 pins
-     - 0.352% on ``VDD``, 0.272% on ``VSS`` (tile sign-off of run ``tile-replay``)
+     - 0.353% on ``VDD``, 0.272% on ``VSS`` (tile sign-off of run ``entry-buffer``)
    * - ``jet_finder``
      - 2%
      - the strap ends above
-     - 0.618% on ``VDD``, 0.595% on ``VSS`` (top release run of run ``tile-replay``)
+     - 0.617% on ``VDD``, 0.594% on ``VSS`` (top sign-off of run ``entry-buffer``)
 
 The drop of the chip's own grid up to the strap ends is outside these shares.
 
-Power on the workload (typical corner) is 355.0 mW for the whole block, about 296 mA from 1.2 V (top release run
-of run ``tile-replay``). The top's own cells take 49.8 mW over the traffic of the testbench's ``workload`` run
+Power on the workload (typical corner) is 353.2 mW for the whole block, about 294 mA from 1.2 V (top sign-off of
+run ``entry-buffer``). The top's own cells take 47.8 mW over the traffic of the testbench's ``workload`` run
 (eight back-to-back events). Each tile takes 76.2 mW, measured on the tile's own testbench while the eight events
 of the same case stream through it at the full rate. The IR drops above were taken at these powers. Earlier records
 give 109.8 mW for the block, with each tile counted over the whole workload run, most of which loads the tables

@@ -185,12 +185,31 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 857,694 (own cells)
+   * - entry-buffer
+     - jet_tile
+     - release
+     - +0.035
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 595,125
+   * - entry-buffer
+     - jet_finder
+     - release
+     - +0.114
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 858,830 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. This folder holds
 the run records of ``trial-netlist``, ``tile-first-route``, the tile's sign-off runs (``tile-signoff.rst``), the
 top's first routes (``top-first-signoff.rst``), the closure with the ECO stage (``eco-closure.rst``), the top
 closure with the clock gates in the balance (``cts-balance.rst``), the closure on the 3:1 outline
-(``outline-3to1.rst``) and the release runs with the tile's own testbench (``tile-replay.rst``). The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed
-databases of run ``trial-netlist``, and ``jet_tile_final.png`` and ``jet_finder_final.png`` the routed tile and top
-of run ``outline-3to1`` (the same databases as run ``tile-replay``), reduced by ``make pictures``.
+(``outline-3to1.rst``), the release runs with the tile's own testbench (``tile-replay.rst``) and release 1.0 with
+the tile's clock entry buffer (``entry-buffer.rst``). The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed databases of run
+``trial-netlist``, and ``jet_tile_final.png`` and ``jet_finder_final.png`` the routed tile and top of run
+``entry-buffer``, reduced by ``make pictures``.

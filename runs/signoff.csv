@@ -3,30 +3,30 @@ jet_finder,bench_event_cycles,160
 jet_finder,bench_ring_latency,40
 jet_finder,bench_traffic_end_ns,188327
 jet_finder,bench_traffic_start_ns,178400
-jet_finder,cell_area_um2,857694
+jet_finder,cell_area_um2,858830
 jet_finder,core_area_um2,5.68932e+06
 jet_finder,die_area_um2,5.81184e+06
 jet_finder,die_aspect_ratio,3.01994
-jet_finder,excepted_endpoints,898
+jet_finder,excepted_endpoints,892
 jet_finder,exceptions,10
-jet_finder,hold_slack_ns,0.048365
+jet_finder,hold_slack_ns,0.042579
 jet_finder,max_delays_ns,71.426
 jet_finder,period_ns,7.142
-jet_finder,power_mw,355.031
-jet_finder,setup_slack_ns,0.096653
+jet_finder,power_mw,353.193
+jet_finder,setup_slack_ns,0.113651
 jet_finder,synth_cells,44738
-jet_finder,timed_endpoints,27079
-jet_finder,wire_length_um,3.15053e+06
-jet_tile,cell_area_um2,595290
+jet_finder,timed_endpoints,27076
+jet_finder,wire_length_um,3.05044e+06
+jet_tile,cell_area_um2,595125
 jet_tile,core_area_um2,855784
 jet_tile,die_area_um2,884284
-jet_tile,excepted_endpoints,1684
+jet_tile,excepted_endpoints,1664
 jet_tile,exceptions,14
-jet_tile,hold_slack_ns,0.030643
-jet_tile,max_delays_ns,227.171
+jet_tile,hold_slack_ns,0.030835
+jet_tile,max_delays_ns,227.213
 jet_tile,period_ns,7.142
-jet_tile,power_mw,76.1678
-jet_tile,setup_slack_ns,0.00794
+jet_tile,power_mw,76.2131
+jet_tile,setup_slack_ns,0.034895
 jet_tile,synth_cells,23184
-jet_tile,timed_endpoints,23026
-jet_tile,wire_length_um,1.49174e+06
+jet_tile,timed_endpoints,23016
+jet_tile,wire_length_um,1.48994e+06
