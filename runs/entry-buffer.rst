@@ -241,8 +241,8 @@ spread went from 0.336 to 0.323 ns and each tile's from 0.289 to 0.281 ns, and t
 ---------------------------------
 
 The four-state simulation, the scan flush of both levels (four start patterns, every chain), the layout checks and
-the pin offsets (576 of 576 pairs at zero) passed. ``make handoff`` wrote the 20 files of the hand-off and its
-manifest (section 5). ``runs/pin-offsets.txt`` is an excerpt of its pin-offset report.
+the pin offsets (576 of 576 pairs at zero) passed. ``make handoff`` at commit ``347db5a``, with a clean tree,
+wrote the 20 files of the hand-off and its manifest. ``runs/pin-offsets.txt`` is an excerpt of its pin-offset report.
 
 4 Open
 ======
@@ -257,6 +257,6 @@ manifest (section 5). ``runs/pin-offsets.txt`` is an excerpt of its pin-offset r
 5 Release
 =========
 
-Release 1.0 is the commit that adds this record: it holds the code of commit ``df39df8``, from which run
+Release 1.0 is commit ``347db5a``, which adds this record: it holds the code of commit ``df39df8``, from which run
 ``entry-buffer`` built both levels, and the record of the run's sign-off in ``runs/signoff.csv``. The top's release
 run was started beside the end of its ``--record`` run and read the record at its own end, after it was written.
