@@ -10,8 +10,9 @@ Run record: tile clock entry buffer, fixed tile views and release 1.0
 ==============
 
 Run ``entry-buffer`` is ``make signoff THREADS=8 SIGNOFF="signoff run -j 8 --record"`` in a clean checkout at
-commit ``df39df8``, with an empty build folder, so both levels were built from synthesis. Then
-``signoff run --release`` ran on both levels, each with its own output folder, ``make flat-timing`` ran at the
+commit ``df39df8``, with an empty build folder, so both levels were built from synthesis. Once the top was built,
+its remaining steps ran as the same commands side by side (section 3.1). Then ``signoff run --release`` ran on both
+levels, each with its own output folder, ``make flat-timing`` ran at the
 typical corner in func for the integration notes, and ``make handoff`` wrote the hand-off. The flow was tried
 first in a working build, whose figures are named below as the trial.
 
