@@ -22,6 +22,11 @@ module jet_finder_tb;
     localparam [13:0] OUTPUT_STALLS = 14'h2024;
     localparam [13:0] FIFO_LEVEL    = 14'h2028;
 
+    // Table layout in STATUS[1], 0 for energy bins counted from bit 0
+    localparam [0:0]  TABLE_LAYOUT    = 1'b0;
+    localparam [31:0] STATUS_RUNNING  = {30'd0, TABLE_LAYOUT, 1'b0};
+    localparam [31:0] STATUS_IN_RESET = {30'd0, TABLE_LAYOUT, 1'b1};
+
     // ========================================================================
     // Clocks, resets, design
     // ========================================================================
@@ -157,6 +162,7 @@ module jet_finder_tb;
 
     reg [8*32-1:0]  test_name;
     reg [8*32-1:0]  case_name;
+    reg [8*96-1:0]  case_folder;
     reg [8*128-1:0] path;
     integer         seed;
     integer         watchdog_cycles;
@@ -267,6 +273,9 @@ module jet_finder_tb;
                 else
                     $display("BENCH FAIL");
                 $finish;
+
+                // The simulator runs the caller on to its next delay after $finish
+                #(period);
             end
         end
     endtask
@@ -342,7 +351,7 @@ module jet_finder_tb;
 
     task load_case;
         begin
-            $sformat(path, "tests/cases/%0s/counts.hex", case_name);
+            $sformat(path, "%0s/%0s/counts.hex", case_folder, case_name);
             open_check(path);
             for (i = 0; i < 8; i = i + 1)
                 counts[i] = 32'hffff_ffff;
@@ -355,15 +364,15 @@ module jet_finder_tb;
                 finish_run;
             end
 
-            $sformat(path, "tests/cases/%0s/tables.hex", case_name);
+            $sformat(path, "%0s/%0s/tables.hex", case_folder, case_name);
             open_check(path);
             $readmemh(path, case_table);
 
-            $sformat(path, "tests/cases/%0s/towers.hex", case_name);
+            $sformat(path, "%0s/%0s/towers.hex", case_folder, case_name);
             open_check(path);
             source.load(path, counts[0]);
 
-            $sformat(path, "tests/cases/%0s/expected.hex", case_name);
+            $sformat(path, "%0s/%0s/expected.hex", case_folder, case_name);
             open_check(path);
             monitor.load(path, counts[1]);
 
@@ -695,7 +704,7 @@ module jet_finder_tb;
             register_expect(INPUT_STALLS, monitor.input_stalls);
             register_expect(OUTPUT_STALLS, monitor.output_stalls);
             register_expect(FIFO_LEVEL, 0);
-            register_expect(STATUS, 0);
+            register_expect(STATUS, STATUS_RUNNING);
             if (monitor.valid_records != copies * counts[5]) begin
                 $display("ERROR: %0d valid records left, case gives %0d", monitor.valid_records, copies * counts[5]);
                 errors = errors + 1;
@@ -793,7 +802,7 @@ module jet_finder_tb;
         integer t;
         reg [31:0] value;
         begin
-            register_expect(STATUS, 0);
+            register_expect(STATUS, STATUS_RUNNING);
             register_expect(SCRATCH, 0);
             register_write(SCRATCH, 32'ha5c3_0f96, 4'b1111);
             register_expect(SCRATCH, 32'ha5c3_0f96);
@@ -1247,7 +1256,7 @@ module jet_finder_tb;
                         scratch_value = random32(0) | 32'h1;
                         register_write(SCRATCH, scratch_value, 4'b1111);
                     end
-                    register_expect(STATUS, 0);
+                    register_expect(STATUS, STATUS_RUNNING);
                 end
             register_expect(SCRATCH, scratch_value);
         end
@@ -1263,7 +1272,7 @@ module jet_finder_tb;
             source.restart(1'b1);
             monitor.restart;
             cycles(2);
-            register_expect(STATUS, 1);
+            register_expect(STATUS, STATUS_IN_RESET);
             axi.read(entry * 4, data, response);
             expect_slverr(entry * 4, response);
             if (axi.latency > scratch_latency) begin
@@ -1280,10 +1289,10 @@ module jet_finder_tb;
             register_write(SCRATCH, scratch_value ^ 32'h00ff_ff00, 4'b0110);
             scratch_value = scratch_value ^ 32'h00ff_ff00;
             register_expect(SCRATCH, scratch_value);
-            register_expect(STATUS, 1);
+            register_expect(STATUS, STATUS_IN_RESET);
             rst_n = 1'b1;
             cycles(8);
-            register_expect(STATUS, 0);
+            register_expect(STATUS, STATUS_RUNNING);
             table_read(entry);
         end
     endtask
@@ -1385,7 +1394,7 @@ module jet_finder_tb;
             cycles(8);
             rst_n = 1'b1;
             cycles(8);
-            register_expect(STATUS, 0);
+            register_expect(STATUS, STATUS_RUNNING);
             load_tables(160);
             start_stream(1, 1'b0);
             wait_stream_end;
@@ -1504,6 +1513,22 @@ module jet_finder_tb;
         end
     endtask
 
+    // STATUS read whole with the core running and with it held in reset,
+    // then random traffic on the random case
+    task run_status;
+        begin
+            register_expect(STATUS, STATUS_RUNNING);
+            rst_n = 1'b0;
+            cycles(2);
+            register_expect(STATUS, STATUS_IN_RESET);
+            rst_n = 1'b1;
+            cycles(8);
+            register_expect(STATUS, STATUS_RUNNING);
+            run_random;
+            register_expect(STATUS, STATUS_RUNNING);
+        end
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -1515,6 +1540,9 @@ module jet_finder_tb;
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("cases=%s", case_folder))
+            case_folder = "tests/cases";
+        $display("note: cases from %0s", case_folder);
 
         case (test_name)
             "workload":     case_name = "workload";
@@ -1526,6 +1554,7 @@ module jet_finder_tb;
             "reset_both":   case_name = "dense";
             "edges":        case_name = "edges";
             "random":       case_name = "random";
+            "status":       case_name = "random";
             "test_mode":    case_name = "r1";
             default: begin
                 $display("ERROR: unknown test %0s", test_name);
@@ -1554,6 +1583,7 @@ module jet_finder_tb;
             "reset_both":   run_reset_both;
             "edges":        run_edges;
             "test_mode":    run_test_mode;
+            "status":       run_status;
             default:        run_random;
         endcase
         finish_run;
