@@ -14,8 +14,10 @@ set corners {
 # Expected files
 # ---------------------------------------------------------------------------
 # File, level, view, corner or mode
+set levels {jet_tile jet_finder}
+if {[info exists ::env(HANDOFF_LEVELS)]} { set levels $::env(HANDOFF_LEVELS) }
 set expected {}
-foreach level {jet_tile jet_finder} {
+foreach level $levels {
     lappend expected [list $level/$level.gds $level GDS     -]
     lappend expected [list $level/$level.lef $level LEF     -]
     lappend expected [list $level/$level.v   $level netlist -]
@@ -31,7 +33,9 @@ foreach level {jet_tile jet_finder} {
         lappend expected [list $level/$level.$mode.sdc $level SDC $mode]
     }
 }
-lappend expected [list jet_finder/jet_finder_pin_offsets.rpt jet_finder "pin offsets" -]
+foreach level $levels {
+    if {$level ne "jet_tile"} { lappend expected [list $level/${level}_pin_offsets.rpt $level "pin offsets" -] }
+}
 
 # ---------------------------------------------------------------------------
 # Presence
@@ -51,7 +55,7 @@ foreach row $expected {
 # Anything else in the folder would go out without an entry
 foreach path [glob -nocomplain -directory $folder * */*] {
     set name [string range $path [string length $folder/] end]
-    if {$name in {jet_tile jet_finder MANIFEST} || $name in $names} {
+    if {$name in $levels || $name eq "MANIFEST" || $name in $names} {
         continue
     }
     lappend problems "$name is not a hand-off file"
@@ -102,7 +106,7 @@ puts $handle [format "%-15s %s" Tree $tree]
 foreach change $changes {
     puts $handle [format "%-15s %s" "" $change]
 }
-puts $handle [format "%-15s %s" "Tile database" $::env(HANDOFF_TILE)/final.odb]
+if {"jet_tile" in $levels} { puts $handle [format "%-15s %s" "Tile database" $::env(HANDOFF_TILE)/final.odb] }
 puts $handle [format "%-15s %s" "Top database" $::env(HANDOFF_TOP)/final.odb]
 puts $handle ""
 
