@@ -11,10 +11,12 @@ Comal-JF jet finder: design review record
 
 The plan was reviewed before design work by reviewers who had only the statement of work and the plan, and a
 second reading of the plan added cases C1 to C5. The design as landed after its first full pass through routing,
-at commit ``772c52b``, was then reviewed in the same way, which added findings O1 and O2. Each finding below gives
-the failing case, its severity, the fix that the specification now carries and the test or run that covers it.
-Runs named ``test=...`` are runs of the top-level testbench, and their results are in the run table under
-``runs/``.
+at commit ``772c52b``, was then reviewed in the same way, which added findings O1 and O2. Release 1.0, at commit
+``347db5a``, and the plan of the release 1.1 ECO had the same review, which added F1 and F2 and E1 to E3. Each
+finding below gives the failing case, its severity, the fix that the specification now carries or the reason why
+none is made, and the test or run that covers it. Runs named ``test=...`` are runs of the top-level testbench, and
+their results are in the run table under ``runs/``. The ECO's testbench is the top-level testbench as the release
+1.1 patch changes it (specification, section 14).
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +119,7 @@ Runs named ``test=...`` are runs of the top-level testbench, and their results a
        up.
      - medium
      - The interface specification states the counting, gives the raw ET range of each bin and says that bin 7 is
-       never read (interface, section 5).
+       never read in release 1.0 (interface, section 5). Release 1.1 counts from 1 (E3).
      - ``test=edges``, case ``bins``: a different factor in every bin of every table row, and jets at raw ET 31
        and 32, 63 and 64, and so on to 2,047 and 2,048, at 4,095 and at a window saturated to 4,095, in both slots
        of every tile
@@ -144,3 +146,58 @@ Runs named ``test=...`` are runs of the top-level testbench, and their results a
        and the register leaves of both levels are buffered to their level's target (specification, section 10).
      - ``make flat-timing``: the band's, each tile's and the flat spread at both corners against their shares,
        failing above 0.5 ns at the slow corner
+   * - F1
+     - A logic fix found after tape-out needs new gates, but neither the tile nor the band holds spare cells, so
+       every such fix changes all layers and needs a new placement and closure.
+     - medium
+     - Open. Groups of spare cells spread over both levels are planned for the next base release and are not in
+       release 1.1. The ECO of release 1.1 is made before tape-out and places new cells in free sites.
+     - None in release 1.1. For the next base release, a metal-only trial ECO judged by the sign-off command's
+       [frozen] base layers
+   * - F2
+     - The first round of the top's timing ECO in run ``entry-buffer`` predicted +0.069 ns of setup at the slow
+       corner and read -0.090 ns once routed and extracted, and a second round closed it. The ECO of release 1.1
+       routes new cells in the band and relies on the same prediction.
+     - medium
+     - Cause, found on the release 1.0 database with ``flow/eco_prediction.tcl``: in a session that has read
+       extracted parasitics, a net whose pins change (a swapped pin or an inserted buffer) keeps part of its
+       parasitics or none, and nothing estimates them again (EST-0027). Round 1 changed the pins of 417 nets,
+       which held 4.72 pF of wire in the session against 6.01 pF in the extraction it read, and its 211 new nets
+       held none. At the worst routed endpoint 0.158 ns of the 0.160 ns was lost in the session's own timing and
+       0.002 ns in the new routes. The timing ECO of release 1.0 is left as it is. The release 1.1 ECO routes and
+       extracts its edit before the repair round, so that the round times every changed net from an extraction
+       of its own routes, and the routed slack comes from the extraction after the final route
+       (specification, section 14.2).
+     - The ECO's run record gives the slack after the repair round and after detailed routing, and explains a
+       difference over 20 ps
+   * - E1
+     - ``access_addr[2:0]`` reaches all eight lanes, and bits 0 to 2 are read only by the ``table_addr``
+       multiplexers that the ECO replaces. With those and their idle repair buffers removed, the copied
+       multiplexers could join only the register, whose output net would then carry about 2,100 um of wire
+       (about 0.37 pF against 0.3 pF) and nine loads against the fanout limit of 8.
+     - high
+     - Each input of a copied cone joins the net that fed the old logic from the same source, behind release
+       1.0's repair buffers, which stay. One round of extraction, design repair and timing repair on the changed
+       nets runs before the final route (specification, section 14.2).
+     - The sign-off run of ``jet_finder_eco`` (electrical checks and slack), and its run record of the repair
+       round
+   * - E2
+     - At release 1.0 the testbench opened its cases at a fixed path from the project's root, where sign-off runs,
+       so the ECO's testbench would read the cases of release 1.0. Case ``bins`` would then play a jet of raw ET 32
+       against the output of the old layout, and the bench, gate-level simulation, coverage and mutants of
+       ``jet_finder_eco`` would fail.
+     - medium
+     - The testbench takes its case folder from ``+cases=DIR`` (``tests/cases`` by default), and the ECO's design
+       description names the patched folder in the copy (specification, section 14.4).
+     - ``make eco-old-cases`` (the ECO's testbench fails on the cases of release 1.0), and the ECO's testbench on
+       its own cases
+   * - E3
+     - The interface specification of release 1.0 says that bin 7 is never read, so a loader may leave entries
+       8r + 7 unwritten. On a release 1.1 part a raw ET of 3,000 reads such an entry, so the ring's highest jet
+       can get any calibrated ET, and raw ET 32 to 2,047 reads a factor one bin too high. No register of release
+       1.0 tells software which layout a part has.
+     - medium
+     - ``STATUS[1]`` reads 0 on release 1.0 and 1 on release 1.1, and the interface specification gives both bin
+       tables, selected by that bit (interface, sections 4.1 and 5).
+     - ``test=status`` in the testbench of release 1.0 (bit 1 expected 0) and in the ECO's (bit 1 expected 1),
+       reading the whole register with the core running and in reset

@@ -591,14 +591,43 @@ written without the constraints' output load and with the clock slew that the to
 every clock-to-output arc and uses the second for all of them. A chip that times the block with the tile model
 should drive the tiles' ``clk`` pins with slews near these.
 
-10 Open items and known limitations
+10 Release 1.1
+==============
+
+10.1 Change
+-----------
+
+Release 1.1 counts the leading-one position of the raw ET from 1 where release 1.0 counts it from 0, so the energy
+bins of the calibration tables move, and it sets ``STATUS[1]`` (interface, section 5). It is an ECO on the final top
+database of release 1.0, with its own sign-off configuration ``jet_finder_eco`` (specification, section 14). Nothing
+changes at the block's boundary. The pins, the outline, the keep-out, the power grid, the clocks, the resets, the
+scan chains and the port budgets are those of release 1.0, and the tile is the same. The figures of sections 2 to 9
+come from release 1.0 and were not taken again on the ECO's top.
+
+``make handoff`` writes the views of section 8 for release 1.0 and then, in ``build/handoff_eco``, the top's views
+of the ECO database (GDS, LEF, netlist, SPEF of each corner, SDC of each mode and the pin-offset report) with a
+manifest of their own. The files are named ``jet_finder_eco``, and the cell inside them keeps the name
+``jet_finder``. The tile's views serve both releases.
+
+10.2 Table loader
+-----------------
+
+Tables loaded for release 1.0 are wrong on a release 1.1 part. Every jet from raw ET 32 up reads a factor one bin
+too high, and a jet from raw ET 2,048 up reads the entry of bin 7, which a loader written for release 1.0 may leave
+unwritten. Software must read ``STATUS[1]`` (0 on release 1.0, 1 on release 1.1) before it loads the tables, and
+load the layout that the bit gives (interface, section 5.3).
+
+11 Open items and known limitations
 ===================================
 
 The following items are open or limit the use of the hand-off.
 
-- Each round of the top's timing ECO reads worse once routed than it predicted: in run ``entry-buffer`` the first
-  round predicted +0.069 ns of setup at the slow corner and read -0.090 ns once routed and extracted, and the
-  second round closed it. The cause has not been looked into.
+- Each round of the top's timing ECO of release 1.0 reads worse once routed than it predicted (run
+  ``entry-buffer``: +0.069 ns of setup predicted, -0.090 ns routed), because the round times the nets that it
+  edits with part of their parasitics or none (design review record, F2). The second round closes it. That ECO is
+  left as it is, and the ECO of release 1.1 extracts its routed edit before its repair round.
+- Neither level holds spare cells, so a logic fix after tape-out changes every layer. The ECO of release 1.1 is
+  made before tape-out and places new cells in free sites.
 - The tile model's slacks lie within 0.010 ns of flat timing only for the clock slews given in section 9 at the
   tiles' ``clk`` pins. Other slews have not been tried.
 - Every SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off tool (section 8). A chip flow without that

@@ -10,7 +10,9 @@ Comal-JF jet finder: interface
 =======
 
 The block ``jet_finder`` has one tower input stream, one jet output stream, an AXI4-Lite slave and the scan
-ports. Every output comes from a register. The ports are listed in the following table.
+ports. Every output comes from a register. This document holds for release 1.0 and release 1.1, which have the
+same ports and registers and differ only in the energy bins of the table address (section 5). ``STATUS[1]`` tells
+the two apart. The ports are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +182,8 @@ not in the table, or a write to a read-only register is answered with SLVERR and
      - ``STATUS``
      - RO
      - aclk
-     - [0] 1 while the AXI side sees the core reset; other bits read 0
+     - [0] 1 while the AXI side sees the core reset. [1] table layout (section 5), 0 on release 1.0 and 1 on
+       release 1.1. Other bits read 0.
    * - 0x2004
      - ``SCRATCH``
      - RW
@@ -268,47 +271,83 @@ The outcomes where requests meet are given in the following table.
 5 Table addressing
 ==================
 
+5.1 Address
+-----------
+
 The calibration reads table t = 2k + s for a raw jet of tile k (phi div 16) in raw jet slot s. The slot is 0 for
 lanes 0 and 1 of a four-column group (phi mod 4 below 2) and 1 for lanes 2 and 3. The entry address is 8 x folded
-ring + energy bin, where the folded ring is 19 - eta for eta below 20 and eta - 20 otherwise. The energy bin is the
-bit position of the leading one of the raw ET minus 5, clamped to 0 to 7, with bit positions counted from 0 at the
-least significant bit. A raw ET of 0 uses bin 0. The raw ET range of each bin is given in the following table.
+ring + energy bin, where the folded ring is 19 - eta for eta below 20 and eta - 20 otherwise. The folded ring runs
+from 0 to 19, so the highest entry read is 159.
+
+5.2 Energy bin
+--------------
+
+The energy bin is the position of the leading one of the 12-bit raw ET less 5, clamped to 0 to 7, and a raw ET of 0
+uses bin 0. The two releases count the position differently. Release 1.0 counts it from 0 at the least significant
+bit, so only bins 0 to 6 are used. Release 1.1 counts it from 1, so all eight bins are used and raw ET 32 to 63 has
+a bin of its own. ``STATUS[1]`` reads 0 on release 1.0 and 1 on release 1.1. The raw ET range of each bin in the two
+layouts is given in the following table.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - Energy bin
-     - Leading one at bit
-     - Raw ET
+     - Release 1.0 layout, ``STATUS[1]`` = 0
+     - Release 1.1 layout, ``STATUS[1]`` = 1
    * - 0
-     - 5 or below
      - 0 to 63
+     - 0 to 31
    * - 1
-     - 6
      - 64 to 127
+     - 32 to 63
    * - 2
-     - 7
      - 128 to 255
+     - 64 to 127
    * - 3
-     - 8
      - 256 to 511
+     - 128 to 255
    * - 4
-     - 9
      - 512 to 1,023
+     - 256 to 511
    * - 5
-     - 10
      - 1,024 to 2,047
+     - 512 to 1,023
    * - 6
-     - 11
      - 2,048 to 4,095
+     - 1,024 to 2,047
    * - 7
-     - never
-     - none
+     - never read
+     - 2,048 to 4,095
 
-A raw ET has 12 bits, so bin 7 is never addressed and the entries 8 x folded ring + 7 are never read. Note that a
-raw ET of 32 to 63 uses bin 0, so a table written with bit positions counted from 1 sits one bin off from a raw ET
-of 32 up.
+5.3 Loading the tables
+----------------------
+
+Software reads ``STATUS[1]`` before it loads the tables and writes the layout that the bit gives. The entries that
+must be written for each folded ring r (0 to 19) are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - Layout
+     - ``STATUS[1]``
+     - Entries to write
+     - Entries never read
+   * - Release 1.0
+     - 0
+     - 8r to 8r + 6
+     - 8r + 7, and 160 to 255
+   * - Release 1.1
+     - 1
+     - 8r to 8r + 7
+     - 160 to 255
+
+Tables loaded for one layout are wrong on a part of the other. On a release 1.1 part, tables loaded for release 1.0
+give every jet from raw ET 32 up the factor of the next bin up, and a jet from raw ET 2,048 up reads entry 8r + 7,
+which a release 1.0 loader may have left unwritten. Neither reset clears the tables, so such an entry holds its
+power-up content or a factor of an earlier load. On a release 1.0 part, tables loaded for release 1.1 give every
+jet from raw ET 32 up the factor of the next bin down.
 
 6 Resets
 ========

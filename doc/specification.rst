@@ -32,6 +32,9 @@ Tile k covers phi 16k to 16k+15, and phi increases from west to east. The ports,
 the outcomes where requests meet are specified in the interface document. This document gives the function, the
 pipeline and the implementation plan.
 
+Release 1.0 (commit ``347db5a``) is the signed-off design. Release 1.1 changes only the energy bins of the
+calibration, as an ECO on the released top (section 14).
+
 2 Function
 ==========
 
@@ -85,6 +88,12 @@ empty strip at ring c-5 below it, for the same reason.
 Each jet is calibrated with a factor from one of eight tables of 256 16-bit entries, addressed as in the interface
 document, section 5. The calibrated ET is (raw ET x factor + 2048) >> 12. With a 12-bit raw ET and a 16-bit factor
 it is at most 65,519, so the 16-bit saturation of the statement of work is never reached and needs no logic.
+
+The table address is {folded ring, energy bin}. The energy bin is the leading-one position of the raw ET less 5,
+clamped to 0 to 7. Release 1.0 counts the position from 0 at the least significant bit, so its bins 0 to 6 are used
+and bin 7 is never read. Release 1.1 counts it from 1 and uses all eight bins. In both, the bin encoder is
+combinational and feeds the table address register of its calibration lane. ``STATUS[1]`` reads 0 on release 1.0
+and 1 on release 1.1, so that software can load the matching layout.
 
 2.4 Sort
 --------
@@ -726,8 +735,9 @@ and the ``SCRATCH`` register, each enabled by the valid of its stage.
 ===============
 
 The reference model (``model/jet_model.py``) implements section 2 bit for bit and writes the test cases under
-``tests/cases``. The self-checking top-level testbench reads those cases and compares every output word, every AXI
-response and every counter with them. Its runs are given in the following table.
+``tests/cases``. The self-checking top-level testbench reads those cases from the folder given by ``+cases=DIR``,
+``tests/cases`` by default, and compares every output word, every AXI response and every counter with them. Its
+runs are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -752,6 +762,9 @@ response and every counter with them. Its runs are given in the following table.
    * - ``edges``, ``random``
      - phi wrap and tile seams, eta edges, ties, saturation and floor of the raw ET, and case ``bins`` (a distinct
        factor in every bin of all eight tables and a jet on each side of every bin boundary, C5); random events
+   * - ``status``
+     - ``STATUS`` read as a whole 32-bit value with the core running and with it held in reset, bit 1 expected 0
+       (E3), then random traffic on case ``random``
    * - ``test_mode``
      - ``test_mode`` held at 1 with ``scan_en`` at 0, so that every reset comes from its pin through the bypass:
        ``tower_ready`` rises within 4 edges of the ``rst_n`` release, an access after an ``aresetn`` pulse is
@@ -799,3 +812,79 @@ eight events of the top's workload case stream through a middle tile at the full
    * - ``reset``
      - 0, 1
      - a second reset in mid-traffic
+
+14 Release 1.1: energy bins as an ECO
+=====================================
+
+14.1 Change
+-----------
+
+Release 1.1 counts the leading-one position of the raw ET from 1 in the bin encoder of each of the eight
+calibration lanes, and sets ``STATUS[1]`` (section 2.3; interface, sections 4.1 and 5). The changed registers are
+``table_addr[2:0]`` of each lane and the ``STATUS`` read data bit (``s_axi_rdata[1]``). Only their combinational
+fan-in changes. No register, port, clock, scan chain or table size changes, the table address stays {folded ring,
+energy bin}, and the tile is untouched.
+
+14.2 Method
+-----------
+
+Release 1.0's RTL and scripts stay as they are, so that make still rebuilds and signs off release 1.0. The RTL,
+model, case and testbench changes of release 1.1 are one patch, ``eco/energy_bins.patch``, which ``make
+eco-source`` applies to a copy at ``build/eco/src``. ``make eco-check`` fails when the patch needs fuzz or when the
+patched model writes other cases than those in the patch.
+
+The ECO is made on release 1.0's final top database as make rebuilds it, in the build folder
+``build/jet_finder_eco``. The patched RTL is synthesized as the top was (``make eco-synth``), and
+``flow/eco_cones.py`` takes from that netlist the fan-in cone of each changed register (``make eco-cones``).
+``flow/eco_edit.tcl`` (``make eco-edit``) copies the cones into the released database, removes the gates that then
+drive nothing, places the new cells in free sites beside their lane with every other cell locked, and routes the
+changed nets. It stops before it changes anything when a cone names a register, pin or port that the database does
+not hold (``make eco-bad-input``).
+
+Each input of a copied cone joins the net that fed the old logic from the same source, behind release 1.0's repair
+buffers, so those buffers stay. The shared ``access_addr`` bus, for example, reaches all eight lanes across the band
+through such buffers, and hung on its register alone it would break the fanout and capacitance limits. Release 1.0
+inverts ``access_addr[1]`` and ``access_addr[2]`` beside their registers and carries them inverted across the band.
+Where the new netlist reads a source inverted and release 1.0 carried it inverted, the copied inverter is dropped
+and its loads join the inverted net. Where the new cone needs a source straight but release 1.0 carried only its
+inverse near the lane, the ECO adds one inverter beside the lane. The inverse counts as near when its nearest load
+lies at least 100 um closer to the lane than any load of the straight net. Each cone output takes over the net that
+the old logic drove, so the buffers between it and its register stay.
+
+``flow/eco_repair.tcl`` (``make eco-repair``) then runs one round of extraction, design repair and timing repair,
+in which only the new cells and the changed nets may change, and routes what the repair changed. The extraction is
+of the edit's own routes, so the round times every changed net with its parasitics, because a session that edits
+the pins of a net after reading extracted parasitics loses part of them (design review record, F2). Design repair
+first gives the new loads of a changed net their own buffer where the net would otherwise exceed the fanout limit
+of 8, and then runs the kit's repair with every other cell and net held. It reports the
+slack that it predicts after the round, and ``flow/eco_routed.tcl`` reports the slack again on the finished
+database, so that the run record can set the two side by side. ``make eco-finish`` reuses ``flow/top_finish.tcl``
+for fill, GDS and SPEF. ``make eco`` runs every stage and fails when the list of removed cells differs from the
+committed one.
+
+14.3 Sign-off
+-------------
+
+The ECO has its own sign-off configuration, ``jet_finder_eco`` (``signoff/jet_finder_eco.toml``), with the same
+locked limits as ``jet_finder``. Its [frozen] table starts from release 1.0's final top database and keeps the
+ports, the outline, the placement and the clock tree, with the TopMetal1 and TopMetal2 grid unchanged. Every cell
+of release 1.0 keeps its place, and the added cells and fill sit in free sites. The removed cells are listed by
+name, with their reason, in the configuration's except list, which the edit writes and which is committed beside
+the configuration. The tile's GDS, views and full sign-off run are those of release 1.0.
+
+``make signoff`` builds the ECO after both levels of release 1.0 and runs the sign-off command on all three
+configurations. ``make eco-checks`` runs the project's own checks on the ECO's database: the four-state
+simulation, the scan flush of the top, flat timing and the tile model, the layout checks and the pin offsets.
+
+14.4 Verification
+-----------------
+
+The ECO's testbench is the patched testbench, and its design description passes the patched case folder in the
+copy with ``+cases``. The patch regenerates case ``bins`` for the new layout and adds case ``bin_edges``, which the
+run ``edges`` plays after ``bins`` (``+test=bin_edges`` plays it alone). It places a jet on each side of every bin
+boundary of release 1.1 (31 and 32 up to 2,047 and 2,048) and at raw ET 0 and 4,095, at the smallest and the
+largest folded ring, with a distinct factor in each bin. Raw ET 0 calibrates to 0 whatever the factor, so its bin
+is not seen at the outputs, and it is played at folded ring 0 only, because eta 39 has no ring beyond it to hold a
+jet of raw ET 0. The run ``status`` of the ECO's testbench expects ``STATUS[1]`` at 1. ``make function-eco`` runs
+the bench checks of ``jet_finder_eco``, and ``make eco-old-cases`` runs the ECO's testbench on the cases of
+release 1.0 and passes only when it fails.
