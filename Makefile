@@ -524,11 +524,18 @@ ECO_REGISTERS := $(foreach lane,0 1 2 3 4 5 6 7,$(foreach bit,0 1 2,'lane[$(lane
 
 .PHONY: eco-source eco-check eco-synth eco-cones eco-edit eco-repair eco-finish eco eco-bad-input eco-old-cases function-eco eco-checks eco-picture eco-prediction
 
+# The copy is replaced only when its content changes, so that a sign-off run
+# that reads it is never left without it.
 eco-source:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(ECO_SRC) < $(ECO_PATCH)
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb model tests $(ECO_SRC).new/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(ECO_SRC).new < $(ECO_PATCH)
+	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
+	    rm -rf $(ECO_SRC).new; \
+	else \
+	    rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
+	fi
 
 # The patch applies without fuzz, and the patched model writes exactly the
 # patched cases
