@@ -637,8 +637,8 @@ eco-bad-input: $(TOP)/placed.odb
 	printf '%s\n' 'set eco_cones [list [dict create group lane0 outputs {{{lane[0].u_calib.no_such_register} D n1}} inputs {} cells {}]]' \
 	    > build/eco/bad/cones.tcl
 	! $(ECO_ENV) ECO_DIR=build/eco/bad ECO_START_ODB=$(TOP)/placed.odb ECO_CONES=build/eco/bad/cones.tcl \
-	    $(OPENROAD) -log build/eco/bad/edit.log flow/eco_edit.tcl > /dev/null 2>&1
-	grep -q 'eco_edit: instance lane\[0\].u_calib.no_such_register is not in the database' build/eco/bad/edit.log
+	    $(OPENROAD) flow/eco_edit.tcl > build/eco/bad/edit.out 2>&1
+	grep -q 'eco_edit: instance lane\[0\].u_calib.no_such_register is not in the database' build/eco/bad/edit.out
 	@echo "eco-bad-input: the edit stopped on the missing register, as it must"
 
 function-eco: eco-source
