@@ -74,7 +74,7 @@
       "+test=reset_both",
       "+test=edges",
       "+test=random",
-      "+test=status +seed=2",
+      "+test=random +seed=2",
       "+test=gaps +seed=2",
       "+test=test_mode"
     ]

@@ -74,7 +74,7 @@
       "+test=reset_both +cases=build/eco/src/tests/cases",
       "+test=edges +cases=build/eco/src/tests/cases",
       "+test=random +cases=build/eco/src/tests/cases",
-      "+test=status +seed=2 +cases=build/eco/src/tests/cases",
+      "+test=random +seed=2 +cases=build/eco/src/tests/cases",
       "+test=gaps +seed=2 +cases=build/eco/src/tests/cases",
       "+test=test_mode +cases=build/eco/src/tests/cases"
     ]

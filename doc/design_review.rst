@@ -199,5 +199,6 @@ their results are in the run table under ``runs/``. The ECO's testbench is the t
      - medium
      - ``STATUS[1]`` reads 0 on release 1.0 and 1 on release 1.1, and the interface specification gives both bin
        tables, selected by that bit (interface, sections 4.1 and 5).
-     - ``test=status`` in the testbench of release 1.0 (bit 1 expected 0) and in the ECO's (bit 1 expected 1),
-       reading the whole register with the core running and in reset
+     - Every run of both testbenches reads ``STATUS`` as a whole 32-bit value at its end, and ``test=reset_core``
+       also reads it with the core held in reset and after, with bit 1 expected 0 in the testbench of release 1.0
+       and 1 in the ECO's. The directed run ``test=status`` (outside the sign-off list) reads it alone

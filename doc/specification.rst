@@ -763,8 +763,10 @@ runs are given in the following table.
      - phi wrap and tile seams, eta edges, ties, saturation and floor of the raw ET, and case ``bins`` (a distinct
        factor in every bin of all eight tables and a jet on each side of every bin boundary, C5); random events
    * - ``status``
-     - ``STATUS`` read as a whole 32-bit value with the core running and with it held in reset, bit 1 expected 0
-       (E3), then random traffic on case ``random``
+     - ``STATUS`` read as a whole 32-bit value with the core running and with it held in reset, then random traffic
+       on case ``random``. It is a directed run outside the sign-off list. Every run of that list reads ``STATUS``
+       whole at its end with the other registers, and ``reset_core`` also reads it with the core held in reset and
+       after, with bit 1 expected from the table layout (E3)
    * - ``test_mode``
      - ``test_mode`` held at 1 with ``scan_en`` at 0, so that every reset comes from its pin through the bypass:
        ``tower_ready`` rises within 4 edges of the ``rst_n`` release, an access after an ``aresetn`` pulse is
@@ -885,6 +887,6 @@ run ``edges`` plays after ``bins`` (``+test=bin_edges`` plays it alone). It plac
 boundary of release 1.1 (31 and 32 up to 2,047 and 2,048) and at raw ET 0 and 4,095, at the smallest and the
 largest folded ring, with a distinct factor in each bin. Raw ET 0 calibrates to 0 whatever the factor, so its bin
 is not seen at the outputs, and it is played at folded ring 0 only, because eta 39 has no ring beyond it to hold a
-jet of raw ET 0. The run ``status`` of the ECO's testbench expects ``STATUS[1]`` at 1. ``make function-eco`` runs
+jet of raw ET 0. The ECO's testbench expects ``STATUS[1]`` at 1 in every read of ``STATUS``. ``make function-eco`` runs
 the bench checks of ``jet_finder_eco``, and ``make eco-old-cases`` runs the ECO's testbench on the cases of
 release 1.0 and passes only when it fails.
