@@ -203,6 +203,15 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 858,830 (own cells)
+   * - energy-bins
+     - jet_finder_eco
+     - sign-off (record)
+     - +0.080
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 859,254 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. This folder holds
@@ -210,6 +219,8 @@ the run records of ``trial-netlist``, ``tile-first-route``, the tile's sign-off 
 top's first routes (``top-first-signoff.rst``), the closure with the ECO stage (``eco-closure.rst``), the top
 closure with the clock gates in the balance (``cts-balance.rst``), the closure on the 3:1 outline
 (``outline-3to1.rst``), the release runs with the tile's own testbench (``tile-replay.rst``) and release 1.0 with
-the tile's clock entry buffer (``entry-buffer.rst``). The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed databases of run
+the tile's clock entry buffer (``entry-buffer.rst``), and release 1.1 with the energy-bin ECO on the released top
+(``energy-bins.rst``). The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed databases of run
 ``trial-netlist``, and ``jet_tile_final.png`` and ``jet_finder_final.png`` the routed tile and top of run
-``entry-buffer``, reduced by ``make pictures``.
+``entry-buffer``, reduced by ``make pictures``. ``jet_finder_eco_changes.png`` shows the ECO top of run
+``energy-bins`` with its added and removed cells marked, drawn by ``make eco-picture``.
