@@ -203,9 +203,11 @@ The sign-off verdicts are::
     SIGNOFF PASS jet_finder: 30 passed; not applicable: frozen, rebuilt, faults, record
     SIGNOFF PASS jet_finder_eco: 31 passed; not applicable: rebuilt, faults, record
     SIGNOFF PASS jet_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults   (--release)
+    SIGNOFF PASS jet_finder: 31 passed; not applicable: frozen, rebuilt, faults                 (--release)
+    SIGNOFF PASS jet_finder_eco: 32 passed; not applicable: rebuilt, faults                     (--release)
 
 The first three ran with ``--record``. The tile and the top wrote the same figures as run ``entry-buffer``, and
-``jet_finder_eco`` its own rows of ``runs/signoff.csv``. The [frozen] check of ``jet_finder_eco`` reads::
+``jet_finder_eco`` its own rows of ``runs/signoff.csv``, which its release run then met (``record``, 20 of 20). The [frozen] check of ``jet_finder_eco`` reads::
 
     PASS  frozen       7 of 7 items passed
             pass ports: 0 changes
@@ -249,12 +251,13 @@ Sign-off's slow setup of +0.080 ns and fast hold of +0.041 ns equal the flow's p
 (section 4). The other figures of ``jet_finder_eco`` are those of release 1.0 within rounding: static IR drop
 0.62%, 353.2 mW at the workload (typical corner), DRC 0, LVS pass, 38,195 logic cells (38,200), wire length
 3,062,443 um (3,050,440), clock spread 0.323 ns. Its own testbench covered 100% of lines and branches, and caught
-29 of 30 mutants and 17 of 20 control mutants. The survivors are ``tile_peak.v:103`` (mutant 28),
+29 of 30 mutants and 17 of 20 control mutants in both its record and its release run. The survivors are ``tile_peak.v:103`` (mutant 28),
 ``tile_history.v:92`` (91), ``tile_history.v:94`` (95) and ``ring_feeder.v:35`` (110), none of them in the logic
 that the ECO changes. The top's own record run caught 28 of 30 and 18 of 20. Mutant 95 was set aside by sign-off's rule
-in that run and survived in the ECO's, and mutant 8 (``jet_tile.v:78``, ``slot_hold`` never reset) the other way
+in that run and survived in both of the ECO's, and mutant 8 (``jet_tile.v:78``, ``slot_hold`` never reset) the other way
 round. In the CI run of the same RTL both 8 and 95 were set aside, and 110 too, so which mutants that rule sets
-aside differs from run to run, and the counts differ with it.
+aside differs from run to run, and the counts differ with it. The top's release run, with the list of release 1.0,
+set aside 8 and 95 and caught 29 of 30 and 18 of 20, with the survivors of release 1.0 (28, 91 and 110).
 
 6 Project's checks
 ==================

@@ -212,6 +212,15 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 859,254 (own cells)
+   * - energy-bins
+     - jet_finder_eco
+     - release
+     - +0.080
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 859,254 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. This folder holds
