@@ -17,8 +17,8 @@ both levels up to date by the content of its inputs, so ``make eco THREADS=8`` r
 ``jet_finder`` and on ``jet_finder_eco``, and ``make eco-checks``. The testbench had gained the ``+cases``
 plusarg, whole-value checks of ``STATUS`` and a ``status`` run, which in those record runs stood in both sign-off
 lists in place of ``+test=random +seed=2`` (section 6.1). The lists were then put back as in release 1.0, and the
-``--release`` runs followed, each with an output folder of its own. The edit, the
-repair round and the finish were first run in a scratch folder, whose figures equal those below.
+``--release`` runs followed, each with an output folder of its own. The edit and the
+repair round were first run in a scratch folder, with the same figures as below.
 
 Before the ECO, the cause of finding F2 was looked for on the databases of run ``entry-buffer`` (section 2).
 
@@ -191,8 +191,10 @@ two nets of its buffer. The edit itself cost the top 0.034 ns of setup on a path
 same way on release 1.0, the top has +0.114 ns of setup, and its path from
 ``u_jet_sort.capture_records[129]`` to ``sort1_records[102]`` had +0.129 ns. On the ECO top that path has
 +0.080 ns: the net of ``place13442`` gained 11 fF (0.076 to 0.087 pF) and its two stages 0.042 ns, because the
-edit's detailed route moved its wires while clearing the violations of the 658 rerouted nets. Whether fewer
-rerouted nets (keeping the port nets' wires) would spare it was not tried.
+edit's detailed route moved its wires while clearing the violations of the 658 rerouted nets. A scratch edit that
+kept the port nets' wires (290 nets rerouted) raised no DRT-1010, started its detailed route from 838 violations
+instead of 880, and read the same +0.080 ns of slow setup and +0.041 ns of fast hold after extraction, so the loss
+comes from the routes of the changed nets themselves, not from the port nets. The ECO keeps its port-net step.
 
 5 Sign-off
 ==========
@@ -206,7 +208,8 @@ The sign-off verdicts are::
     SIGNOFF PASS jet_finder: 31 passed; not applicable: frozen, rebuilt, faults                 (--release)
     SIGNOFF PASS jet_finder_eco: 32 passed; not applicable: rebuilt, faults                     (--release)
 
-The first three ran with ``--record``. The tile and the top wrote the same figures as run ``entry-buffer``, and
+The first three ran with ``--record``. ``make handoff`` then wrote both hand-offs at commit ``aa9828f``
+with a clean tree. The tile and the top wrote the same figures as run ``entry-buffer``, and
 ``jet_finder_eco`` its own rows of ``runs/signoff.csv``, which its release run then met (``record``, 20 of 20). The [frozen] check of ``jet_finder_eco`` reads::
 
     PASS  frozen       7 of 7 items passed
@@ -321,8 +324,8 @@ in the following table, in ns.
 7 What was not checked
 ======================
 
-- Fewer rerouted nets in the edit (keeping the port nets' wires) were not tried, so the 0.034 ns that the edit's
-  route cost the top's slow setup on an untouched sort path is not known to be avoidable.
+- The 0.034 ns that the edit's route cost the top's slow setup on an untouched sort path was not won back. Holding
+  the other nets' wires, as special nets in a scratch session, was not tried.
 - The ECO's prediction was checked on one ECO whose repair round made one net. A repair round that makes many nets
   times them without parasitics, as the timing ECO of release 1.0 did.
 - The typical corner of flat timing and the aclk/clk crossing window of the integration notes were not measured
