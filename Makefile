@@ -450,34 +450,6 @@ handoff:
 	CHECK_ODB=$(HANDOFF_TOP)/final.odb PIN_REPORT=$(HANDOFF)/jet_finder/jet_finder_pin_offsets.rpt \
 	    $(OPENROAD) flow/report_pin_offsets.tcl
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_TILE=$(HANDOFF_TILE) HANDOFF_TOP=$(HANDOFF_TOP) tclsh flow/handoff_manifest.tcl
-	$(MAKE) handoff-eco
-
-# The ECO top's views, with a manifest of their own beside release 1.0's.
-# The ECO keeps the top's name, so its GDS and netlist hold jet_finder.
-HANDOFF_ECO ?= build/handoff_eco
-
-.PHONY: handoff-eco
-handoff-eco:
-	rm -rf $(HANDOFF_ECO)
-	@status=0; \
-	for file in $(addprefix $(ECO)/,final.odb final.gds final.v final_slow.spef final.spef final_fast.spef); do \
-	    [ -s $$file ] || { echo "handoff-eco: $$file is missing or empty"; status=1; }; \
-	done; \
-	exit $$status
-	mkdir -p $(HANDOFF_ECO)/jet_finder_eco
-	cp $(ECO)/final.gds       $(HANDOFF_ECO)/jet_finder_eco/jet_finder_eco.gds
-	cp $(ECO)/final.v         $(HANDOFF_ECO)/jet_finder_eco/jet_finder_eco.v
-	cp $(ECO)/final_slow.spef $(HANDOFF_ECO)/jet_finder_eco/jet_finder_eco_slow.spef
-	cp $(ECO)/final.spef      $(HANDOFF_ECO)/jet_finder_eco/jet_finder_eco_typ.spef
-	cp $(ECO)/final_fast.spef $(HANDOFF_ECO)/jet_finder_eco/jet_finder_eco_fast.spef
-	cp constraints/jet_finder.func.sdc  $(HANDOFF_ECO)/jet_finder_eco/jet_finder_eco.func.sdc
-	cp constraints/jet_finder.shift.sdc $(HANDOFF_ECO)/jet_finder_eco/jet_finder_eco.shift.sdc
-	mkdir -p build/eco
-	TOP_FINAL_ODB=$(ECO)/final.odb TOP_LEF=$(HANDOFF_ECO)/jet_finder_eco/jet_finder_eco.lef \
-	    $(OPENROAD) -log build/eco/handoff_top_views.log flow/top_views.tcl > /dev/null
-	CHECK_ODB=$(ECO)/final.odb PIN_REPORT=$(HANDOFF_ECO)/jet_finder_eco/jet_finder_eco_pin_offsets.rpt \
-	    $(OPENROAD) flow/report_pin_offsets.tcl
-	HANDOFF_DIR=$(HANDOFF_ECO) HANDOFF_LEVELS=jet_finder_eco HANDOFF_TOP=$(ECO) tclsh flow/handoff_manifest.tcl
 
 # Committed excerpt of the hand-off's pin-offset report: its header, the first
 # pair of each channel and bus, and the totals. HANDOFF_RUN names the run and
@@ -507,156 +479,6 @@ power-sources: $(TOP)/final.odb
 	POWER_ODB=$(TOP)/final.odb POWER_TOML=signoff/jet_finder.power.toml $(OPENROAD) flow/power_sources.tcl
 
 # ---------------------------------------------------------------------------
-# Energy-bin ECO on the released top (release 1.1)
-# ---------------------------------------------------------------------------
-# Release 1.0's RTL and scripts stay as they are. The ECO's RTL, model, case
-# and testbench changes are a patch that eco-source applies to a copy, and
-# the ECO stages start from the top's final database of release 1.0.
-ECO       := build/jet_finder_eco
-ECO_SRC   := build/eco/src
-ECO_PATCH := eco/energy_bins.patch
-ECO_RTL   := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-ECO_ENV   := $(TOP_LATE_ENV) ECO_DIR=$(ECO) TOP_ECO_ODB=$(ECO)/repaired.odb TOP_REPORT_DIR=$(ECO)
-# The D pins whose cones change: table_addr[2:0] of each lane and the STATUS
-# read data bit
-ECO_REGISTERS := $(foreach lane,0 1 2 3 4 5 6 7,$(foreach bit,0 1 2,'lane[$(lane)].u_calib.table_addr[$(bit)]$$_DFF_P_')) \
-                 's_axi_rdata[1]$$_DFFE_PP_'
-
-.PHONY: eco-source eco-check eco-synth eco-cones eco-edit eco-repair eco-finish eco eco-bad-input eco-old-cases function-eco eco-checks eco-picture eco-prediction
-
-# The copy is replaced only when its content changes, so that a sign-off run
-# that reads it is never left without it.
-eco-source:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp -r rtl tb model tests $(ECO_SRC).new/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(ECO_SRC).new < $(ECO_PATCH)
-	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
-	    rm -rf $(ECO_SRC).new; \
-	else \
-	    rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
-	fi
-
-# The patch applies without fuzz, and the patched model writes exactly the
-# patched cases
-eco-check: eco-source
-	cd $(ECO_SRC) && python3 model/check_model.py
-	rm -rf build/eco/cases
-	cd $(ECO_SRC) && python3 model/make_cases.py $(CURDIR)/build/eco/cases
-	diff -r -x README.rst build/eco/cases $(ECO_SRC)/tests/cases
-
-$(ECO)/synth.stamp: eco-source FORCE
-	@flow/stamp.sh $@ $(ECO_RTL) $(ECO_SRC)/rtl/jet_tile.v flow/synth.tcl flow/launch_flops.v
-
-$(ECO)/cones.stamp: $(ECO)/synth.v FORCE
-	@flow/stamp.sh $@ $< flow/eco_cones.py
-
-$(ECO)/edit.stamp: $(ECO)/cones.tcl $(TOP)/final.odb FORCE
-	@flow/stamp.sh $@ $(ECO)/cones.tcl $(TOP)/final.odb flow/eco_edit.tcl flow/detail_route.tcl
-
-$(ECO)/repair.stamp: $(ECO)/edit.odb FORCE
-	@flow/stamp.sh $@ $< $(ECO)/edit_nets.txt flow/extract.tcl flow/eco_repair.tcl flow/eco_timing.tcl flow/detail_route.tcl \
-	    flow/scale_spef.py constraints/jet_finder.func.sdc
-
-$(ECO)/finish.stamp: $(ECO)/repaired.odb $(TILE)/final.gds FORCE
-	@flow/stamp.sh $@ $< $(TILE)/final.gds flow/top_finish.tcl flow/eco_routed.tcl flow/write_gds.py flow/scale_spef.py \
-	    constraints/jet_finder.func.sdc
-
-eco-synth: $(ECO)/synth.v
-$(ECO)/synth.v: $(ECO)/synth.stamp
-	DESIGN=jet_finder BUILD_DIR=$(ECO) RTL_FILES="$(ECO_RTL)" BLACKBOX_FILES=$(ECO_SRC)/rtl/jet_tile.v \
-	    $(TIMER) -o $(ECO)/synth.time yosys -q -l $(ECO)/synth.log -c flow/synth.tcl
-
-# Cones of the changed registers in the patched netlist
-KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-eco-cones: $(ECO)/cones.tcl
-$(ECO)/cones.tcl: $(ECO)/cones.stamp
-	yosys -q -l $(ECO)/cones.log -p "read_liberty -lib $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
-	    read_liberty -lib $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib; \
-	    read_liberty -lib $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib; \
-	    read_verilog -lib $(ECO_SRC)/rtl/jet_tile.v; read_verilog $(ECO)/synth.v; hierarchy -top jet_finder; write_json $(ECO)/synth.json"
-	python3 flow/eco_cones.py $(ECO)/synth.json $@ $(ECO_REGISTERS)
-
-# Copy, sweep, place and route on release 1.0's final database
-eco-edit: $(ECO)/edit.odb
-$(ECO)/edit.odb: $(ECO)/edit.stamp
-	$(ECO_ENV) ECO_START_ODB=$(TOP)/final.odb ECO_CONES=$(ECO)/cones.tcl \
-	    $(TIMER) -o $(ECO)/edit.time $(OPENROAD) -log $(ECO)/edit.log flow/eco_edit.tcl
-
-# One round of extraction and repair, then the routes of its changes
-eco-repair: $(ECO)/repaired.odb
-$(ECO)/repaired.odb: $(ECO)/repair.stamp
-	EXTRACT_ODB=$(ECO)/edit.odb EXTRACT_SPEF=$(ECO)/edit THREADS=$(THREADS) \
-	    $(OPENROAD) -log $(ECO)/extract.log flow/extract.tcl
-	$(ECO_ENV) $(TIMER) -o $(ECO)/repair.time $(OPENROAD) -log $(ECO)/repair.log flow/eco_repair.tcl
-
-# Fill, views and GDS as the top's finish stage, then the routed slack
-eco-finish: $(ECO)/final.odb
-$(ECO)/final.odb $(ECO)/final.gds &: $(ECO)/finish.stamp
-	$(ECO_ENV) $(TIMER) -o $(ECO)/finish.time $(OPENROAD) -log $(ECO)/finish.log flow/top_finish.tcl
-	$(ECO_ENV) $(OPENROAD) -log $(ECO)/routed.log flow/eco_routed.tcl
-
-# The first round of the top's timing ECO timed against its own routed
-# result, on the databases of release 1.0 (design review, finding F2)
-eco-prediction:
-	mkdir -p build/eco/prediction
-	ECO_DESIGN=jet_finder ECO_BUILD_DIR=build/eco/prediction ECO_IN_ODB=$(TOP)/routed.odb ECO_SPEF=$(TOP)/eco_1 \
-	    ROUTED_SPEF=$(TOP)/eco_2 THREADS=$(THREADS) TILE_SLOW_LIB=$(CURDIR)/$(TILE)/views/jet_tile_slow.lib \
-	    TILE_FAST_LIB=$(CURDIR)/$(TILE)/views/jet_tile_fast.lib \
-	    $(OPENROAD) -log build/eco/prediction/prediction.log flow/eco_prediction.tcl
-
-# Committed picture of the ECO top, new cells in red and removed ones in cyan
-eco-picture: $(ECO)/final.odb
-	ECO_DIR=$(ECO) ECO_START_ODB=$(TOP)/final.odb ECO_PICTURE=runs/jet_finder_eco_changes.png \
-	    $(OPENROAD) -log $(ECO)/picture.log flow/eco_picture.tcl
-
-# The committed except list of the ECO's configuration equals the edit's
-eco: $(ECO)/final.odb
-	diff $(ECO)/removed.toml signoff/jet_finder_eco.removed.toml
-
-# The ECO's bench fails on release 1.0's cases, which shows that it reads
-# the patched cases of the copy
-eco-old-cases: eco-source
-	mkdir -p build/eco/old
-	sed 's#+cases=build/eco/src/tests/cases#+cases=tests/cases#; s#"build/eco/src/tests/cases"#"tests/cases"#' \
-	    designs/jet_finder_eco.json > build/eco/old/jet_finder_eco_old.json
-	sed 's#^design *= "designs/jet_finder_eco.json"#design         = "build/eco/old/jet_finder_eco_old.json"#' \
-	    signoff/jet_finder_eco.toml > build/eco/old/jet_finder_eco_old.toml
-	grep -q 'build/eco/old/jet_finder_eco_old.json' build/eco/old/jet_finder_eco_old.toml
-	! grep -q 'build/eco/src/tests/cases' build/eco/old/jet_finder_eco_old.json
-	! $(SIGNOFF) build/eco/old/jet_finder_eco_old.toml --only design,bench --out build/so/jet_finder_eco.old_cases \
-	    > build/eco/old/signoff.log
-	grep -q '^PASS  design' build/eco/old/signoff.log
-	grep -q 'fail run/.*BENCH FAIL, after: ERROR cycle [0-9]*: word [0-9]* .* expected [0-9a-f]* seen' build/eco/old/signoff.log
-	@echo "eco-old-cases: the ECO's bench fails on release 1.0's cases, as it must"
-
-# The edit stops before it changes anything when a cone names a register
-# that the database does not hold
-eco-bad-input: $(TOP)/placed.odb
-	mkdir -p build/eco/bad
-	printf '%s\n' 'set eco_cones [list [dict create group lane0 outputs {{{lane[0].u_calib.no_such_register} D n1}} inputs {} cells {}]]' \
-	    > build/eco/bad/cones.tcl
-	! $(ECO_ENV) ECO_DIR=build/eco/bad ECO_START_ODB=$(TOP)/placed.odb ECO_CONES=build/eco/bad/cones.tcl \
-	    $(OPENROAD) flow/eco_edit.tcl > build/eco/bad/edit.out 2>&1
-	grep -q 'eco_edit: instance lane\[0\].u_calib.no_such_register is not in the database' build/eco/bad/edit.out
-	@echo "eco-bad-input: the edit stopped on the missing register, as it must"
-
-function-eco: eco-source
-	$(SIGNOFF) signoff/jet_finder_eco.toml --only lock,design,bench --out build/so/jet_finder_eco.function
-
-# The project's checks on the ECO's database
-eco-checks:
-	@[ -d $(ECO_SRC)/rtl ] || { echo "eco-checks: no copy at $(ECO_SRC), run make eco-source"; exit 1; }
-	@status=0; \
-	$(MAKE) fourstate RTL_DIR=$(ECO_SRC)/rtl FOURSTATE_OUT=build/fourstate_eco || status=1; \
-	$(MAKE) scan-top UNSTITCHED=0 SCAN_TOP_NETLIST=$(ECO)/final.v SCAN_OUT=build/scan_eco || status=1; \
-	$(MAKE) flat-timing FLAT_OUT=build/flat_eco FLAT_TOP_NETLIST=$(ECO)/final.v FLAT_TOP_SPEF='$(ECO)/final_%.spef' || status=1; \
-	$(MAKE) tile-model FLAT_OUT=build/flat_eco || status=1; \
-	$(MAKE) check-layout LAYOUT_TOP_ODB=$(ECO)/final.odb || status=1; \
-	$(MAKE) pin-offsets PIN_ODB=$(ECO)/final.odb PIN_REPORT=$(ECO)/pin_offsets.rpt || status=1; \
-	exit $$status
-
-# ---------------------------------------------------------------------------
 # Full sign-off of both levels
 # ---------------------------------------------------------------------------
 # Every level to GDS and the energy-bin ECO, then the sign-off command on
@@ -669,17 +491,44 @@ SIGNOFF_STEPS := fourstate scan-tile scan-top flat-timing tile-model check-layou
 signoff:
 	$(MAKE) tile-finish
 	$(MAKE) tile-views top-finish
-	$(MAKE) eco
 	$(MAKE) power-sources handoff
 	@status=0; \
 	$(SIGNOFF) signoff/jet_tile.toml --out build/so/jet_tile.full || status=1; \
 	$(SIGNOFF) signoff/jet_finder.toml --out build/so/jet_finder.full || status=1; \
-	$(SIGNOFF) signoff/jet_finder_eco.toml --out build/so/jet_finder_eco.full || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) $$step PIN_ODB=$(TOP)/final.odb UNSTITCHED=0 || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
-	$(MAKE) eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
 	exit $$status
 
-ci: check-model cases check-lanes fourstate function-top function-tile coverage-top coverage-tile mutants-top mutants-tile tile early-tile top-synth early-top check-sram-resets top check-floorplan check-supplies pin-offsets \
-    eco-check function-eco eco-old-cases eco-bad-input
+ci: check-model cases check-lanes fourstate function-top function-tile coverage-top coverage-tile mutants-top mutants-tile tile early-tile top-synth early-top check-sram-resets top check-floorplan check-supplies pin-offsets
+
+# ---------------------------------------------------------------------------
+# Release 1.1, rebuilt from its own commit
+# ---------------------------------------------------------------------------
+# The commit is cloned from this repository's history into a folder under
+# build/ and its own make signoff runs there at the thread count that built
+# the release. A folder already at the commit keeps its build folder, so
+# that a stopped run resumes from the stages whose inputs are unchanged.
+RELEASE_1_1     := aa9828fdd1471b001e15f30905850cd4848e4138
+RELEASE_1_1_DIR ?= build/release-1.1
+
+.PHONY: release-1.1 release-1.1-source release-1.1-commit
+release-1.1-commit:
+	@git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null || \
+	    { echo "release-1.1: commit $(RELEASE_1_1) is not in this repository's history (a shallow clone?); fetch the full history"; exit 1; }
+	@echo "release-1.1: commit $(RELEASE_1_1) is in the history"
+
+release-1.1-source: release-1.1-commit
+	@if [ -d $(RELEASE_1_1_DIR)/src/.git ] && \
+	    [ "$$(git -C $(RELEASE_1_1_DIR)/src rev-parse HEAD)" = "$(RELEASE_1_1)" ] && \
+	    [ -z "$$(git -C $(RELEASE_1_1_DIR)/src status --porcelain --untracked-files=all)" ]; then \
+	    echo "release-1.1: $(RELEASE_1_1_DIR)/src is at $(RELEASE_1_1) with a clean tree"; \
+	else \
+	    rm -rf $(RELEASE_1_1_DIR)/src && mkdir -p $(RELEASE_1_1_DIR) && \
+	    git clone --quiet --no-checkout --no-hardlinks . $(RELEASE_1_1_DIR)/src && \
+	    git -C $(RELEASE_1_1_DIR)/src checkout --quiet --detach $(RELEASE_1_1) && \
+	    echo "release-1.1: $(RELEASE_1_1) checked out in $(RELEASE_1_1_DIR)/src"; \
+	fi
+
+release-1.1: release-1.1-source
+	$(MAKE) -C $(RELEASE_1_1_DIR)/src signoff THREADS=8

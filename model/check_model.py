@@ -59,11 +59,11 @@ single = event_with((10, 20, 100))
 expect("single tower jets", model.find_jets(single), [(14, 24, 100)])
 expect("single tower beat", list(model.beats(single))[41], 0x64000000000)
 expect("single tower table", model.table_index(24), 2)
-expect("single tower address", model.table_address(14, 100), 41)
+expect("single tower address", model.table_address(14, 100), 42)
 
 # event 9 of a stream, unity tables: one record, seven empty ones
 raw_jets, words, counts = model.run([cases.empty_event()] * 9 + [single], cases.unity_tables())
-expect("single tower raw jet", raw_jets, [(9, 14, 24, 100, 2, 41, 100)])
+expect("single tower raw jet", raw_jets, [(9, 14, 24, 100, 2, 42, 100)])
 expect("single tower ring words", words[9 * 160 + 14 * 4:9 * 160 + 15 * 4],
        [0x2380000033980064, 0x2380000023800000, 0x2380000023800000, 0x2380000023800000])
 expect("single tower empty ring", words[9 * 160], 0x2000000020000000)
@@ -111,7 +111,7 @@ expect("raw 4599 less strip", model.raw_et(4599, 100, 200), 4095)
 row = event_with(*[(20, phi, 511) for phi in range(26, 35)])
 expect("row of 511 window", model.windows(model.strip_sums(row))[24][30], 4599)
 expect("row of 511 jets", model.find_jets(row), [(24, 30, 4095)])
-expect("row of 511 address", model.table_address(24, 4095), 38)
+expect("row of 511 address", model.table_address(24, 4095), 39)
 expect("largest calibrated ET", model.calibrate(4095, 0xFFFF), 65519)
 expect("calibration rounding", [model.calibrate(3, 0x0800), model.calibrate(1, 0x07FF)], [2, 0])
 
@@ -132,9 +132,14 @@ expect("raw 0 address", model.table_address(14, 0), 40)
 expect("table index", [model.table_index(phi) for phi in (0, 1, 2, 3, 4, 15, 16, 18, 33, 47, 49, 63)],
        [0, 0, 1, 1, 0, 1, 2, 3, 4, 5, 6, 7])
 expect("folded eta", [model.folded_eta(eta) for eta in (0, 19, 20, 39)], [19, 0, 0, 19])
-expect("energy bin", [model.energy_bin(raw) for raw in (0, 1, 63, 64, 127, 128, 2047, 2048, 4095)],
-       [0, 0, 0, 1, 1, 2, 5, 6, 6])
-expect("address of eta 0", model.table_address(0, 4095), 158)
+expect("energy bin", [model.energy_bin(raw) for raw in (0, 1, 31, 32, 63, 64, 127, 128, 255, 256, 511, 512, 1023,
+                                                        1024, 2047, 2048, 4095)],
+       [0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7])
+ranges = ((0, 31), (32, 63), (64, 127), (128, 255), (256, 511), (512, 1023), (1024, 2047), (2048, 4095))
+expect("bin ranges", [model.energy_bin(raw) for raw in range(4096)],
+       [energy for energy, (low, high) in enumerate(ranges) for _ in range(low, high + 1)])
+expect("address of eta 0", model.table_address(0, 4095), 159)
+expect("address of eta 20", model.table_address(20, 0), 0)
 
 # ---------------------------------------------------------------------------
 # Records

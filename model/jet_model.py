@@ -99,8 +99,9 @@ def folded_eta(eta):
 
 
 def energy_bin(raw):
-    # raw ET 0 has no leading one and gives bin 0 like any value below 64
-    return min(7, max(0, raw.bit_length() - 1 - 5))
+    # Leading-one position counted from 1, less 5; raw ET 0 has no leading one
+    # and gives bin 0 like any value below 32
+    return min(7, max(0, raw.bit_length() - 5))
 
 
 def table_address(eta, raw):

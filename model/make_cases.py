@@ -258,8 +258,8 @@ def drains_case():
 # Energy bins
 # ---------------------------------------------------------------------------
 
-# Raw ET on both sides of every bin edge, counted from 0 or from 1, and a
-# window of 9 x 511 that saturates to 4095
+# Raw ET on both sides of every bin edge, 31 and 32 up to 2047 and 2048, and
+# a window of 9 x 511 that saturates to 4095
 BIN_EDGES = (31, 32, 63, 64, 127, 128, 255, 256, 511, 512, 1023, 1024, 2047, 2048, 4095)
 BIN_RAWS = tuple((raw, raw) for raw in BIN_EDGES) + ((9 * model.TOWER_MAX, model.RAW_MAX),)
 
@@ -269,6 +269,19 @@ def bin_factor(table, address):
     # the row gives a different calibrated ET from a raw ET of 6 up.
     row, energy = divmod(address, 8)
     return 0x0800 + 0x0300 * ((3 * energy + row + table) % 8) + 0x10 * row + 4 * table
+
+
+def bin_tables():
+    return [[bin_factor(t, a) for a in range(256)] for t in range(8)]
+
+
+def check_bins(raw_jets, tables):
+    # Any other bin of the row must change the result of every jet above raw ET 0
+    for _, _, _, raw, table, address, et in raw_jets:
+        row = address // 8
+        for other in range(8 * row, 8 * row + 8):
+            if other != address and raw > 0:
+                assert model.calibrate(raw, tables[table][other]) != et
 
 
 def place_window(event, eta, phi, window):
@@ -296,16 +309,100 @@ def bins_case():
             place_window(events[event_number], tower_eta, phi, window)
             wanted.add((event_number, tower_eta + 4, phi, raw))
 
-    tables = [[bin_factor(t, a) for a in range(256)] for t in range(8)]
+    tables = bin_tables()
 
-    # The case must hold exactly these jets, and a neighbouring bin must change every result
+    # The case must hold exactly these jets, and every table must read all eight bins
     raw_jets, _, _ = model.run(events, tables)
     assert set((e, eta, phi, raw) for e, eta, phi, raw, _, _, _ in raw_jets) == wanted
     assert len(raw_jets) == len(wanted) == 128
-    for _, _, _, raw, table, address, et in raw_jets:
-        for other in (address - 1, address + 1):
-            if other // 8 == address // 8:
-                assert model.calibrate(raw, tables[table][other]) != et
+    for table in range(8):
+        assert set(address % 8 for _, _, _, _, t, address, _ in raw_jets if t == table) == set(range(8))
+    check_bins(raw_jets, tables)
+    return events, tables
+
+
+# ---------------------------------------------------------------------------
+# Bin edges at the end rows of the tables
+# ---------------------------------------------------------------------------
+
+EDGE_PAIRS = ((31, 32), (63, 64), (127, 128), (255, 256), (511, 512), (1023, 1024), (2047, 2048))
+
+# The most events that the testbench holds (2,560 beats)
+EDGE_EVENTS = 16
+
+
+def place_stack(event, rings, phi, window):
+    # Towers in the rings given, column phi-4 first, each column filled from
+    # its lowest ring. The window centred four rings above the lowest and at
+    # phi is the only jet of the stack and holds it all.
+    column = phi - 4
+    while window > 0:
+        for ring in rings:
+            value = min(model.TOWER_MAX, window)
+            place(event, ring, column, value)
+            window -= value
+        column += 1
+
+
+def place_floored(event, eta, phi):
+    # A centre of 30 between ring strips of 10 floors the raw ET to 0. The
+    # strips add jets of raw ET 40 at eta-2 and 10 at eta+9 in the same column.
+    place(event, eta - 4, phi - 4, 30)
+    place(event, eta - 6, phi - 4, 10)
+    place(event, eta + 5, phi - 4, 10)
+    return [(eta - 2, 40), (eta, 0), (eta + 9, 10)]
+
+
+def bin_edges_case():
+    # Tables 2k and 2k+1 of tile k share sixteen jets at folded ring 0 (eta 19
+    # or 20) and sixteen at folded ring 19 (eta 39). Each pair of edge values
+    # goes to one ring in one slot and to the other ring in the other slot, so
+    # every pair meets both rings in every tile. A raw ET of 0 needs ring
+    # strips, which eta 39 lacks, so it stands at folded ring 0 only.
+    events = [empty_event() for _ in range(EDGE_EVENTS)]
+    wanted = set()
+    for tile in range(4):
+        low = []
+        high = []
+        for slot in range(2):
+            for edge, pair in enumerate(EDGE_PAIRS):
+                jets = low if (edge + tile + slot) % 2 == 0 else high
+                jets += [(slot, raw, raw) for raw in pair]
+            if slot == tile % 2:
+                low.append((slot, model.RAW_MAX, model.RAW_MAX))
+                high.append((slot, 9 * model.TOWER_MAX, model.RAW_MAX))
+            else:
+                low.append((slot, 0, 0))
+                high.append((slot, model.RAW_MAX, model.RAW_MAX))
+        assert len(low) == len(high) == EDGE_EVENTS
+
+        for event_number, event in enumerate(events):
+            slot, window, raw = low[event_number]
+            eta = 19 + event_number % 2
+            phi = 16 * tile + 5 + slot
+            if window == 0:
+                wanted.update((event_number, jet_eta, phi, jet_raw)
+                              for jet_eta, jet_raw in place_floored(event, eta, phi))
+            else:
+                place_stack(event, range(eta - 4, eta + 5), phi, window)
+                wanted.add((event_number, eta, phi, raw))
+
+            slot, window, raw = high[event_number]
+            phi = 16 * tile + 5 + slot
+            place_stack(event, range(model.ETA - 5, model.ETA), phi, window)
+            wanted.add((event_number, model.ETA - 1, phi, raw))
+
+    tables = bin_tables()
+
+    # Exactly these jets, each edge value in every tile at both end rows
+    raw_jets, _, _ = model.run(events, tables)
+    assert set((e, eta, phi, raw) for e, eta, phi, raw, _, _, _ in raw_jets) == wanted
+    assert len(raw_jets) == len(wanted)
+    for tile in range(4):
+        for row in (0, 19):
+            raws = [raw for _, _, _, raw, t, address, _ in raw_jets if t // 2 == tile and address // 8 == row]
+            assert set(raws) >= set(BIN_EDGES)
+    check_bins(raw_jets, tables)
     return events, tables
 
 
@@ -317,6 +414,7 @@ CASES = (
     ("r1", r1_case, 0),
     ("drains", drains_case, 0),
     ("bins", bins_case, 0),
+    ("bin_edges", bin_edges_case, 0),
 )
 
 

@@ -122,7 +122,7 @@ module axi_slave (
     // Read data
     always @(posedge aclk) begin
         if (accepting)
-            s_axi_rdata <= status_selected ? {31'b0, core_in_reset} : scratch;
+            s_axi_rdata <= status_selected ? {30'b0, 1'b1, core_in_reset} : scratch;
         else if (request & acknowledge)
             s_axi_rdata <= response_data;
     end

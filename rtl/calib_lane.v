@@ -57,17 +57,18 @@ module calib_lane (
     // Folded ring
     wire [4:0] folded = (raw_eta < 6'd20) ? 5'd19 - raw_eta[4:0] : raw_eta[4:0] - 5'd20;
 
-    // Energy bin, leading one of the raw ET less 5
+    // Energy bin, leading one of the raw ET counted from 1, less 5
     reg [2:0] bin;
     always @(*) begin
-        casez (raw_et[11:6])
-            6'b1?????: bin = 3'd6;
-            6'b01????: bin = 3'd5;
-            6'b001???: bin = 3'd4;
-            6'b0001??: bin = 3'd3;
-            6'b00001?: bin = 3'd2;
-            6'b000001: bin = 3'd1;
-            default:   bin = 3'd0;
+        casez (raw_et[11:5])
+            7'b1??????: bin = 3'd7;
+            7'b01?????: bin = 3'd6;
+            7'b001????: bin = 3'd5;
+            7'b0001???: bin = 3'd4;
+            7'b00001??: bin = 3'd3;
+            7'b000001?: bin = 3'd2;
+            7'b0000001: bin = 3'd1;
+            default:    bin = 3'd0;
         endcase
     end
 

@@ -22,8 +22,8 @@ module jet_finder_tb;
     localparam [13:0] OUTPUT_STALLS = 14'h2024;
     localparam [13:0] FIFO_LEVEL    = 14'h2028;
 
-    // Table layout in STATUS[1], 0 for energy bins counted from bit 0
-    localparam [0:0]  TABLE_LAYOUT    = 1'b0;
+    // Table layout in STATUS[1], 1 for energy bins counted from bit 1
+    localparam [0:0]  TABLE_LAYOUT    = 1'b1;
     localparam [31:0] STATUS_RUNNING  = {30'd0, TABLE_LAYOUT, 1'b0};
     localparam [31:0] STATUS_IN_RESET = {30'd0, TABLE_LAYOUT, 1'b1};
 
@@ -1380,15 +1380,17 @@ module jet_finder_tb;
                 expect_slverr(k, response);
             end
             check_counters(1);
-            run_bins;
+            run_bins("bins");
+            run_bins("bin_edges");
         end
     endtask
 
-    // Case bins after a core reset, with its own tables: every bin of a row
+    // A bin case after a core reset, with its own tables: every bin of a row
     // has its own factor, and jets sit on both sides of every bin edge
     task run_bins;
+        input [8*32-1:0] name;
         begin
-            case_name = "bins";
+            case_name = name;
             load_case;
             rst_n = 1'b0;
             cycles(8);
@@ -1555,6 +1557,7 @@ module jet_finder_tb;
             "edges":        case_name = "edges";
             "random":       case_name = "random";
             "status":       case_name = "random";
+            "bin_edges":    case_name = "bin_edges";
             "test_mode":    case_name = "r1";
             default: begin
                 $display("ERROR: unknown test %0s", test_name);
@@ -1584,6 +1587,7 @@ module jet_finder_tb;
             "edges":        run_edges;
             "test_mode":    run_test_mode;
             "status":       run_status;
+            "bin_edges":    run_bins("bin_edges");
             default:        run_random;
         endcase
         finish_run;
