@@ -2,7 +2,13 @@
 # Makefile : jet finder flow, tests and continuous integration
 # ---------------------------------------------------------------------------
 SHELL    := /bin/bash
-THREADS  ?= 6
+# Every release was placed, clock-treed and routed at 8 threads, and those
+# results change with the thread count
+RELEASE_THREADS := 8
+THREADS  ?= $(RELEASE_THREADS)
+ifneq ($(THREADS),$(RELEASE_THREADS))
+    $(warning THREADS=$(THREADS): placement, clock tree and routing results of this run are not the release's, which were built at $(RELEASE_THREADS) threads)
+endif
 OPENROAD := openroad -no_init -no_splash -exit
 TIMER    := /usr/bin/time -f "%e s, %M kB"
 
@@ -34,7 +40,7 @@ $(TILE)/synth.stamp: FORCE
 	@flow/stamp.sh $@ $(TILE_RTL) flow/synth.tcl flow/launch_flops.v
 
 $(TILE)/floorplan.stamp: $(TILE)/synth.v FORCE
-	@flow/stamp.sh $@ $< flow/tile_floorplan.tcl constraints/jet_tile.func.sdc
+	@flow/stamp.sh $@ $< flow/tile_floorplan.tcl flow/spare_cells.tcl constraints/jet_tile.func.sdc
 
 $(TILE)/pdn.stamp: $(TILE)/floorplan.odb FORCE
 	@flow/stamp.sh $@ $< flow/tile_pdn.tcl
@@ -145,7 +151,7 @@ TOP_ENV := TOP_NETLIST=$(TOP)/synth.v TILE_LEF=$(TILE)/views/jet_tile.lef TILE_S
            TOP_PLACED_ODB=$(TOP)/placed.odb TOP_REPORT_DIR=$(TOP) THREADS=$(THREADS)
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/views/jet_tile.lef FORCE
-	@flow/stamp.sh $@ $(TOP)/synth.v $(TILE)/views/jet_tile.lef flow/top_floorplan.tcl
+	@flow/stamp.sh $@ $(TOP)/synth.v $(TILE)/views/jet_tile.lef flow/top_floorplan.tcl flow/spare_cells.tcl
 
 $(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
 	@flow/stamp.sh $@ $< flow/top_pdn.tcl
@@ -217,9 +223,12 @@ clean-top:
 # ---------------------------------------------------------------------------
 # Committed layout pictures, reduced from the finish stages' images
 # ---------------------------------------------------------------------------
+# Spare groups are marked in yellow.
 pictures: $(TILE)/final.odb $(TOP)/final.odb
-	convert $(TILE)/final.png -resize 500x -colors 64 runs/jet_tile_final.png
-	convert $(TOP)/final.png -resize 900x -colors 64 runs/jet_finder_final.png
+	PICTURE_ODB=$(TILE)/final.odb PICTURE_PNG=$(TILE)/final.png PICTURE_WIDTH=500 PICTURE_OUT=runs/jet_tile_final.png \
+	    $(OPENROAD) flow/spare_picture.tcl
+	PICTURE_ODB=$(TOP)/final.odb PICTURE_PNG=$(TOP)/final.png PICTURE_WIDTH=900 PICTURE_OUT=runs/jet_finder_final.png \
+	    $(OPENROAD) flow/spare_picture.tcl
 
 # ---------------------------------------------------------------------------
 # Model and cases
@@ -285,9 +294,12 @@ early-tile: $(TILE)/placed.odb
 early-top: $(TOP)/synth.v $(TILE)/views/jet_tile_slow.lib
 	$(SIGNOFF) signoff/jet_finder.toml --early $(TOP)/synth.v --out build/so/jet_finder.early
 
+# Release 1.0's outline and macro places, written by make macro-positions
+MACRO_REFERENCE ?= signoff/start/jet_finder_macros.txt
+
 check-floorplan: $(TOP)/placed.odb $(TILE)/floorplan.odb
 	UNSTITCHED=$(UNSTITCHED) TOP_PLACED_ODB=$(TOP)/placed.odb TOP_FLOORPLAN_ODB=$(TOP)/floorplan.odb TILE_FLOORPLAN_ODB=$(TILE)/floorplan.odb \
-	    TOP_LIMITS=signoff/jet_finder.limits.toml TILE_LIMITS=signoff/jet_tile.limits.toml \
+	    TOP_LIMITS=signoff/jet_finder.limits.toml TILE_LIMITS=signoff/jet_tile.limits.toml MACRO_REFERENCE=$(MACRO_REFERENCE) \
 	    $(OPENROAD) flow/check_floorplan.tcl
 
 # Every supply pin on its net and each grid in one piece, at both levels
@@ -298,6 +310,41 @@ check-supplies: $(TILE)/placed.odb $(TOP)/placed.odb
 # Registers behind SRAM pins and aclk-to-clk request data carry no live clear
 check-sram-resets: $(TOP)/synth.v $(TILE)/views/jet_tile.lef
 	TOP_NETLIST=$(TOP)/synth.v TILE_LEF=$(TILE)/views/jet_tile.lef $(OPENROAD) flow/check_sram_resets.tcl
+
+# Spare cell groups of both levels against their floorplan. The default
+# databases are stitched, so the chains are demanded; SPARE_CHAINS=0 reports
+# them as not checked on a database before scan insertion.
+.PHONY: check-spares spares-bad-input
+SPARE_TILE_ODB       ?= $(TILE)/scan.odb
+SPARE_TOP_ODB        ?= $(TOP)/scan.odb
+SPARE_TILE_REFERENCE ?= $(TILE)/floorplan.odb
+SPARE_TOP_REFERENCE  ?= $(TOP)/floorplan.odb
+SPARE_CHAINS         ?= 1
+SPARE_OUT            ?= build/spares
+SPARE_TILE_ENV       := SPARE_LEVEL=jet_tile SPARE_GROUPS=30 SPARE_REFERENCE_ODB=$(SPARE_TILE_REFERENCE) SPARE_CHAINS=$(SPARE_CHAINS)
+SPARE_TOP_ENV        := SPARE_LEVEL=jet_finder SPARE_GROUPS=45-50 SPARE_REFERENCE_ODB=$(SPARE_TOP_REFERENCE) SPARE_CHAINS=$(SPARE_CHAINS)
+
+check-spares: $(SPARE_TILE_ODB) $(SPARE_TOP_ODB) $(SPARE_TILE_REFERENCE) $(SPARE_TOP_REFERENCE)
+	mkdir -p $(SPARE_OUT)
+	$(SPARE_TILE_ENV) CHECK_ODB=$(SPARE_TILE_ODB) SPARE_REPORT=$(SPARE_OUT)/jet_tile.rpt $(OPENROAD) flow/check_spares.tcl; \
+	tile=$$?; \
+	$(SPARE_TOP_ENV) CHECK_ODB=$(SPARE_TOP_ODB) SPARE_REPORT=$(SPARE_OUT)/jet_finder.rpt $(OPENROAD) flow/check_spares.tcl; \
+	top=$$?; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ] && \
+	    [ "$$(tail -n 1 $(SPARE_OUT)/jet_tile.rpt)" = "SPARE CHECK PASS" ] && \
+	    [ "$$(tail -n 1 $(SPARE_OUT)/jet_finder.rpt)" = "SPARE CHECK PASS" ]
+
+# The check must fail on a copy of the tile with one spare input cut, and
+# for that reason alone
+spares-bad-input: $(SPARE_TILE_ODB) $(SPARE_TILE_REFERENCE)
+	mkdir -p $(SPARE_OUT)/bad
+	SPARE_BAD_SOURCE=$(SPARE_TILE_ODB) SPARE_BAD_ODB=$(SPARE_OUT)/bad/jet_tile.odb \
+	    SPARE_BAD_EDIT="disconnect spare_07_nand2_1_b B" $(OPENROAD) flow/spares_bad_input.tcl
+	! $(SPARE_TILE_ENV) CHECK_ODB=$(SPARE_OUT)/bad/jet_tile.odb $(OPENROAD) flow/check_spares.tcl > $(SPARE_OUT)/bad/check.out 2>&1
+	grep -q '^FAIL  held inputs .*spare_07_nand2_1_b/B floating' $(SPARE_OUT)/bad/check.out
+	[ "$$(grep -c '^FAIL' $(SPARE_OUT)/bad/check.out)" -eq 1 ]
+	[ "$$(tail -n 1 $(SPARE_OUT)/bad/check.out)" = "SPARE CHECK FAIL" ]
+	@echo "spares-bad-input: the check failed on the floating spare input alone, as it must"
 
 # ---------------------------------------------------------------------------
 # Layout targets on the routed databases
@@ -415,6 +462,8 @@ HANDOFF_INPUTS = $(foreach build,$(HANDOFF_TILE) $(HANDOFF_TOP),$(addprefix $(bu
 # The finish stage writes final.spef as the nominal extraction, which serves
 # the typical corner. The tile's views are written again from its final
 # database and must equal those that the top was built and signed off with.
+# Each level's DEF and netlist are written from its final database as
+# check-base writes them, and the netlist must equal final.v.
 handoff:
 	rm -rf $(HANDOFF)/MANIFEST $(HANDOFF)/MANIFEST.new $(HANDOFF)/jet_tile $(HANDOFF)/jet_finder $(HANDOFF_WORK)
 	@status=0; \
@@ -435,6 +484,14 @@ handoff:
 	cp $(HANDOFF_TOP)/final.spef       $(HANDOFF)/jet_finder/jet_finder_typ.spef
 	cp $(HANDOFF_TOP)/final_fast.spef  $(HANDOFF)/jet_finder/jet_finder_fast.spef
 	cp constraints/jet_finder.func.sdc constraints/jet_finder.shift.sdc $(HANDOFF)/jet_finder/
+	for level in jet_tile jet_finder; do \
+	    build=$$([ $$level = jet_tile ] && echo $(HANDOFF_TILE) || echo $(HANDOFF_TOP)); \
+	    log=$(HANDOFF_WORK)/$${level}_base.log; \
+	    BASE_ODB=$$build/final.odb BASE_DEF=$(HANDOFF)/$$level/$$level.def BASE_NETLIST=$(HANDOFF_WORK)/$$level.v \
+	        $(OPENROAD) -log $$log flow/write_base.tcl > /dev/null || { tail -n 5 $$log; exit 1; }; \
+	    cmp -s $(HANDOFF_WORK)/$$level.v $$build/final.v || \
+	        { echo "handoff: the netlist of $$build/final.odb differs from $$build/final.v"; exit 1; }; \
+	done
 	for corner in slow typ fast; do \
 	    log=$(HANDOFF_WORK)/tile_views_$$corner.log; \
 	    BUILD_DIR=$(HANDOFF_WORK) THREADS=$(THREADS) CORNER=$$corner VIEW_DB=$(HANDOFF_TILE)/final.odb VIEW_SPEF=$(HANDOFF_TILE)/final \
@@ -449,6 +506,10 @@ handoff:
 	    $(OPENROAD) -log $(HANDOFF_WORK)/top_views.log flow/top_views.tcl > /dev/null
 	CHECK_ODB=$(HANDOFF_TOP)/final.odb PIN_REPORT=$(HANDOFF)/jet_finder/jet_finder_pin_offsets.rpt \
 	    $(OPENROAD) flow/report_pin_offsets.tcl
+	SPARE_ODB=$(HANDOFF_TILE)/final.odb SPARE_LIST=$(HANDOFF)/jet_tile/jet_tile_spares.txt \
+	    $(OPENROAD) -log $(HANDOFF_WORK)/tile_spares.log flow/spare_list.tcl > /dev/null
+	SPARE_ODB=$(HANDOFF_TOP)/final.odb SPARE_LIST=$(HANDOFF)/jet_finder/jet_finder_spares.txt \
+	    $(OPENROAD) -log $(HANDOFF_WORK)/top_spares.log flow/spare_list.tcl > /dev/null
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_TILE=$(HANDOFF_TILE) HANDOFF_TOP=$(HANDOFF_TOP) tclsh flow/handoff_manifest.tcl
 
 # Committed excerpt of the hand-off's pin-offset report: its header, the first
@@ -481,12 +542,14 @@ power-sources: $(TOP)/final.odb
 # ---------------------------------------------------------------------------
 # Full sign-off of both levels
 # ---------------------------------------------------------------------------
-# Every level to GDS and the energy-bin ECO, then the sign-off command on
-# each configuration and the project's own checks, on the ECO's database
-# too. Each step runs even when an earlier one fails, and the target fails
-# if any did. The top is built in a second pass, once the tile's final
-# database exists, so that its views come from the routed tile.
+# Both levels to GDS, then the sign-off command on each configuration and
+# the project's own checks. Each step runs even when an earlier one fails,
+# and the target fails if any did. The top is built in a second pass, once
+# the tile's final database exists, so that its views come from the routed
+# tile. check-base compares the rebuilt levels with the committed hand-off
+# manifest of the release.
 SIGNOFF_STEPS := fourstate scan-tile scan-top flat-timing tile-model check-layout pin-offsets
+FINAL_STEPS   := check-floorplan check-supplies check-base
 
 signoff:
 	$(MAKE) tile-finish
@@ -498,9 +561,19 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) $$step PIN_ODB=$(TOP)/final.odb UNSTITCHED=0 || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
+	$(MAKE) check-spares SPARE_TILE_ODB=$(TILE)/final.odb SPARE_TOP_ODB=$(TOP)/final.odb SPARE_OUT=build/spares_final || \
+	    { echo "signoff: check-spares failed"; status=1; }; \
+	for step in $(FINAL_STEPS); do \
+	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
 	exit $$status
 
-ci: check-model cases check-lanes fourstate function-top function-tile coverage-top coverage-tile mutants-top mutants-tile tile early-tile top-synth early-top check-sram-resets top check-floorplan check-supplies pin-offsets
+# Continuous integration: function, coverage and mutants, the flow of both
+# levels through placement and scan insertion with the floorplan, supply
+# and spare-cell checks, and release 1.1's commit in the history
+ci: check-model cases check-lanes fourstate function-top function-tile coverage-top coverage-tile mutants-top mutants-tile \
+    release-1.1-commit tile early-tile top-synth early-top check-sram-resets top check-floorplan check-supplies pin-offsets \
+    tile-scan top-scan check-spares spares-bad-input
 
 # ---------------------------------------------------------------------------
 # Release 1.1, rebuilt from its own commit
@@ -531,4 +604,136 @@ release-1.1-source: release-1.1-commit
 	fi
 
 release-1.1: release-1.1-source
-	$(MAKE) -C $(RELEASE_1_1_DIR)/src signoff THREADS=8
+	$(MAKE) -C $(RELEASE_1_1_DIR)/src signoff THREADS=$(RELEASE_THREADS)
+
+# ---------------------------------------------------------------------------
+# Start DEFs of the [frozen] tables
+# ---------------------------------------------------------------------------
+# Die area, rows, pins and placed cells of release 1.0 at each level, and
+# the top's outline and macro places for the floorplan check, written from
+# the final databases that make release-1.1 rebuilds. FROZEN_SOURCE names
+# the folder that holds jet_tile/final.odb and jet_finder/final.odb.
+# check-frozen-starts writes them again into build/ and fails if they differ
+# from the committed ones. The macro list is compared without its comment
+# lines, which name the source.
+FROZEN_STARTS := signoff/start
+FROZEN_SOURCE ?= $(RELEASE_1_1_DIR)/src/build
+FROZEN_OUT    ?= $(FROZEN_STARTS)
+FROZEN_CHECK  ?= build/frozen-starts
+MACRO_ODB     ?= $(FROZEN_SOURCE)/jet_finder/final.odb
+MACRO_LIST    ?= $(FROZEN_STARTS)/jet_finder_macros.txt
+MACRO_SOURCE  ?= final database of release 1.0 (jet_finder)
+
+.PHONY: frozen-starts macro-positions check-frozen-starts
+frozen-starts:
+	@status=0; \
+	for level in jet_tile jet_finder; do \
+	    [ -s $(FROZEN_SOURCE)/$$level/final.odb ] || { echo "frozen-starts: $(FROZEN_SOURCE)/$$level/final.odb is missing or empty"; status=1; }; \
+	done; \
+	exit $$status
+	mkdir -p $(FROZEN_OUT) $(FROZEN_CHECK).work
+	for level in jet_tile jet_finder; do \
+	    log=$(FROZEN_CHECK).work/$$level.log; \
+	    START_ODB=$(FROZEN_SOURCE)/$$level/final.odb START_DEF=$(FROZEN_OUT)/$$level.def START_WORK=$(FROZEN_CHECK).work \
+	        $(OPENROAD) -log $$log flow/frozen_start.tcl > /dev/null || { tail -n 5 $$log; exit 1; }; \
+	    tail -n 1 $$log; \
+	done
+
+macro-positions:
+	@[ -s $(MACRO_ODB) ] || { echo "macro-positions: $(MACRO_ODB) is missing or empty"; exit 1; }
+	mkdir -p $(dir $(MACRO_LIST)) $(FROZEN_CHECK).work
+	MACRO_ODB=$(MACRO_ODB) MACRO_LIST=$(MACRO_LIST) MACRO_SOURCE="$(MACRO_SOURCE)" \
+	    $(OPENROAD) -log $(FROZEN_CHECK).work/macro_positions.log flow/macro_positions.tcl > /dev/null \
+	    || { tail -n 5 $(FROZEN_CHECK).work/macro_positions.log; exit 1; }
+	@tail -n 1 $(FROZEN_CHECK).work/macro_positions.log
+
+check-frozen-starts:
+	rm -rf $(FROZEN_CHECK)
+	$(MAKE) --no-print-directory frozen-starts FROZEN_OUT=$(FROZEN_CHECK)
+	$(MAKE) --no-print-directory macro-positions MACRO_LIST=$(FROZEN_CHECK)/jet_finder_macros.txt
+	@status=0; \
+	for level in jet_tile jet_finder; do \
+	    committed=$(FROZEN_STARTS)/$$level.def; \
+	    if [ ! -s $$committed ]; then \
+	        echo "check-frozen-starts: $$level: $$committed is missing or empty"; status=1; \
+	    elif diff -q $$committed $(FROZEN_CHECK)/$$level.def > /dev/null; then \
+	        echo "check-frozen-starts: $$level: $$committed equals the start written from $(FROZEN_SOURCE)/$$level/final.odb"; \
+	    else \
+	        diff $$committed $(FROZEN_CHECK)/$$level.def | head -n 20; \
+	        echo "check-frozen-starts: $$level: $$committed differs from the start written from $(FROZEN_SOURCE)/$$level/final.odb"; status=1; \
+	    fi; \
+	done; \
+	committed=$(FROZEN_STARTS)/jet_finder_macros.txt; \
+	written=$(FROZEN_CHECK)/jet_finder_macros.txt; \
+	if [ ! -s $$committed ] || [ ! -s $$written ]; then \
+	    echo "check-frozen-starts: $$committed or $$written is missing or empty"; status=1; \
+	elif diff -q <(grep -v '^#' $$committed) <(grep -v '^#' $$written) > /dev/null; then \
+	    echo "check-frozen-starts: $$committed equals the list written from $(MACRO_ODB), comments aside"; \
+	else \
+	    diff <(grep -v '^#' $$committed) <(grep -v '^#' $$written) | head -n 20; \
+	    echo "check-frozen-starts: $$committed differs from the list written from $(MACRO_ODB)"; status=1; \
+	fi; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Released base
+# ---------------------------------------------------------------------------
+# A metal-only fix on revision B starts from the databases that make
+# rebuilds. Their DEF and netlist must carry the checksums of the committed
+# hand-off manifest, so that the fix is drawn on the base that was released.
+# BASE_TILE and BASE_TOP point the check at other builds.
+BASE_MANIFEST ?= handoff/MANIFEST
+BASE_TILE     ?= $(TILE)
+BASE_TOP      ?= $(TOP)
+BASE_WORK     ?= build/base-check
+BASE_BAD      ?= $(BASE_WORK).bad
+
+.PHONY: check-base base-bad-input
+check-base:
+	@[ -s $(BASE_MANIFEST) ] || { echo "check-base: $(BASE_MANIFEST) is missing or empty, so there is no released base to compare with"; exit 1; }
+	@status=0; \
+	for odb in $(BASE_TILE)/final.odb $(BASE_TOP)/final.odb; do \
+	    [ -s $$odb ] || { echo "check-base: $$odb is missing or empty"; status=1; }; \
+	done; \
+	exit $$status
+	rm -rf $(BASE_WORK) && mkdir -p $(BASE_WORK)/jet_tile $(BASE_WORK)/jet_finder
+	for level in jet_tile jet_finder; do \
+	    build=$$([ $$level = jet_tile ] && echo $(BASE_TILE) || echo $(BASE_TOP)); \
+	    log=$(BASE_WORK)/$$level.log; \
+	    BASE_ODB=$$build/final.odb BASE_DEF=$(BASE_WORK)/$$level/$$level.def BASE_NETLIST=$(BASE_WORK)/$$level/$$level.v \
+	        $(OPENROAD) -log $$log flow/write_base.tcl > /dev/null || { tail -n 5 $$log; exit 1; }; \
+	done
+	@status=0; \
+	for file in jet_tile/jet_tile.def jet_tile/jet_tile.v jet_finder/jet_finder.def jet_finder/jet_finder.v; do \
+	    level=$${file%%/*}; \
+	    odb=$$([ $$level = jet_tile ] && echo $(BASE_TILE) || echo $(BASE_TOP))/final.odb; \
+	    expected=$$(awk -v name=$$file '$$1 == name { print $$NF; exit }' $(BASE_MANIFEST)); \
+	    actual=$$(sha256sum $(BASE_WORK)/$$file | cut -c 1-64); \
+	    if ! [[ $$expected =~ ^[0-9a-f]{64}$$ ]]; then \
+	        echo "check-base: $$level: $(BASE_MANIFEST) holds no SHA-256 of $$file"; status=1; \
+	    elif [ "$$actual" != "$$expected" ]; then \
+	        echo "check-base: $$level: $$file written from $$odb differs from the released base (SHA-256 $$actual, manifest $$expected)"; status=1; \
+	    else \
+	        echo "check-base: $$level: $$file written from $$odb matches the released base"; \
+	    fi; \
+	done; \
+	[ $$status = 0 ] && echo "check-base: PASS" || echo "check-base: FAIL, the rebuilt base is not the one in $(BASE_MANIFEST)"; \
+	exit $$status
+
+# A copy of the tile's final database with one logic cell moved by a site,
+# on which check-base must stop and name the tile's DEF
+base-bad-input:
+	rm -rf $(BASE_BAD) && mkdir -p $(BASE_BAD)/jet_tile
+	BAD_SOURCE=$(BASE_TILE)/final.odb BAD_ODB=$(BASE_BAD)/jet_tile/final.odb \
+	    $(OPENROAD) -log $(BASE_BAD)/move.log flow/base_bad_input.tcl > /dev/null || { tail -n 5 $(BASE_BAD)/move.log; exit 1; }
+	@tail -n 1 $(BASE_BAD)/move.log
+	@if $(MAKE) --no-print-directory check-base BASE_TILE=$(BASE_BAD)/jet_tile BASE_WORK=$(BASE_BAD)/check > $(BASE_BAD)/check-base.log 2>&1; then \
+	    grep '^check-base:' $(BASE_BAD)/check-base.log; \
+	    echo "base-bad-input: FAIL, check-base passed a tile with a moved cell"; exit 1; \
+	elif grep -q '^check-base: jet_tile: jet_tile/jet_tile.def written from .* differs from the released base' $(BASE_BAD)/check-base.log; then \
+	    grep '^check-base:' $(BASE_BAD)/check-base.log; \
+	    echo "base-bad-input: PASS, check-base stopped on the moved cell"; \
+	else \
+	    tail -n 5 $(BASE_BAD)/check-base.log; \
+	    echo "base-bad-input: FAIL, check-base failed without naming the tile's DEF"; exit 1; \
+	fi

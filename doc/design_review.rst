@@ -12,11 +12,13 @@ Comal-JF jet finder: design review record
 The plan was reviewed before design work by reviewers who had only the statement of work and the plan, and a
 second reading of the plan added cases C1 to C5. The design as landed after its first full pass through routing,
 at commit ``772c52b``, was then reviewed in the same way, which added findings O1 and O2. Release 1.0, at commit
-``347db5a``, and the plan of the release 1.1 ECO had the same review, which added F1 and F2 and E1 to E3. Each
-finding below gives the failing case, its severity, the fix that the specification now carries or the reason why
-none is made, and the test or run that covers it. Runs named ``test=...`` are runs of the top-level testbench, and
-their results are in the run table under ``runs/``. The ECO's testbench is the top-level testbench as the release
-1.1 patch changes it (specification, section 14).
+``347db5a``, and the plan of the release 1.1 ECO had the same review, which added F1 and F2 and E1 to E3. The plan
+of revision B, a new base of both levels with spare cells (specification, sections 15 and 16), had the same review
+too, which added D1 to D4. Each finding below gives the failing case, its severity, the fix that the specification
+now carries or the reason why none is made, and the test or run that covers it. Runs named ``test=...`` are runs of
+the top-level testbench, and their results are in the run table under ``runs/``. The ECO's testbench is the
+top-level testbench as the release 1.1 patch changes it (specification, section 14), and in revision B it is the
+tree's own. A test or run that has not yet been run on revision B is marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -150,10 +152,13 @@ their results are in the run table under ``runs/``. The ECO's testbench is the t
      - A logic fix found after tape-out needs new gates, but neither the tile nor the band holds spare cells, so
        every such fix changes all layers and needs a new placement and closure.
      - medium
-     - Open. Groups of spare cells spread over both levels are planned for the next base release and are not in
-       release 1.1. The ECO of release 1.1 is made before tape-out and places new cells in free sites.
-     - None in release 1.1. For the next base release, a metal-only trial ECO judged by the sign-off command's
-       [frozen] base layers
+     - Open. Revision B places groups of spare cells at both levels, 30 in each tile and 47 in the band (floorplan
+       of run ``revision-b``), each with its own tie cells, combinational cells and two live scan flops
+       (specification, section 16). Releases 1.0 and 1.1 hold none, and the ECO of release 1.1 was made before
+       tape-out and placed new cells in free sites. The finding stays open until the spare-cell check and sign-off
+       pass on revision B.
+     - ``make check-spares`` and the sign-off of both levels on revision B, not yet run. Then a metal-only trial
+       ECO on revision B, judged by the sign-off command's [frozen] base layers
    * - F2
      - The first round of the top's timing ECO in run ``entry-buffer`` predicted +0.069 ns of setup at the slow
        corner and read -0.090 ns once routed and extracted, and a second round closed it. The ECO of release 1.1
@@ -189,8 +194,8 @@ their results are in the run table under ``runs/``. The ECO's testbench is the t
      - medium
      - The testbench takes its case folder from ``+cases=DIR`` (``tests/cases`` by default), and the ECO's design
        description names the patched folder in the copy (specification, section 14.4).
-     - ``make eco-old-cases`` (the ECO's testbench fails on the cases of release 1.0), and the ECO's testbench on
-       its own cases
+     - ``make eco-old-cases`` at release 1.1's commit (the ECO's testbench fails on the cases of release 1.0), and
+       the ECO's testbench on its own cases
    * - E3
      - The interface specification of release 1.0 says that bin 7 is never read, so a loader may leave entries
        8r + 7 unwritten. On a release 1.1 part a raw ET of 3,000 reads such an entry, so the ring's highest jet
@@ -201,4 +206,50 @@ their results are in the run table under ``runs/``. The ECO's testbench is the t
        tables, selected by that bit (interface, sections 4.1 and 5).
      - Every run of both testbenches reads ``STATUS`` as a whole 32-bit value at its end, and ``test=reset_core``
        also reads it with the core held in reset and after, with bit 1 expected 0 in the testbench of release 1.0
-       and 1 in the ECO's. The directed run ``test=status`` (outside the sign-off list) reads it alone
+       and 1 in the ECO's and in revision B's. The directed run ``test=status`` (outside the sign-off list) reads
+       it alone
+   * - D1
+     - Revision B removes the limits of the ECO configuration (``signoff/jet_finder_eco.limits.toml``) from the
+       tree with the patch, while the lock still held a copy. The lock check needs an equal copy of every locked
+       file in the project, so the first landing of revision B would fail the lock check in CI, and the project
+       cannot mend the lock itself.
+     - medium
+     - The lock drops the ECO's limits in the same change that files revision B. Release 1.1's commit carries its
+       own copy of them, which its sign-off uses when ``make release-1.1`` builds it (specification, section
+       15.3).
+     - CI's lock check on the tree after the ECO configuration left: ``signoff run --only lock`` passed with 2 of 2
+       items on revision B's first commit, ``31c0b29`` (run ``function-top``)
+   * - D2
+     - The Makefile's default was 6 threads, while every release was built at 8, so a plain ``make signoff``
+       placed and routed at another count. One cell a site away gives a database that differs from the release,
+       and a metal-only ECO started from such a rebuild passes its [frozen] base layers against it while its metal
+       is drawn for a base that was never released. A rerun at another count can also fail timing.
+     - high
+     - The Makefile pins 8 threads for every placement, clock tree and routing stage and warns that a run at
+       another count is not the release's, and ``make release-1.1`` runs at 8. Release 2.0 commits its hand-off
+       manifest with the checksum of each level's final DEF and netlist, and ``make check-base`` compares a rebuilt
+       base with them and stops on a difference (integration notes, section 10.5).
+     - The release run of 2.0 reproducing the committed checksums, and ``make check-base`` stopping on a base with
+       one cell moved: pending until release 2.0
+   * - D3
+     - A spare flop with tied clock, reset and scan pins cannot be used by a metal-only fix. The nearest clock
+       leaf may already drive 8 sinks or be a gated clock, so hooking the flop on costs a clock buffer or clocks
+       it only when the gate is open. A tied reset leaves a fix register unknown after reset, which the four-state
+       check fails, and a flop outside every chain breaks full scan.
+     - medium
+     - The spare flops are live in the base: clock tree sinks on an ungated ``clk`` branch within the fanout of 8
+       (``aclk`` for the two band groups nearest the AXI4-Lite ports), reset from their domain's synchronized reset
+       after the test bypass, and stitched into a chain of their own level and clock. A fix rewires only their data
+       input and output (specification, sections 16.3 and 16.4).
+     - The scan flush through every chain, ``make check-spares``, and the sign-off command's clock and electrical
+       checks on revision B, not yet run
+   * - D4
+     - The [frozen] ``outline`` item compares the die and the core, and the core is taken from the rows, so a start
+       DEF that holds only the die and the pins fails ``outline`` at both levels.
+     - low
+     - The start DEF holds release 1.0's die area, rows and pins (specification, section 15.2). A start without
+       cells is refused by the sign-off command, so the start also holds release 1.0's placed cells without nets
+       or fill. At the top, the command takes a DEF start's core from its rows (band only) and the final core from
+       the stored core area, so ``outline`` stays open there, and the floorplan check's release 1.0 outline item
+       holds the die and core.
+     - The [frozen] results of the sign-off runs of both levels on revision B, not yet run

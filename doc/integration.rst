@@ -14,10 +14,15 @@ along its north edge, and below them a band of its own logic with ten SRAMs. The
 the AXI4-Lite slave on ``aclk`` at 70 MHz, both from ``VDD`` and ``VSS`` at 1.2 V. The function, the ports and the
 registers are given in the specification and the interface specification.
 
+This document covers revision B, the base of release 2.0, which is being built and is not yet signed off. It has
+the function of release 1.1, the die, pins and macro positions of release 1.0, and spare cells at both levels, and
+it can be used in place of either release (section 10.3). The outline and pins of section 2 hold for all three.
+
 The figures below are those of run ``entry-buffer``, which built both levels with ``make signoff`` from an empty
 build folder at commit ``df39df8`` and on whose databases release 1.0 was signed off, unless a figure names another
-run. Figures of run ``cts-balance`` come from the earlier 2.77:1 outline of 4,003.20 x 1,447.74 um and are named with
-it.
+run. Revision B's own figures for power, clocks, scan and timing are not yet taken, and the only figures of it in
+this document come from the floorplan of run ``revision-b``. Figures of run ``cts-balance`` come from the earlier
+2.77:1 outline of 4,003.20 x 1,447.74 um and are named with it.
 
 2 Outline
 =========
@@ -355,6 +360,11 @@ cycles, 95.75 us a load. Capture runs at the func clocks with ``scan_en`` at 0. 
 through all 20 chains of the routed netlists with 0 held in every reset distribution register. On the netlists of
 run ``entry-buffer`` it passed with no mismatch in any chain, for each of its four start patterns.
 
+Revision B keeps the 20 chains and their ports, and adds its spare flops to them (specification, section 16.3).
+Each tile's chains take 60 more flops, the top's ``clk`` chains 90 and its ``aclk`` chain 4. The lengths in the
+table above are those of release 1.0. Revision B's chain lengths are not yet measured, and the scan flush has not
+yet been run on its netlists.
+
 7 Port budgets
 ==============
 
@@ -495,6 +505,9 @@ stops it with no manifest. The views are given in the following table.
      - none
      - checksums and source revision
 
+The hand-off of revision B carries in addition the final DEF of each level, whose checksum the manifest gives beside
+that of the netlist (section 10.5), and a spare-cell list for each level (section 10.4).
+
 The kit's extraction rules hold one nominal corner, so the slow and fast SPEF files are the nominal extraction with
 its capacitance scaled, as sign-off times them. The kit has no SRAM view at -40 C, so the project's timing reads
 the -55 C ones beside the cells' -40 C views at the fast corner.
@@ -591,11 +604,11 @@ written without the constraints' output load and with the clock slew that the to
 every clock-to-output arc and uses the second for all of them. A chip that times the block with the tile model
 should drive the tiles' ``clk`` pins with slews near these.
 
-10 Release 1.1
-==============
+10 Releases and revision B
+==========================
 
-10.1 Change
------------
+10.1 Release 1.1
+----------------
 
 Release 1.1 counts the leading-one position of the raw ET from 1 where release 1.0 counts it from 0, so the energy
 bins of the calibration tables move, and it sets ``STATUS[1]`` (interface, section 5). It is an ECO on the final top
@@ -604,18 +617,61 @@ changes at the block's boundary. The pins, the outline, the keep-out, the power 
 scan chains and the port budgets are those of release 1.0, and the tile is the same. The figures of sections 2 to 9
 come from release 1.0 and were not taken again on the ECO's top.
 
-``make handoff`` writes the views of section 8 for release 1.0 and then, in ``build/handoff_eco``, the top's views
-of the ECO database (GDS, LEF, netlist, SPEF of each corner, SDC of each mode and the pin-offset report) with a
-manifest of their own. The files are named ``jet_finder_eco``, and the cell inside them keeps the name
-``jet_finder``. The tile's views serve both releases.
+At release 1.1's commit, ``aa9828f``, ``make handoff`` writes the views of section 8 for release 1.0 and then, in
+``build/handoff_eco``, the top's views of the ECO database (GDS, LEF, netlist, SPEF of each corner, SDC of each
+mode and the pin-offset report) with a manifest of their own. The files are named ``jet_finder_eco``, and the cell
+inside them keeps the name ``jet_finder``. The tile's views serve both releases. Revision B's ``make release-1.1``
+rebuilds both releases from that commit (section 10.5).
 
 10.2 Table loader
 -----------------
 
-Tables loaded for release 1.0 are wrong on a release 1.1 part. Every jet from raw ET 32 up reads a factor one bin
-too high, and a jet from raw ET 2,048 up reads the entry of bin 7, which a loader written for release 1.0 may leave
-unwritten. Software must read ``STATUS[1]`` (0 on release 1.0, 1 on release 1.1) before it loads the tables, and
-load the layout that the bit gives (interface, section 5.3).
+Tables loaded for release 1.0 are wrong on a release 1.1 or revision B part. Every jet from raw ET 32 up reads a
+factor one bin too high, and a jet from raw ET 2,048 up reads the entry of bin 7, which a loader written for release
+1.0 may leave unwritten. Software must read ``STATUS[1]`` (0 on release 1.0, 1 on release 1.1 and revision B) before
+it loads the tables, and load the layout that the bit gives (interface, section 5.3). A loader that does so serves
+all three parts.
+
+10.3 Revision B as a drop-in part
+---------------------------------
+
+Revision B can take the place of release 1.0 or release 1.1 with no change in the chip. Its die, tile places,
+keep-out, every pin with its layer, size and place, the pin order and the places of the ten SRAMs are those of
+release 1.0 (section 2), and its function, registers and ports are those of release 1.1. Each level's sign-off
+configuration holds a [frozen] table against release 1.0 of the same level, which keeps the ports, the pins, the pin
+order and the outline, and the floorplan check compares the place and orientation of the four tiles and ten SRAMs
+with those of release 1.0 (specification, section 15.2). Neither has yet been run on revision B.
+
+Inside the block, the spare cells add 60 scan flops to each tile and 94 to the top's own logic, so the register
+counts, the chain lengths, the power, the IR drop and the clock and timing figures of sections 3 to 9 will change.
+They will be taken again at revision B's sign-off, which has not yet been run.
+
+10.4 Spare cells
+----------------
+
+Both levels of revision B hold groups of spare cells for a logic fix in metal alone (specification, section 16).
+Each group holds a tie-low and a tie-high cell, combinational cells with their inputs on the group's tie-low net,
+and two scan flops with live clock, reset and scan connections. Each tile holds 30 groups and the band 47 (floorplan
+of run ``revision-b``), and two of the band's groups, those nearest the AXI4-Lite ports, are clocked by ``aclk``.
+The spare instances are named ``spare_NN_CELL``, with ``_a`` and ``_b`` for the two cells of a pair.
+
+The hand-off carries a spare-cell list for each level (instance, cell, location), and for each spare flop its clock
+net. The tile's list is in the tile's own coordinates. Every tile is placed in R0, so a spare cell of a tile lies at
+its place in the list plus that tile's origin (section 2.1).
+
+10.5 Thread count and rebuilt bases
+-----------------------------------
+
+Placement, clock tree and routing results depend on the number of threads that they run on, and one cell placed a
+site away gives a database that is not the release's. Every release was built at 8 threads, and the Makefile sets
+that count for every placement, clock tree and routing stage of both levels. A run at another count prints a
+warning that its result is not the release's, and the database that it gives must not be used as the released
+base, even where it passes sign-off. ``make release-1.1`` runs release 1.1's commit at 8 threads as well.
+
+At release 2.0 the hand-off manifest, with the SHA-256 checksum of each level's final DEF and netlist, is committed.
+A rebuilt base is the released one only when those checksums agree. ``make check-base`` compares the DEF and
+netlist of each level that make rebuilds with the committed checksums and stops on a difference, so that a later
+metal-only fix is drawn for the base that was released. Its result is pending until release 2.0.
 
 11 Open items and known limitations
 ===================================
@@ -626,8 +682,11 @@ The following items are open or limit the use of the hand-off.
   ``entry-buffer``: +0.069 ns of setup predicted, -0.090 ns routed), because the round times the nets that it
   edits with part of their parasitics or none (design review record, F2). The second round closes it. That ECO is
   left as it is, and the ECO of release 1.1 extracts its routed edit before its repair round.
-- Neither level holds spare cells, so a logic fix after tape-out changes every layer. The ECO of release 1.1 is
-  made before tape-out and places new cells in free sites.
+- Revision B is not signed off. Its [frozen] results, spare-cell check, scan flush, flat timing and sign-off at both
+  levels are not yet run, and ``make check-base`` has no committed checksums to compare with until release 2.0.
+- Neither level of releases 1.0 and 1.1 holds spare cells, so a logic fix after tape-out changes every layer of
+  those parts. Revision B places spare cells at both levels, and until its spare-cell check and sign-off pass,
+  the finding stays open (design review record, F1).
 - The tile model's slacks lie within 0.010 ns of flat timing only for the clock slews given in section 9 at the
   tiles' ``clk`` pins. Other slews have not been tried.
 - Every SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off tool (section 8). A chip flow without that

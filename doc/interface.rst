@@ -9,10 +9,11 @@ Comal-JF jet finder: interface
 1 Ports
 =======
 
-The block ``jet_finder`` has one tower input stream, one jet output stream, an AXI4-Lite slave and the scan
-ports. Every output comes from a register. This document holds for release 1.0 and release 1.1, which have the
-same ports and registers and differ only in the energy bins of the table address (section 5). ``STATUS[1]`` tells
-the two apart. The ports are listed in the following table.
+The block ``jet_finder`` has one tower input stream, one jet output stream, an AXI4-Lite slave and the scan ports.
+Every output comes from a register. This document specifies revision B, the current design, and holds as well for
+the released parts, release 1.0 and release 1.1. All three have the same ports and registers. Release 1.1 and
+revision B have the same function, and release 1.0 differs from them only in the energy bins of the table address
+(section 5), which ``STATUS[1]`` tells apart. The ports are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +184,7 @@ not in the table, or a write to a read-only register is answered with SLVERR and
      - RO
      - aclk
      - [0] 1 while the AXI side sees the core reset. [1] table layout (section 5), 0 on release 1.0 and 1 on
-       release 1.1. Other bits read 0.
+       release 1.1 and revision B. Other bits read 0.
    * - 0x2004
      - ``SCRATCH``
      - RW
@@ -283,42 +284,42 @@ from 0 to 19, so the highest entry read is 159.
 --------------
 
 The energy bin is the position of the leading one of the 12-bit raw ET less 5, clamped to 0 to 7, and a raw ET of 0
-uses bin 0. The two releases count the position differently. Release 1.0 counts it from 0 at the least significant
-bit, so only bins 0 to 6 are used. Release 1.1 counts it from 1, so all eight bins are used and raw ET 32 to 63 has
-a bin of its own. ``STATUS[1]`` reads 0 on release 1.0 and 1 on release 1.1. The raw ET range of each bin in the two
-layouts is given in the following table.
+uses bin 0. The parts count the position in one of two ways. Revision B and release 1.1 count it from 1 at the
+least significant bit, so all eight bins are used and raw ET 32 to 63 has a bin of its own. Release 1.0 counts it
+from 0, so only bins 0 to 6 are used. ``STATUS[1]`` reads 1 on revision B and release 1.1, and 0 on release 1.0.
+The raw ET range of each bin in the two layouts is given in the following table.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - Energy bin
-     - Release 1.0 layout, ``STATUS[1]`` = 0
-     - Release 1.1 layout, ``STATUS[1]`` = 1
+     - Revision B and release 1.1, ``STATUS[1]`` = 1
+     - Release 1.0, ``STATUS[1]`` = 0
    * - 0
-     - 0 to 63
      - 0 to 31
+     - 0 to 63
    * - 1
-     - 64 to 127
      - 32 to 63
-   * - 2
-     - 128 to 255
      - 64 to 127
-   * - 3
-     - 256 to 511
+   * - 2
+     - 64 to 127
      - 128 to 255
-   * - 4
-     - 512 to 1,023
+   * - 3
+     - 128 to 255
      - 256 to 511
-   * - 5
-     - 1,024 to 2,047
+   * - 4
+     - 256 to 511
      - 512 to 1,023
-   * - 6
-     - 2,048 to 4,095
+   * - 5
+     - 512 to 1,023
      - 1,024 to 2,047
-   * - 7
-     - never read
+   * - 6
+     - 1,024 to 2,047
      - 2,048 to 4,095
+   * - 7
+     - 2,048 to 4,095
+     - never read
 
 5.3 Loading the tables
 ----------------------
@@ -334,20 +335,20 @@ must be written for each folded ring r (0 to 19) are given in the following tabl
      - ``STATUS[1]``
      - Entries to write
      - Entries never read
+   * - Revision B and release 1.1
+     - 1
+     - 8r to 8r + 7
+     - 160 to 255
    * - Release 1.0
      - 0
      - 8r to 8r + 6
      - 8r + 7, and 160 to 255
-   * - Release 1.1
-     - 1
-     - 8r to 8r + 7
-     - 160 to 255
 
-Tables loaded for one layout are wrong on a part of the other. On a release 1.1 part, tables loaded for release 1.0
-give every jet from raw ET 32 up the factor of the next bin up, and a jet from raw ET 2,048 up reads entry 8r + 7,
-which a release 1.0 loader may have left unwritten. Neither reset clears the tables, so such an entry holds its
-power-up content or a factor of an earlier load. On a release 1.0 part, tables loaded for release 1.1 give every
-jet from raw ET 32 up the factor of the next bin down.
+Tables loaded for one layout are wrong on a part of the other. On a revision B or release 1.1 part, tables loaded
+for release 1.0 give every jet from raw ET 32 up the factor of the next bin up, and a jet from raw ET 2,048 up reads
+entry 8r + 7, which a release 1.0 loader may have left unwritten. Neither reset clears the tables, so such an entry
+holds its power-up content or a factor of an earlier load. On a release 1.0 part, tables loaded for the layout with
+``STATUS[1]`` = 1 give every jet from raw ET 32 up the factor of the next bin down.
 
 6 Resets
 ========

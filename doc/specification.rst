@@ -32,8 +32,30 @@ Tile k covers phi 16k to 16k+15, and phi increases from west to east. The ports,
 the outcomes where requests meet are specified in the interface document. This document gives the function, the
 pipeline and the implementation plan.
 
-Release 1.0 (commit ``347db5a``) is the signed-off design. Release 1.1 changes only the energy bins of the
-calibration, as an ECO on the released top (section 14).
+This document describes revision B, the base of release 2.0, which is being built and is not yet signed off. It
+has the function of release 1.1 and the outline, pins and macro positions of release 1.0, and both levels hold
+spare cells. The parts are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - Part
+     - Commit
+     - Energy bins (section 2.3)
+     - Build
+   * - Release 1.0
+     - ``347db5a``
+     - counted from 0, ``STATUS[1]`` = 0
+     - both levels signed off
+   * - Release 1.1
+     - ``aa9828f``
+     - counted from 1, ``STATUS[1]`` = 1
+     - ECO on release 1.0's top, signed off with ``--release`` (section 14)
+   * - Revision B
+     - from ``31c0b29``
+     - counted from 1, ``STATUS[1]`` = 1
+     - new base of both levels with spare cells (sections 15 and 16), sign-off not yet run
 
 2 Function
 ==========
@@ -90,10 +112,11 @@ document, section 5. The calibrated ET is (raw ET x factor + 2048) >> 12. With a
 it is at most 65,519, so the 16-bit saturation of the statement of work is never reached and needs no logic.
 
 The table address is {folded ring, energy bin}. The energy bin is the leading-one position of the raw ET less 5,
-clamped to 0 to 7. Release 1.0 counts the position from 0 at the least significant bit, so its bins 0 to 6 are used
-and bin 7 is never read. Release 1.1 counts it from 1 and uses all eight bins. In both, the bin encoder is
-combinational and feeds the table address register of its calibration lane. ``STATUS[1]`` reads 0 on release 1.0
-and 1 on release 1.1, so that software can load the matching layout.
+clamped to 0 to 7. Revision B counts the position from 1 at the least significant bit, as release 1.1 does, so all
+eight bins are used and a raw ET of 0 falls in bin 0. Release 1.0 counts it from 0, so its bins 0 to 6 are used and
+bin 7 is never read. In every part the bin encoder is combinational and feeds the table address register of its
+calibration lane. ``STATUS[1]`` reads 1 on revision B and release 1.1 and 0 on release 1.0, so that software can
+load the matching layout.
 
 2.4 Sort
 --------
@@ -476,6 +499,10 @@ run ``outline-3to1`` gives.
      - A over the core's 855,784 um2
      - 58.0%
 
+The outline is sized from the cell area without spare cells, and the spare cells of section 16 are placed only
+after that, so the tile keeps release 1.0's outline. In the floorplan of run ``revision-b`` the tile's utilization
+is 58.0% without the spare cells and 59.0% with them.
+
 The tile's pins are given in the following table.
 
 .. list-table::
@@ -552,6 +579,9 @@ up. The sizes are derived in the following table from the top's cell area after 
      - B over the band's rows after the cuts, 1,325,514 um2
      - 52.5%
 
+The band is sized in the same way from the cell area without spare cells. In the floorplan of run ``revision-b``
+the band's utilization is 52.5% without the spare cells and 53.5% with them.
+
 The placement of the macros, the keep-out and the pins is given in the following table.
 
 .. list-table::
@@ -583,8 +613,8 @@ reshaped at the same 58% to the core aspect of 1.17. With the same cell areas, t
 to 3.1 for tile core aspects from about 1.12 (2.90) to 1.19 (3.07).
 
 The floorplan script stops with an error when a macro's halo comes within 20 um of the keep-out or of another macro,
-when the band's utilization leaves 53% by more than two points, or when the die's aspect ratio leaves 2.9 to 3.1. It
-stopped on the 2.77:1 die with the following line::
+when the band's utilization, counted with the spare cells, leaves 53% by more than two points, or when the die's
+aspect ratio leaves 2.9 to 3.1. It stopped on the 2.77:1 die with the following line::
 
     ERROR: die aspect ratio 2.765 (4003.20 x 1447.74 um) is outside 2.9 to 3.1
 
@@ -729,7 +759,9 @@ Every register is a scan flop in a chain, and every clock gate is a wrapper of t
 its test enable on ``scan_en``. Each tile has four chains, which the top brings out as chains of their own, beside
 the top's three ``clk`` chains and one ``aclk`` chain. No chain mixes ``clk`` and ``aclk`` registers, and no chain
 ends on a synchronizer's first stage. Clock gates sit on the strip history, the window registers, the sort stages
-and the ``SCRATCH`` register, each enabled by the valid of its stage.
+and the ``SCRATCH`` register, each enabled by the valid of its stage. The spare flops of section 16 are stitched
+into the chains as well, those of a tile into the tile's chains and those of the band into a top chain of their own
+clock.
 
 13 Verification
 ===============
@@ -760,8 +792,9 @@ runs are given in the following table.
      - each reset alone and both together, asserted in every cycle of a waiting table access, at the minimum length,
        in mid-traffic, then an access in the first cycle after the reset ends (R6, C3, C4)
    * - ``edges``, ``random``
-     - phi wrap and tile seams, eta edges, ties, saturation and floor of the raw ET, and case ``bins`` (a distinct
-       factor in every bin of all eight tables and a jet on each side of every bin boundary, C5); random events
+     - phi wrap and tile seams, eta edges, ties, saturation and floor of the raw ET, then cases ``bins`` (a
+       distinct factor in every bin of all eight tables and a jet on each side of every bin boundary, C5) and
+       ``bin_edges`` (section 14.4); random events
    * - ``status``
      - ``STATUS`` read as a whole 32-bit value with the core running and with it held in reset, then random traffic
        on case ``random``. It is a directed run outside the sign-off list. Every run of that list reads ``STATUS``
@@ -821,6 +854,10 @@ eight events of the top's workload case stream through a middle tile at the full
 14.1 Change
 -----------
 
+Release 1.1 was made as an ECO on release 1.0's top. Its patch, ECO stages and sign-off configuration are not in
+revision B's tree, which carries the change in its RTL (section 15), and this section describes them as they stand
+at release 1.1's commit, ``aa9828f``.
+
 Release 1.1 counts the leading-one position of the raw ET from 1 in the bin encoder of each of the eight
 calibration lanes, and sets ``STATUS[1]`` (section 2.3; interface, sections 4.1 and 5). The changed registers are
 ``table_addr[2:0]`` of each lane and the ``STATUS`` read data bit (``s_axi_rdata[1]``). Only their combinational
@@ -830,7 +867,8 @@ energy bin}, and the tile is untouched.
 14.2 Method
 -----------
 
-Release 1.0's RTL and scripts stay as they are, so that make still rebuilds and signs off release 1.0. The RTL,
+At release 1.1's commit, release 1.0's RTL and scripts stay as they are, so that make rebuilds and signs off
+release 1.0 there as well. The RTL,
 model, case and testbench changes of release 1.1 are one patch, ``eco/energy_bins.patch``, which ``make
 eco-source`` applies to a copy at ``build/eco/src``. ``make eco-check`` fails when the patch needs fuzz or when the
 patched model writes other cases than those in the patch.
@@ -874,19 +912,182 @@ of release 1.0 keeps its place, and the added cells and fill sit in free sites. 
 name, with their reason, in the configuration's except list, which the edit writes and which is committed beside
 the configuration. The tile's GDS, views and full sign-off run are those of release 1.0.
 
-``make signoff`` builds the ECO after both levels of release 1.0 and runs the sign-off command on all three
-configurations. ``make eco-checks`` runs the project's own checks on the ECO's database: the four-state
-simulation, the scan flush of the top, flat timing and the tile model, the layout checks and the pin offsets.
+At that commit ``make signoff`` builds the ECO after both levels of release 1.0 and runs the sign-off command on all
+three configurations. Revision B's tree runs it there with ``make release-1.1`` (section 15.3). ``make eco-checks``
+runs the project's own checks on the ECO's database: the four-state simulation, the scan flush of the top, flat
+timing and the tile model, the layout checks and the pin offsets.
 
 14.4 Verification
 -----------------
 
 The ECO's testbench is the patched testbench, and its design description passes the patched case folder in the
-copy with ``+cases``. The patch regenerates case ``bins`` for the new layout and adds case ``bin_edges``, which the
+copy with ``+cases``. In revision B that testbench, the model and the cases are the tree's own, so the default case
+folder holds them. The patch regenerates case ``bins`` for the new layout and adds case ``bin_edges``, which the
 run ``edges`` plays after ``bins`` (``+test=bin_edges`` plays it alone). It places a jet on each side of every bin
 boundary of release 1.1 (31 and 32 up to 2,047 and 2,048) and at raw ET 0 and 4,095, at the smallest and the
 largest folded ring, with a distinct factor in each bin. Raw ET 0 calibrates to 0 whatever the factor, so its bin
 is not seen at the outputs, and it is played at folded ring 0 only, because eta 39 has no ring beyond it to hold a
-jet of raw ET 0. The ECO's testbench expects ``STATUS[1]`` at 1 in every read of ``STATUS``. ``make function-eco`` runs
-the bench checks of ``jet_finder_eco``, and ``make eco-old-cases`` runs the ECO's testbench on the cases of
-release 1.0 and passes only when it fails.
+jet of raw ET 0. The testbench of release 1.1 and revision B expects ``STATUS[1]`` at 1 in every read of
+``STATUS``. At release 1.1's commit, ``make function-eco`` runs the bench checks of ``jet_finder_eco``, and ``make
+eco-old-cases`` runs the ECO's testbench on the cases of release 1.0 and passes only when it fails.
+
+15 Revision B
+=============
+
+15.1 Function
+-------------
+
+Revision B is a new base of both levels. Its function is exactly that of release 1.1, with energy bins counted from
+1 and ``STATUS[1]`` reading 1, and it has the same registers, ports, clocks, modes and memories. The RTL, model,
+case and testbench changes of release 1.1's patch are made in the tree at commit ``31c0b29``, which is revision B's
+RTL freeze, and a later change of the RTL needs a written reason. The tile's RTL is that of release 1.0. On that
+commit ``make function-top`` passed the sign-off command's lock, design and bench checks of the top, the bench with
+16 of 16 runs (run ``function-top``).
+
+15.2 Base
+---------
+
+Revision B keeps the outline, the pins, the pin order and the macro positions of release 1.0 at both levels, so that
+it can be used in place of release 1.0 or 1.1. Both levels hold spare cells (section 16), and the outlines are not
+grown for them. The floorplan scripts compute the die, the pins and the macro positions from the die and macro
+sizes, and none of them depends on the thread count.
+
+Each level's sign-off configuration holds a [frozen] table against release 1.0 of the same level, which keeps
+``ports``, ``pins``, ``pin_order`` and ``outline``. Its start is a DEF of release 1.0's die area, rows, pins and
+placed cells, with no nets and no fill. The rows are needed because the ``outline`` item compares the core as well
+as the die, and the cells because the sign-off command refuses a start without any. At the top, the command takes
+a DEF start's core from its rows, which cover only the band, and the final database's core from its stored core
+area, so ``outline`` cannot pass there and stands as an open item. The floorplan check's release 1.0 outline item
+compares the top's die and stored core with those of release 1.0 instead. ``make frozen-starts`` writes each DEF from the final database of its level
+that ``make release-1.1`` rebuilds, and the DEF is committed with its generator. The floorplan check compares the
+place and orientation of the four tiles and ten SRAMs with those of release 1.0. The [frozen] results of both
+levels and the floorplan check on revision B are not yet run.
+
+15.3 Earlier releases
+---------------------
+
+The tree holds revision B only. Releases 1.0 and 1.1 are built from their own commits. ``make release-1.1`` exports
+commit ``aa9828f`` from the repository's history into a folder under ``build`` and runs its own ``make signoff``
+there at 8 threads, which builds and signs off both levels of release 1.0 and the ECO of release 1.1. It stops when
+the history lacks the commit. The configuration ``jet_finder_eco``, its limits and except list, the patch and the
+ECO stages left the tree with revision B, and the lock no longer holds the ECO's limits. The thread count of every
+build and the check of a rebuilt base against the released one are given in the integration notes, section 10.5.
+
+16 Spare cells
+==============
+
+16.1 Groups
+-----------
+
+A logic fix after tape-out is made in metal alone with spare cells, which sit in groups spread over both levels.
+Each group holds the 18 cells in the following table. The combinational cells are the functions that small logic
+fixes need, the buffer drives a longer repair wire, and the flops are the design's scan flop. NN is the group's
+number, two digits from 00, counted in each level over the grid points that hold a group, row by row from the
+south-west. Pairs take the suffixes ``_a`` and ``_b``, for example ``spare_07_nand2_1_b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 36 30
+
+   * - Cell
+     - Count
+     - Instances
+     - In the base
+   * - ``sg13g2_tielo``
+     - 1
+     - ``spare_NN_tielo``
+     - drives ``spare_NN_low``
+   * - ``sg13g2_tiehi``
+     - 1
+     - ``spare_NN_tiehi``
+     - output open
+   * - ``sg13g2_inv_2``
+     - 2
+     - ``spare_NN_inv_2_a``, ``_b``
+     - input low, output open
+   * - ``sg13g2_buf_4``
+     - 1
+     - ``spare_NN_buf_4``
+     - input low, output open
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - ``spare_NN_nand2_1_a``, ``_b``, ``spare_NN_nor2_1_a``, ``_b``
+     - inputs low, outputs open
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - ``spare_NN_and2_1`` and so on, by cell
+     - inputs low, outputs open
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``spare_NN_sdfrbpq_1_a``, ``_b``
+     - data input low, clock, reset and scan pins live, output to the next scan input only
+
+16.2 Placement
+--------------
+
+The groups sit on a regular grid over each level's placement area, one group at the centre of each grid cell. Each
+group is a compact cluster on two adjacent rows, with its cells split between the rows by width. It is placed and
+locked in the floorplan stage, after the die is sized and before global placement, so that placement, clock tree
+and repair work round it and never move it. A grid point at which two free adjacent rows cannot hold the cluster,
+such as one on an SRAM, its halo or the keep-out, is left out. The tile takes a 6 x 5 grid over its core, at a pitch
+of 167.0 x 170.9 um, and the band a 24 x 3 grid over its core width and height, at 173.7 x 155.0 um. The floorplan
+stage stops when a tile holds other than 30 groups or the band other than 45 to 50. The groups and their share of
+the cell area are given in the following table (floorplan of run ``revision-b``). The utilizations with and without
+them are given in section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Grid points
+     - Groups
+     - Cell area (um2)
+     - Share of cell area
+   * - ``jet_tile``
+     - 30
+     - 30
+     - 8,491
+     - 1.68%
+   * - ``jet_finder`` band
+     - 72
+     - 47
+     - 13,303
+     - 1.87%
+
+16.3 Connections in the base
+----------------------------
+
+Every input of a combinational spare and the data input of each spare flop are held by the group's own tie-low cell
+on the net ``spare_NN_low``, never by a functional tie cell, and the tie nets are never buffered. The tie-high cell
+stays unconnected for a fix that needs a constant 1.
+
+The spare flops are live, because a metal-only fix cannot add a clock buffer, a reset or a scan connection. The
+clock pin of each spare flop is joined to ``clk`` in the floorplan stage, and the clock tree takes it as a sink on
+an ungated branch within the fanout of 8. In the band, the two groups nearest the AXI4-Lite ports are clocked by
+``aclk`` instead. The reset pin takes the synchronized reset of its domain after the test bypass, which is the
+tile's ``rst_n`` pin in a tile and the top's core reset or, for the two ``aclk`` groups, the AXI reset in the band.
+The scan enable is ``scan_en``, and scan insertion stitches each spare flop into a chain of its own level and clock.
+Each tile thus gains 60 scan flops, and the band 90 on ``clk`` and 4 on ``aclk``. Like every register, a spare flop
+is cleared by its reset, and its output drives nothing but the next scan input.
+
+16.4 Use in a metal-only fix
+----------------------------
+
+A fix that needs a register takes a spare flop of a group near its logic, lifts the data input off
+``spare_NN_low``, and wires the data input and the output to the new logic. The clock, reset and scan connections
+stay as they are, and so does the chain, since the output keeps driving the next scan input. A fix that needs a gate
+takes a combinational spare, lifts the inputs that it uses off the tie net and wires them and the output to the
+new logic. An input that must be 0 stays on the tie net, and one that must be 1 is moved to the group's tie-high
+cell. Every spare instance name begins with ``spare``, so that the [frozen] table of a later fix can name the spare
+cells as ``spare*``.
+
+16.5 Check
+----------
+
+``make check-spares`` reports, for each level, the groups and the cells by type, that every combinational spare
+input and every spare data input is held by its group's tie cells, that every spare flop has its clock, its reset
+and its place in a chain, the spares' share of the cell area, and the largest distance from a logic cell to the
+nearest group. It has not yet been run on revision B. The scan flush through every chain and the sign-off command's
+clock and electrical checks cover the live spare flops too, and are not yet run on revision B either.

@@ -389,6 +389,75 @@ check "macro orientation" {
   list [expr {$count == 10 && [llength $wrong] == 0}] "$count SRAMs, tables face south, FIFO faces north[examples $wrong]"
 }
 
+# Outline and macro places of release 1.0, written by flow/macro_positions.tcl
+proc release_reference {file} {
+  set reference [dict create macros {}]
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[regexp {^(die|core)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)$} $line -> area x0 y0 x1 y1]} {
+      if {[dict exists $reference $area]} {
+        error "second $area line in $file"
+      }
+      set box {}
+      foreach value [list $x0 $y0 $x1 $y1] {
+        lappend box [expr {round($value * $::dbu)}]
+      }
+      dict set reference $area $box
+    } elseif {[regexp {^(\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(\S+)\s+\S+$} $line -> name cell x y orient]} {
+      dict set reference macros $name [list $cell [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}] $orient]
+    } else {
+      error "unparsed line in $file: $line"
+    }
+  }
+  foreach area {die core} {
+    if {![dict exists $reference $area]} {
+      error "no $area line in $file"
+    }
+  }
+  return $reference
+}
+
+# Die and stored core area of release 1.0. The [frozen] outline item takes
+# a DEF start's core from its rows, which cover only the band, and the final
+# database's core from the stored core area, so it cannot hold the top.
+check "release 1.0 outline" {
+  set reference [release_reference $::env(MACRO_REFERENCE)]
+  set wrong {}
+  set found {}
+  foreach area {die core} box [list [$block getDieArea] [$block getCoreArea]] {
+    set here [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend found "$area [join [lmap value $here {microns $value}]]"
+    if {$here ne [dict get $reference $area]} {
+      lappend wrong "$area was [join [lmap value [dict get $reference $area] {microns $value}]]"
+    }
+  }
+  list [expr {[llength $wrong] == 0}] "[join $found {, }] um, [llength $wrong] differ from release 1.0[examples $wrong]"
+}
+
+# Macro places of release 1.0, so that the top drops in for it
+check "macro positions" {
+  set reference [dict get [release_reference $::env(MACRO_REFERENCE)] macros]
+  set wrong {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr count
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set here [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    if {![dict exists $reference $name]} {
+      lappend wrong "$name not in release 1.0"
+    } elseif {[dict get $reference $name] ne $here} {
+      lappend wrong "$name at [microns $x] [microns $y] [$inst getOrient]"
+    }
+  }
+  list [expr {$count == [dict size $reference] && $count == 14 && [llength $wrong] == 0}] \
+    "$count macros, [dict size $reference] in release 1.0, [llength $wrong] differ[examples $wrong]"
+}
+
 # ---------------------------------------------------------------------------
 # Routing layers
 # ---------------------------------------------------------------------------

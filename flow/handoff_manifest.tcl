@@ -21,6 +21,8 @@ foreach level $levels {
     lappend expected [list $level/$level.gds $level GDS     -]
     lappend expected [list $level/$level.lef $level LEF     -]
     lappend expected [list $level/$level.v   $level netlist -]
+    lappend expected [list $level/$level.def $level DEF     -]
+    lappend expected [list $level/${level}_spares.txt $level "spare cells" -]
     foreach corner [dict keys $corners] {
         lappend expected [list $level/${level}_$corner.spef $level SPEF $corner]
     }

@@ -144,4 +144,25 @@ foreach pin $west_pins {
 }
 puts "tile pins: [llength $west_pins] aligned pairs, [llength $south_pins] on the south edge"
 
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Thirty groups on a 6 x 5 grid over the core, added after the die is sized
+# so that the outline stays that of the tile without them
+source flow/spare_cells.tcl
+set core [$block getCoreArea]
+set log  [open $build/spare_groups.txt w]
+set groups [add_spare_grid $block [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] 6 5 \
+    [[$block findBTerm clk] getNet] [[$block findBTerm rst_n] getNet] $log]
+close $log
+hold_spare_ties $block
+if {$groups != 30} {
+    error "tile_floorplan: $groups spare groups built, 30 expected"
+}
+lassign [spare_area $block] logic_area spare_area
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts [format "tile utilization %.1f %% without spares, %.1f %% with %d spare groups (%.0f um2, %.2f %% of cell area)" \
+    [expr {100.0 * $logic_area / $core_area}] [expr {100.0 * ($logic_area + $spare_area) / $core_area}] $groups \
+    $spare_area [expr {100.0 * $spare_area / ($logic_area + $spare_area)}]]
+
 write_db $build/floorplan.odb

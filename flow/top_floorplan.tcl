@@ -365,17 +365,6 @@ foreach west [lrange $tiles 0 2] east [lrange $tiles 1 3] {
   }
 }
 
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
-}
-set utilization [expr {100.0 * $cell_area / $row_area}]
-puts [format "Band rows     %10.0f um2" $row_area]
-puts [format "Band use      %10.1f %% (cell area over rows)" $utilization]
-if {abs($utilization - 100.0 * $band_utilization) > 2.0} {
-  fail [format "band utilization %.1f %% is more than two points from %.0f %%" $utilization [expr {100.0 * $band_utilization}]]
-}
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -430,5 +419,65 @@ set south_pitch [expr {min(4.0, ($south_high - $south_low) / [llength $south_por
 set south_middle [expr {($south_low + $south_high) / 2}]
 set south_span [expr {$south_pitch * [llength $south_ports] / 2}]
 place_ports [lsort -dictionary $south_ports] south [expr {$south_middle - $south_span}] [expr {$south_middle + $south_span}]
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# A grid of about 170 um over the band. Points on a macro, its halo or the
+# keep-out find no free rows and are left out. The two groups nearest the
+# AXI ports, where the AXI registers settle, take aclk and its reset. The
+# pins are placed by now.
+source flow/spare_cells.tcl
+set spare_columns 24
+set spare_rows    3
+set log [open $::env(TOP_REPORT_DIR)/spare_groups.txt w]
+set spare_groups [add_spare_grid $block [list [expr {round($core_margin_x * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+  [expr {round(($die_width - $core_margin_x) * $dbu)}] [expr {round($band_top * $dbu)}]] $spare_columns $spare_rows \
+  [[$block findBTerm clk] getNet] [$block findNet core_rst_n] $log]
+if {$spare_groups < 45 || $spare_groups > 50} {
+  fail "$spare_groups spare groups built in the band, 45 to 50 expected"
+}
+set axi_x 0.0
+set axi_y 0.0
+set axi_pins 0
+foreach bterm [$block getBTerms] {
+  if {![string match s_axi_* [$bterm getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set axi_x [expr {$axi_x + ([$box xMin] + [$box xMax]) / 2.0}]
+  set axi_y [expr {$axi_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  incr axi_pins
+}
+if {$axi_pins == 0} {
+  fail "no s_axi_* port is placed"
+}
+set axi_x [expr {$axi_x / $axi_pins}]
+set axi_y [expr {$axi_y / $axi_pins}]
+set nearest {}
+dict for {group centre} [spare_centres $block] {
+  lassign $centre x y
+  lappend nearest [list [expr {hypot($x - $axi_x, $y - $axi_y)}] $group]
+}
+foreach item [lrange [lsort -real -index 0 $nearest] 0 1] {
+  lassign $item distance group
+  set_spare_domain $block $group [[$block findBTerm aclk] getNet] [$block findNet axi_rst_n]
+  puts $log [format "group %s  aclk, %.0f um from the AXI ports" $group [expr {$distance / $dbu}]]
+}
+close $log
+hold_spare_ties $block
+lassign [spare_area $block] logic_area spare_area
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set utilization [expr {100.0 * ($cell_area + $spare_area) / $row_area}]
+puts [format "Band rows     %10.0f um2" $row_area]
+puts [format "Band use      %10.1f %% without spares (cell area over rows)" [expr {100.0 * $cell_area / $row_area}]]
+puts [format "Band use      %10.1f %% with %d spare groups (%.0f um2, %.2f %% of cell area)" $utilization $spare_groups \
+  $spare_area [expr {100.0 * $spare_area / ($cell_area + $spare_area)}]]
+if {abs($utilization - 100.0 * $band_utilization) > 2.0} {
+  fail [format "band utilization %.1f %% is more than two points from %.0f %%" $utilization [expr {100.0 * $band_utilization}]]
+}
 
 write_db $floorplan_odb

@@ -54,7 +54,7 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 set tied {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
+  if {$master ni {sg13g2_tielo sg13g2_tiehi} || [string match spare_* [$inst getName]]} continue
   set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] { $iterm isOutputSignal }] 1]] getNet]
   set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne "jet_tile"} continue

@@ -25,6 +25,18 @@ lib  = { slow = "build/jet_tile/views/jet_tile_slow.lib", typical = "build/jet_t
 report = "build/so/jet_tile.full/report.json"
 
 # ---------------------------------------------------------------------------
+# Frozen against release 1.0
+# ---------------------------------------------------------------------------
+# Revision B keeps release 1.0's ports, pins and outline, so that it drops in
+# for either earlier release. The start holds release 1.0's die area, rows,
+# pins and placed cells without nets or fill, written by make frozen-starts.
+# The places of the tiles and memories, and the die and core, are held by
+# the floorplan check too (outline is a pending row).
+[frozen]
+start = "signoff/start/jet_finder.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
+
+# ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
 [[allow]]

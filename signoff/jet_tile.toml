@@ -13,6 +13,17 @@ synth = "$build/synth.v"
 odb   = "$build/final.odb"
 gds   = "$build/final.gds"
 
+# ---------------------------------------------------------------------------
+# Frozen against release 1.0
+# ---------------------------------------------------------------------------
+# Revision B keeps release 1.0's ports, pins and outline, so that it drops in
+# for either earlier release. The start holds release 1.0's die area, rows,
+# pins and placed cells without nets or fill, written by make frozen-starts.
+# The cells are there because the command refuses a start without any.
+[frozen]
+start = "signoff/start/jet_tile.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
+
 # The top's bench, an extra bench of the tile, needs the SRAM models here too.
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
