@@ -255,6 +255,49 @@ def drains_case():
 
 
 # ---------------------------------------------------------------------------
+# Halo towers at the local maximum
+# ---------------------------------------------------------------------------
+
+# Rings of the jets beside the west and the east seam of each tile
+HALO_WEST_ETA = 12
+HALO_EAST_ETA = 30
+
+
+def halo_case():
+    # The local maximum of group 2 of ring c meets the halo towers of ring c+9
+    # from the west neighbour's group 3 in the same cycle, and that of group 1
+    # meets those from the east neighbour's group 0. Each tile gets a jet at
+    # phi 16k+8 and one at 16k+7 that beats its neighbour column at ring c+1
+    # by 1, with a halo tower of 511 two slots later across that seam, so
+    # that any one of its bits 0 to 7 taken into the comparison hides the jet.
+    event = empty_event()
+    targets = []
+    for tile in range(4):
+        phi = 16 * tile + 8
+        place(event, HALO_WEST_ETA - 4, phi - 4, 257)
+        place(event, HALO_WEST_ETA + 5, phi - 5, 256)
+        place(event, HALO_WEST_ETA + 9, phi - 12, model.TOWER_MAX)
+        targets.append((HALO_WEST_ETA, phi, -1, phi - 12))
+
+        phi = 16 * tile + 7
+        place(event, HALO_EAST_ETA - 4, phi - 4, 257)
+        place(event, HALO_EAST_ETA + 5, phi + 5, 256)
+        place(event, HALO_EAST_ETA + 9, phi + 9, model.TOWER_MAX)
+        targets.append((HALO_EAST_ETA, phi, 1, phi + 9))
+
+    # Each target is a jet of raw ET 257 that every such bit would hide
+    window = model.windows(model.strip_sums(event))
+    jets = model.find_jets(event)
+    for eta, phi, side, halo_phi in targets:
+        assert (eta, phi, 257) in jets
+        beside = window[eta + 1][(phi + side) % PHI]
+        halo = event[eta + 9][halo_phi % PHI]
+        for bit in range(8):
+            assert beside | (halo & (1 << bit)) >= window[eta][phi]
+    return [event], unity_tables()
+
+
+# ---------------------------------------------------------------------------
 # Energy bins
 # ---------------------------------------------------------------------------
 
@@ -415,6 +458,7 @@ CASES = (
     ("drains", drains_case, 0),
     ("bins", bins_case, 0),
     ("bin_edges", bin_edges_case, 0),
+    ("halo", halo_case, 0),
 )
 
 

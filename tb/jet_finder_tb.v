@@ -1380,14 +1380,17 @@ module jet_finder_tb;
                 expect_slverr(k, response);
             end
             check_counters(1);
-            run_bins("bins");
-            run_bins("bin_edges");
+            run_after_reset("bins");
+            run_after_reset("bin_edges");
+            run_after_reset("halo");
         end
     endtask
 
-    // A bin case after a core reset, with its own tables: every bin of a row
-    // has its own factor, and jets sit on both sides of every bin edge
-    task run_bins;
+    // A further case after a core reset, with its own tables. In the bin
+    // cases every bin of a row has its own factor, and jets sit on both sides
+    // of every bin edge. In the halo case a jet beside each seam beats its
+    // neighbour column by 1 while halo towers of 511 cross that seam.
+    task run_after_reset;
         input [8*32-1:0] name;
         begin
             case_name = name;
@@ -1558,6 +1561,7 @@ module jet_finder_tb;
             "random":       case_name = "random";
             "status":       case_name = "random";
             "bin_edges":    case_name = "bin_edges";
+            "halo":         case_name = "halo";
             "test_mode":    case_name = "r1";
             default: begin
                 $display("ERROR: unknown test %0s", test_name);
@@ -1587,7 +1591,8 @@ module jet_finder_tb;
             "edges":        run_edges;
             "test_mode":    run_test_mode;
             "status":       run_status;
-            "bin_edges":    run_bins("bin_edges");
+            "bin_edges":    run_after_reset("bin_edges");
+            "halo":         run_after_reset("halo");
             default:        run_random;
         endcase
         finish_run;
