@@ -794,7 +794,9 @@ runs are given in the following table.
    * - ``edges``, ``random``
      - phi wrap and tile seams, eta edges, ties, saturation and floor of the raw ET, then cases ``bins`` (a
        distinct factor in every bin of all eight tables and a jet on each side of every bin boundary, C5) and
-       ``bin_edges`` (section 14.4); random events
+       ``bin_edges`` (section 14.4), then case ``halo``, in which a jet in each tile sits one count above its west
+       or east neighbour window while a 511 halo tower of ring c+9 crosses from the next tile, so that a stray bit
+       0 to 7 of the neighbour word hides it; random events
    * - ``status``
      - ``STATUS`` read as a whole 32-bit value with the core running and with it held in reset, then random traffic
        on case ``random``. It is a directed run outside the sign-off list. Every run of that list reads ``STATUS``

@@ -144,6 +144,42 @@ if {$design eq "jet_finder"} {
     set setup_margin 0.03
     set hold_margin  0.03
 }
+# Capture buffers with hold to spare
+# A lane capture buffer from the clock tree stage holds an input port's
+# hold at the fast corner. Where its register misses setup and the hold
+# slack at the buffer's input still keeps the margin, the buffer goes: on
+# the revision B tile eastward_capture[40] missed setup by 0.038 ns behind
+# its sg13g2_buf_1 (0.098 ns slow) with 0.134 ns of hold at the register.
+if {$design eq "jet_tile"} {
+    set captures {}
+    foreach inst [$block getInsts] {
+        if {![string match *_capture_buffer_* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        set loads  [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] != 1} continue
+        set load  [lindex $loads 0]
+        set setup [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slack_max]
+        set hold  [get_property [get_pins [$inst getName]/A] slack_min]
+        if {$setup < $setup_margin && $hold >= 2 * $hold_margin} {
+            lappend captures [list [$inst getName] $setup $hold]
+        }
+    }
+    foreach capture $captures {
+        lassign $capture name setup hold
+        set buffer [$block findInst $name]
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm X] getNet]
+        set load   [lindex [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+        $load disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $load connect $input
+        puts [format "eco: %s removed (setup %.3f ns, hold %.3f ns at its input)" $name $setup $hold]
+    }
+    puts "eco: [llength $captures] capture buffers removed"
+    slacks captured
+}
+
 source flow/delay_cells.tcl
 set tuned [balance_delays 1 0.03 $hold_margin 0]
 incr tuned [balance_delays 0 0.03 $hold_margin 0]
