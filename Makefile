@@ -157,7 +157,7 @@ $(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
 	@flow/stamp.sh $@ $< flow/top_pdn.tcl
 
 $(TOP)/place.stamp: $(TOP)/pdn.odb $(TILE)/views/jet_tile_slow.lib FORCE
-	@flow/stamp.sh $@ $(TOP)/pdn.odb $(TILE)/views/jet_tile_slow.lib flow/top_place.tcl constraints/jet_finder.func.sdc
+	@flow/stamp.sh $@ $(TOP)/pdn.odb $(TILE)/views/jet_tile_slow.lib flow/top_place.tcl flow/spare_cells.tcl constraints/jet_finder.func.sdc
 
 top: top-place
 

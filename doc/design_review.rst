@@ -238,7 +238,7 @@ tree's own. A test or run that has not yet been run on revision B is marked as n
        check fails, and a flop outside every chain breaks full scan.
      - medium
      - The spare flops are live in the base: clock tree sinks on an ungated ``clk`` branch within the fanout of 8
-       (``aclk`` for the two band groups nearest the AXI4-Lite ports), reset from their domain's synchronized reset
+       (``aclk`` for the two band groups nearest the AXI registers), reset from their domain's synchronized reset
        after the test bypass, and stitched into a chain of their own level and clock. A fix rewires only their data
        input and output (specification, sections 16.3 and 16.4).
      - The scan flush through every chain, ``make check-spares``, and the sign-off command's clock and electrical

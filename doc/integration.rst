@@ -652,7 +652,7 @@ They will be taken again at revision B's sign-off, which has not yet been run.
 Both levels of revision B hold groups of spare cells for a logic fix in metal alone (specification, section 16).
 Each group holds a tie-low and a tie-high cell, combinational cells with their inputs on the group's tie-low net,
 and two scan flops with live clock, reset and scan connections. Each tile holds 30 groups and the band 47 (floorplan
-of run ``revision-b``), and two of the band's groups, those nearest the AXI4-Lite ports, are clocked by ``aclk``.
+of run ``revision-b``), and two of the band's groups, those nearest the AXI registers, are clocked by ``aclk``.
 The spare instances are named ``spare_NN_CELL``, with ``_a`` and ``_b`` for the two cells of a pair.
 
 The hand-off carries a spare-cell list for each level (instance, cell, location), and for each spare flop its clock

@@ -1067,8 +1067,9 @@ stays unconnected for a fix that needs a constant 1.
 
 The spare flops are live, because a metal-only fix cannot add a clock buffer, a reset or a scan connection. The
 clock pin of each spare flop is joined to ``clk`` in the floorplan stage, and the clock tree takes it as a sink on
-an ungated branch within the fanout of 8. In the band, the two groups nearest the AXI4-Lite ports are clocked by
-``aclk`` instead. The reset pin takes the synchronized reset of its domain after the test bypass, which is the
+an ungated branch within the fanout of 8. In the band, the two groups nearest the centre of the AXI registers as
+global placement leaves them are moved to ``aclk`` by the placement stage, before repair, scan insertion and the
+clock tree. Their cells stay where the floorplan fixed them. The reset pin takes the synchronized reset of its domain after the test bypass, which is the
 tile's ``rst_n`` pin in a tile and the top's core reset or, for the two ``aclk`` groups, the AXI reset in the band.
 The scan enable is ``scan_en``, and scan insertion stitches each spare flop into a chain of its own level and clock.
 Each tile thus gains 60 scan flops, and the band 90 on ``clk`` and 4 on ``aclk``. Like every register, a spare flop

@@ -398,8 +398,9 @@ dict for {group cells} $spares {
 }
 
 # Clock: through clock buffers and inverters to a clock port, the same port
-# for both flops of a group and the same as at the floorplan. Behind a clock
-# tree, the leaf keeps the fanout limit.
+# for both flops of a group. At the top the aclk groups are the two nearest
+# the centre of the placed aclk registers. Behind a clock tree, the leaf
+# keeps the fanout limit.
 set leaf_limit 8
 check "flop clocks" {
     set wrong {}
@@ -424,10 +425,6 @@ check "flop clocks" {
             }
         }
         dict lappend domains $group $clock
-        set original [$reference findInst [$inst getName]]
-        if {$original eq "NULL" || [clock_root $original] ne $clock} {
-            lappend wrong "[pin_name $inst CLK] on $clock, not on its floorplan clock"
-        }
     }
     set aclk {}
     dict for {group clocks} $domains {
@@ -440,6 +437,43 @@ check "flop clocks" {
     if {[llength $aclk] != $aclk_groups} {
         lappend wrong "[llength $aclk] groups on aclk, $aclk_groups expected"
     }
+    set nearest_note ""
+    if {$aclk_groups > 0} {
+        set axi_x 0.0
+        set axi_y 0.0
+        set axi_registers 0
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL" || ![$inst isPlaced]
+                || ![[$inst getMaster] isCore] || [clock_root $inst 1] ne "aclk"} continue
+            set box [$inst getBBox]
+            set axi_x [expr {$axi_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set axi_y [expr {$axi_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr axi_registers
+        }
+        if {$axi_registers == 0} {
+            lappend wrong "no placed aclk register to measure the aclk groups against"
+        } else {
+            set centres {}
+            foreach inst [$block getInsts] {
+                if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} continue
+                set box [$inst getBBox]
+                dict lappend centres $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+            }
+            set distances {}
+            dict for {group points} $centres {
+                set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+                lappend distances [list [expr {hypot($x - $axi_x / $axi_registers, $y - $axi_y / $axi_registers) / $dbu}] $group]
+            }
+            set distances [lsort -real -index 0 $distances]
+            set expected [lsort [lmap item [lrange $distances 0 [expr {$aclk_groups - 1}]] {lindex $item 1}]]
+            if {$expected ne [lsort $aclk]} {
+                lappend wrong "aclk groups [join [lsort $aclk] {, }], the nearest to the $axi_registers aclk registers are [join $expected {, }]"
+            }
+            set nearest_note [format ", nearest to %d aclk registers at %s um" $axi_registers \
+                [join [lmap item [lrange $distances 0 [expr {$aclk_groups - 1}]] {format %.0f [lindex $item 0]}] { and }]]
+        }
+    }
     set counts [lmap clock [dict keys $resets] {
         set count 0
         dict for {group clocks} $domains {
@@ -448,7 +482,7 @@ check "flop clocks" {
         set count "$count on $clock"
     }]
     list [expr {[dict size $flops] > 0 && [llength $wrong] == 0}] \
-        "[dict size $flops] flops, [join $counts {, }][expr {[llength $aclk] ? " (groups [join $aclk {, }])" : ""}], up to $depth clock cells deep[expr {$leaf ? ", leaves of up to $leaf sinks" : ""}][examples $wrong]"
+        "[dict size $flops] flops, [join $counts {, }][expr {[llength $aclk] ? " (groups [join $aclk {, }]$nearest_note)" : ""}], up to $depth clock cells deep[expr {$leaf ? ", leaves of up to $leaf sinks" : ""}][examples $wrong]"
 }
 
 # Reset: through buffers to the reset of the flop's clock domain. When

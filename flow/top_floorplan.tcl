@@ -424,9 +424,8 @@ place_ports [lsort -dictionary $south_ports] south [expr {$south_middle - $south
 # Spare cells
 # ---------------------------------------------------------------------------
 # A grid of about 170 um over the band. Points on a macro, its halo or the
-# keep-out find no free rows and are left out. The two groups nearest the
-# AXI ports, where the AXI registers settle, take aclk and its reset. The
-# pins are placed by now.
+# keep-out find no free rows and are left out. Every group starts on clk;
+# the placement stage moves the two nearest the AXI registers to aclk.
 source flow/spare_cells.tcl
 set spare_columns 24
 set spare_rows    3
@@ -436,31 +435,6 @@ set spare_groups [add_spare_grid $block [list [expr {round($core_margin_x * $dbu
   [[$block findBTerm clk] getNet] [$block findNet core_rst_n] $log]
 if {$spare_groups < 45 || $spare_groups > 50} {
   fail "$spare_groups spare groups built in the band, 45 to 50 expected"
-}
-set axi_x 0.0
-set axi_y 0.0
-set axi_pins 0
-foreach bterm [$block getBTerms] {
-  if {![string match s_axi_* [$bterm getName]]} continue
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set axi_x [expr {$axi_x + ([$box xMin] + [$box xMax]) / 2.0}]
-  set axi_y [expr {$axi_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  incr axi_pins
-}
-if {$axi_pins == 0} {
-  fail "no s_axi_* port is placed"
-}
-set axi_x [expr {$axi_x / $axi_pins}]
-set axi_y [expr {$axi_y / $axi_pins}]
-set nearest {}
-dict for {group centre} [spare_centres $block] {
-  lassign $centre x y
-  lappend nearest [list [expr {hypot($x - $axi_x, $y - $axi_y)}] $group]
-}
-foreach item [lrange [lsort -real -index 0 $nearest] 0 1] {
-  lassign $item distance group
-  set_spare_domain $block $group [[$block findBTerm aclk] getNet] [$block findNet axi_rst_n]
-  puts $log [format "group %s  aclk, %.0f um from the AXI ports" $group [expr {$distance / $dbu}]]
 }
 close $log
 hold_spare_ties $block

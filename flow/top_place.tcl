@@ -42,6 +42,40 @@ foreach inst [$block getInsts] {
 
 global_placement -timing_driven -routability_driven -density 0.60
 
+# Spare groups on aclk
+# The two spare groups nearest the AXI registers, as global placement left
+# them, take aclk and its synchronized reset. Only their flops' clock and
+# reset pins change; the groups stay where the floorplan fixed them.
+source flow/spare_cells.tcl
+set aclk_net [[$block findBTerm aclk] getNet]
+set axi_x 0.0
+set axi_y 0.0
+set axi_registers 0
+foreach iterm [$aclk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match spare_* [$inst getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+  set box [$inst getBBox]
+  set axi_x [expr {$axi_x + ([$box xMin] + [$box xMax]) / 2.0}]
+  set axi_y [expr {$axi_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  incr axi_registers
+}
+if {$axi_registers == 0} {
+  error "top_place: no register on aclk"
+}
+set axi_x [expr {$axi_x / $axi_registers}]
+set axi_y [expr {$axi_y / $axi_registers}]
+set nearest {}
+dict for {group centre} [spare_centres $block] {
+  lassign $centre x y
+  lappend nearest [list [expr {hypot($x - $axi_x, $y - $axi_y)}] $group]
+}
+foreach item [lrange [lsort -real -index 0 $nearest] 0 1] {
+  lassign $item distance group
+  set_spare_domain $block $group $aclk_net [$block findNet axi_rst_n]
+  puts [format "top_place: spare group %s on aclk, %.0f um from the centre of %d AXI registers" $group \
+    [expr {$distance / [$block getDbUnitsPerMicron]}] $axi_registers]
+}
+
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
