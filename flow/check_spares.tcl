@@ -92,9 +92,10 @@ set levels {
     jet_finder {resets {clk {net core_rst_n} aclk {net axi_rst_n}}    aclk_groups 2}
 }
 
-# Cells passed through when tracing a pin back to its source
-set clock_cells  {^sg13g2_(buf|inv)_}
-set gated_cells  {^sg13g2_(buf|inv|slgcp|lgcp)_}
+# Cells passed through when tracing a pin back to its source. The top's
+# aclk tree holds delay gates from the clock balance.
+set clock_cells  {^sg13g2_(buf_|inv_|dlygate)}
+set gated_cells  {^sg13g2_(buf_|inv_|dlygate|slgcp_|lgcp_)}
 set buffer_cells {^sg13g2_(buf_|dlygate)}
 set scan_cells   {^sg13g2_(buf_|inv_|dlygate)}
 
@@ -399,7 +400,8 @@ dict for {group cells} $spares {
 
 # Clock: through clock buffers and inverters to a clock port, the same port
 # for both flops of a group. At the top the aclk groups are the two nearest
-# the centre of the placed aclk registers. Behind a clock tree, the leaf
+# the centre of the cells on the ungated aclk tree (registers and clock
+# gates, as the placement stage counts them). Behind a clock tree, the leaf
 # keeps the fanout limit.
 set leaf_limit 8
 check "flop clocks" {
@@ -444,7 +446,7 @@ check "flop clocks" {
         set axi_registers 0
         foreach inst [$block getInsts] {
             if {[string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL" || ![$inst isPlaced]
-                || ![[$inst getMaster] isCore] || [clock_root $inst 1] ne "aclk"} continue
+                || ![[$inst getMaster] isCore] || [clock_root $inst] ne "aclk"} continue
             set box [$inst getBBox]
             set axi_x [expr {$axi_x + ([$box xMin] + [$box xMax]) / 2.0}]
             set axi_y [expr {$axi_y + ([$box yMin] + [$box yMax]) / 2.0}]
@@ -468,9 +470,9 @@ check "flop clocks" {
             set distances [lsort -real -index 0 $distances]
             set expected [lsort [lmap item [lrange $distances 0 [expr {$aclk_groups - 1}]] {lindex $item 1}]]
             if {$expected ne [lsort $aclk]} {
-                lappend wrong "aclk groups [join [lsort $aclk] {, }], the nearest to the $axi_registers aclk registers are [join $expected {, }]"
+                lappend wrong "aclk groups [join [lsort $aclk] {, }], the nearest to the $axi_registers cells on the ungated aclk tree are [join $expected {, }]"
             }
-            set nearest_note [format ", nearest to %d aclk registers at %s um" $axi_registers \
+            set nearest_note [format ", nearest to %d cells on the ungated aclk tree at %s um" $axi_registers \
                 [join [lmap item [lrange $distances 0 [expr {$aclk_groups - 1}]] {format %.0f [lindex $item 0]}] { and }]]
         }
     }
