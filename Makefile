@@ -540,6 +540,18 @@ power-sources: $(TOP)/final.odb
 	POWER_ODB=$(TOP)/final.odb POWER_TOML=signoff/jet_finder.power.toml $(OPENROAD) flow/power_sources.tcl
 
 # ---------------------------------------------------------------------------
+# Start database of the top's [frozen] table
+# ---------------------------------------------------------------------------
+# The committed DEF with release 1.0's stored core area from the macro list
+TOP_START_ODB := build/start/jet_finder.odb
+
+$(TOP_START_ODB): signoff/start/jet_finder.def signoff/start/jet_finder_macros.txt flow/frozen_start_odb.tcl $(TILE)/views/jet_tile.lef
+	mkdir -p $(dir $@)
+	START_DEF=signoff/start/jet_finder.def MACRO_REFERENCE=signoff/start/jet_finder_macros.txt TILE_LEF=$(TILE)/views/jet_tile.lef \
+	    START_ODB=$@ $(OPENROAD) -log build/start/jet_finder.log flow/frozen_start_odb.tcl > /dev/null
+	tail -n 1 build/start/jet_finder.log
+
+# ---------------------------------------------------------------------------
 # Full sign-off of both levels
 # ---------------------------------------------------------------------------
 # Both levels to GDS, then the sign-off command on each configuration and
@@ -554,7 +566,7 @@ FINAL_STEPS   := check-floorplan check-supplies check-base
 signoff:
 	$(MAKE) tile-finish
 	$(MAKE) tile-views top-finish
-	$(MAKE) power-sources handoff
+	$(MAKE) power-sources handoff $(TOP_START_ODB)
 	@status=0; \
 	$(SIGNOFF) signoff/jet_tile.toml --out build/so/jet_tile.full || status=1; \
 	$(SIGNOFF) signoff/jet_finder.toml --out build/so/jet_finder.full || status=1; \

@@ -3,20 +3,20 @@ jet_finder,bench_event_cycles,160
 jet_finder,bench_ring_latency,40
 jet_finder,bench_traffic_end_ns,188327
 jet_finder,bench_traffic_start_ns,178400
-jet_finder,cell_area_um2,858830
+jet_finder,cell_area_um2,867889
 jet_finder,core_area_um2,5.68932e+06
 jet_finder,die_area_um2,5.81184e+06
 jet_finder,die_aspect_ratio,3.01994
-jet_finder,excepted_endpoints,892
+jet_finder,excepted_endpoints,1076
 jet_finder,exceptions,10
-jet_finder,hold_slack_ns,0.042579
+jet_finder,hold_slack_ns,0.049306
 jet_finder,max_delays_ns,71.426
 jet_finder,period_ns,7.142
-jet_finder,power_mw,353.193
-jet_finder,setup_slack_ns,0.113651
-jet_finder,synth_cells,44738
-jet_finder,timed_endpoints,27076
-jet_finder,wire_length_um,3.05044e+06
+jet_finder,power_mw,366.954
+jet_finder,setup_slack_ns,0.112768
+jet_finder,synth_cells,44733
+jet_finder,timed_endpoints,27450
+jet_finder,wire_length_um,3.02334e+06
 jet_finder_eco,bench_event_cycles,160
 jet_finder_eco,bench_ring_latency,40
 jet_finder_eco,bench_traffic_end_ns,188327

@@ -28,12 +28,14 @@ report = "build/so/jet_tile.full/report.json"
 # Frozen against release 1.0
 # ---------------------------------------------------------------------------
 # Revision B keeps release 1.0's ports, pins and outline, so that it drops in
-# for either earlier release. The start holds release 1.0's die area, rows,
-# pins and placed cells without nets or fill, written by make frozen-starts.
-# The places of the tiles and memories, and the die and core, are held by
-# the floorplan check too (outline is a pending row).
+# for either earlier release. The start is release 1.0's die area, rows,
+# pins and placed cells without nets or fill (signoff/start/jet_finder.def),
+# with the stored core area of its final database set from the macro list,
+# because a DEF carries none and read_def takes the core from the rows,
+# which cover only the band. make writes it into build/start. The places of
+# the tiles and memories are held by the floorplan check.
 [frozen]
-start = "signoff/start/jet_finder.def"
+start = "build/start/jet_finder.odb"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------------------
