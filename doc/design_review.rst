@@ -18,7 +18,8 @@ too, which added D1 to D4. Each finding below gives the failing case, its severi
 now carries or the reason why none is made, and the test or run that covers it. Runs named ``test=...`` are runs of
 the top-level testbench, and their results are in the run table under ``runs/``. The ECO's testbench is the
 top-level testbench as the release 1.1 patch changes it (specification, section 14), and in revision B it is the
-tree's own. A test or run that has not yet been run on revision B is marked as not yet run.
+tree's own. Results on revision B are those of run ``revision-b``, and a test that has not been run on it is
+marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -152,13 +153,15 @@ tree's own. A test or run that has not yet been run on revision B is marked as n
      - A logic fix found after tape-out needs new gates, but neither the tile nor the band holds spare cells, so
        every such fix changes all layers and needs a new placement and closure.
      - medium
-     - Open. Revision B places groups of spare cells at both levels, 30 in each tile and 47 in the band (floorplan
-       of run ``revision-b``), each with its own tie cells, combinational cells and two live scan flops
-       (specification, section 16). Releases 1.0 and 1.1 hold none, and the ECO of release 1.1 was made before
-       tape-out and placed new cells in free sites. The finding stays open until the spare-cell check and sign-off
-       pass on revision B.
-     - ``make check-spares`` and the sign-off of both levels on revision B, not yet run. Then a metal-only trial
-       ECO on revision B, judged by the sign-off command's [frozen] base layers
+     - Closed at both levels by the spare-cell check and the sign-offs of run ``revision-b``. Revision B places
+       groups of spare cells at both levels, 30 in each tile and 47 in the band, each with its own tie cells,
+       combinational cells and two live scan flops (specification, section 16). Releases 1.0 and 1.1 hold none,
+       and the ECO of release 1.1 was made before tape-out and placed new cells in free sites. The top's release
+       run is recorded in the README.
+     - ``make check-spares`` on the scan-stitched and final databases of both levels, the tile's sign-off with
+       ``--record`` and ``--release``, and the top's ``--record`` run with its [frozen] table (D4), all in run
+       ``revision-b``. A metal-only trial ECO on revision B, judged by the sign-off command's [frozen] base
+       layers, is not yet run
    * - F2
      - The first round of the top's timing ECO in run ``entry-buffer`` predicted +0.069 ns of setup at the slow
        corner and read -0.090 ns once routed and extracted, and a second round closed it. The ECO of release 1.1
@@ -218,19 +221,24 @@ tree's own. A test or run that has not yet been run on revision B is marked as n
        own copy of them, which its sign-off uses when ``make release-1.1`` builds it (specification, section
        15.3).
      - CI's lock check on the tree after the ECO configuration left: ``signoff run --only lock`` passed with 2 of 2
-       items on revision B's first commit, ``31c0b29`` (run ``function-top``)
+       items on revision B's first commit, ``31c0b29`` (run ``function-top``). The lock check passes on the tree
+       without ``signoff/jet_finder_eco.limits.toml``, with 2 of 2 items in every sign-off run of revision B (run
+       ``revision-b``)
    * - D2
      - The Makefile's default was 6 threads, while every release was built at 8, so a plain ``make signoff``
        placed and routed at another count. One cell a site away gives a database that differs from the release,
        and a metal-only ECO started from such a rebuild passes its [frozen] base layers against it while its metal
        is drawn for a base that was never released. A rerun at another count can also fail timing.
      - high
-     - The Makefile pins 8 threads for every placement, clock tree and routing stage and warns that a run at
-       another count is not the release's, and ``make release-1.1`` runs at 8. Release 2.0 commits its hand-off
-       manifest with the checksum of each level's final DEF and netlist, and ``make check-base`` compares a rebuilt
-       base with them and stops on a difference (integration notes, section 10.5).
-     - The release run of 2.0 reproducing the committed checksums, and ``make check-base`` stopping on a base with
-       one cell moved: pending until release 2.0
+     - The Makefile pins 8 threads (``RELEASE_THREADS``) for every placement, clock tree and routing stage and
+       warns that a run at another count is not the release's, and ``make release-1.1`` runs at 8. The hand-off
+       manifest of release 2.0 is committed with the checksum of each level's final DEF and netlist, and ``make
+       check-base`` compares a rebuilt base with them and stops on a difference (integration notes, section 10.5).
+     - ``make handoff`` at ``c82bc63`` on a clean tree wrote the committed manifest (24 files, each level's DEF and
+       spare-cell list among them). ``make check-base`` on the same databases matched all four DEF and netlist
+       checksums, and ``make base-bad-input`` stopped on a copy of the tile with one cell moved by one site (run
+       ``revision-b``). Not yet run: a rebuild of revision B from an empty folder on a clean checkout that
+       reproduces those checksums, which is the remaining test of D2
    * - D3
      - A spare flop with tied clock, reset and scan pins cannot be used by a metal-only fix. The nearest clock
        leaf may already drive 8 sinks or be a gated clock, so hooking the flop on costs a clock buffer or clocks
@@ -238,11 +246,12 @@ tree's own. A test or run that has not yet been run on revision B is marked as n
        check fails, and a flop outside every chain breaks full scan.
      - medium
      - The spare flops are live in the base: clock tree sinks on an ungated ``clk`` branch within the fanout of 8
-       (``aclk`` for the two band groups nearest the AXI registers), reset from their domain's synchronized reset
-       after the test bypass, and stitched into a chain of their own level and clock. A fix rewires only their data
-       input and output (specification, sections 16.3 and 16.4).
-     - The scan flush through every chain, ``make check-spares``, and the sign-off command's clock and electrical
-       checks on revision B, not yet run
+       (``aclk`` for the two band groups nearest the AXI registers, groups 10 and 11 in run ``revision-b``), reset
+       from their domain's synchronized reset after the test bypass, and stitched into a chain of their own level
+       and clock. A fix rewires only their data input and output (specification, sections 16.3 and 16.4).
+     - The scan flush (``make scan-tile``, ``make scan-top``) on the final netlists with the spare flops in the
+       chains, ``make check-spares`` on the scan-stitched and final databases of both levels, and the sign-off
+       command's clock and electrical checks at both levels, all passed in run ``revision-b``
    * - D4
      - The [frozen] ``outline`` item compares the die and the core, and the core is taken from the rows, so a start
        DEF that holds only the die and the pins fails ``outline`` at both levels.
@@ -250,6 +259,11 @@ tree's own. A test or run that has not yet been run on revision B is marked as n
      - The start DEF holds release 1.0's die area, rows and pins (specification, section 15.2). A start without
        cells is refused by the sign-off command, so the start also holds release 1.0's placed cells without nets
        or fill. At the top, the command takes a DEF start's core from its rows (band only) and the final core from
-       the stored core area, so ``outline`` stays open there, and the floorplan check's release 1.0 outline item
-       holds the die and core.
-     - The [frozen] results of the sign-off runs of both levels on revision B, not yet run
+       the stored core area, so the top's start is a database, ``build/start/jet_finder.odb``, which make writes
+       from the committed DEF with release 1.0's stored core from the committed macro list
+       (``flow/frozen_start_odb.tcl``). The tile keeps its DEF start.
+     - Run ``revision-b``: the tile's [frozen] table passed 4 of 4 items with 0 changes from its DEF start. The
+       top's ``--record`` run, on the DEF start, left [frozen] open with 30 checks passed. On the database start
+       ``signoff run --only frozen`` passed 4 of 4 items with 0 changes, and it failed ``outline`` on a start with
+       the core one row lower. ``make check-frozen-starts`` found the committed starts and macro list equal to
+       those written from release 1.0's final databases as ``make release-1.1`` rebuilt them

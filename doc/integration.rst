@@ -14,15 +14,17 @@ along its north edge, and below them a band of its own logic with ten SRAMs. The
 the AXI4-Lite slave on ``aclk`` at 70 MHz, both from ``VDD`` and ``VSS`` at 1.2 V. The function, the ports and the
 registers are given in the specification and the interface specification.
 
-This document covers revision B, the base of release 2.0, which is being built and is not yet signed off. It has
-the function of release 1.1, the die, pins and macro positions of release 1.0, and spare cells at both levels, and
-it can be used in place of either release (section 10.3). The outline and pins of section 2 hold for all three.
+This document covers revision B, the base of release 2.0. It has the function of release 1.1, the die, pins and
+macro positions of release 1.0, and spare cells at both levels, and it can be used in place of either release
+(section 10.3). The outline and pins of section 2 hold for all three. Run ``revision-b`` built both levels of
+revision B at 8 threads from an empty build folder, and its tile passed sign-off with ``--release``. The top's
+release run is recorded in the README.
 
-The figures below are those of run ``entry-buffer``, which built both levels with ``make signoff`` from an empty
-build folder at commit ``df39df8`` and on whose databases release 1.0 was signed off, unless a figure names another
-run. Revision B's own figures for power, clocks, scan and timing are not yet taken, and the only figures of it in
-this document come from the floorplan of run ``revision-b``. Figures of run ``cts-balance`` come from the earlier
-2.77:1 outline of 4,003.20 x 1,447.74 um and are named with it.
+Revision B's figures are those of run ``revision-b`` and name it. Where that run has no figure, the document gives
+release 1.0's from run ``entry-buffer``, which built both levels with ``make signoff`` from an empty build folder at
+commit ``df39df8`` and on whose databases release 1.0 was signed off, and says which figures of revision B were not
+measured. Figures of run ``cts-balance`` come from the earlier 2.77:1 outline of 4,003.20 x 1,447.74 um and are
+named with it.
 
 2 Outline
 =========
@@ -142,29 +144,33 @@ measured drops, at the typical corner and the power of the workload, are given i
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 28 46
+   :widths: 14 8 20 20 38
 
    * - Level
      - Share
      - Fed from
-     - Measured
+     - Revision B, sign-off of run ``revision-b``
+     - Release 1.0, sign-off of run ``entry-buffer``
    * - ``jet_tile``
      - 1%
      - its Metal5 pins
-     - 0.353% on ``VDD``, 0.272% on ``VSS`` (tile sign-off of run ``entry-buffer``)
+     - 0.32%
+     - 0.353% on ``VDD``, 0.272% on ``VSS``
    * - ``jet_finder``
      - 2%
      - the strap ends above
-     - 0.617% on ``VDD``, 0.594% on ``VSS`` (top sign-off of run ``entry-buffer``)
+     - 0.64%
+     - 0.617% on ``VDD``, 0.594% on ``VSS``
 
 The drop of the chip's own grid up to the strap ends is outside these shares.
 
-Power on the workload (typical corner) is 353.2 mW for the whole block, about 294 mA from 1.2 V (top sign-off of
-run ``entry-buffer``). The top's own cells take 47.8 mW over the traffic of the testbench's ``workload`` run
-(eight back-to-back events). Each tile takes 76.2 mW, measured on the tile's own testbench while the eight events
-of the same case stream through it at the full rate. The IR drops above were taken at these powers. Earlier records
-give 109.8 mW for the block, with each tile counted over the whole workload run, most of which loads the tables
-with the tiles idle.
+Power on the workload (typical corner) is 367.0 mW for the whole block, about 306 mA from 1.2 V, and 79.3 mW for
+each tile (sign-off of run ``revision-b``). The block's figure is taken over the traffic of the testbench's
+``workload`` run (eight back-to-back events), and the tile's on the tile's own testbench while the eight events of
+the same case stream through it at the full rate. The IR drops above were taken at these powers. Release 1.0 takes
+353.2 mW for the block, of which 47.8 mW in the top's own cells, and 76.2 mW a tile (run ``entry-buffer``). The
+top's own share was not split out on revision B. Earlier records give 109.8 mW for the block, with each tile
+counted over the whole workload run, most of which loads the tables with the tiles idle.
 
 4 Clocks
 ========
@@ -254,6 +260,11 @@ one.
      - 1.874
      - 0.039
 
+Of the figures in this table, run ``revision-b`` records only the flat ``clk`` spread at the slow corner, which is
+0.408 ns on revision B (band 0.359 ns, each tile 0.275 ns). The band's tree there also reaches the 90 spare flops
+on ``clk``, which are spread over the band's length. The insertion delays and the ``aclk`` figures were not
+measured on revision B.
+
 Inside a tile, the mean arrival from the tile's own ``clk`` pin is 2.345 ns at the slow corner, 1.454 ns at the
 typical one and 0.959 ns at the fast one (tile sign-off of run ``entry-buffer``). The tile's timing views carry it
 for a top timed with the tile model. The tile's ``clk`` pin drives one ``sg13g2_buf_8`` inside the tile, and its
@@ -280,8 +291,9 @@ slacks are given in the following table (run ``entry-buffer``, func, in the same
 
 An ``aclk`` edge that arrives early takes from the hold of the ``aclk`` to ``clk`` paths, and one that arrives late
 from the hold of the ``clk`` to ``aclk`` paths. The chip must therefore deliver the ``aclk`` edge at most 0.174 ns
-ahead of the ``clk`` edge and at most 0.207 ns after it, as the fast corner binds. Both figures
-already hold the uncertainty of the table above.
+ahead of the ``clk`` edge and at most 0.207 ns after it, as the fast corner binds. Both figures already hold the
+uncertainty of the table above. These slacks, and so this window, were not measured on revision B, whose band
+holds 4 spare flops on ``aclk``.
 
 5 Resets
 ========
@@ -361,9 +373,10 @@ through all 20 chains of the routed netlists with 0 held in every reset distribu
 run ``entry-buffer`` it passed with no mismatch in any chain, for each of its four start patterns.
 
 Revision B keeps the 20 chains and their ports, and adds its spare flops to them (specification, section 16.3).
-Each tile's chains take 60 more flops, the top's ``clk`` chains 90 and its ``aclk`` chain 4. The lengths in the
-table above are those of release 1.0. Revision B's chain lengths are not yet measured, and the scan flush has not
-yet been run on its netlists.
+In run ``revision-b`` each tile holds 60 spare flops on its chains 0 to 3, and the top 94 on chains 16 to 19, 90 on
+``clk`` and 4 on ``aclk``. The lengths in the table above are those of release 1.0, and the length of each chain
+and the longest load were not measured on revision B. The scan flush (``make scan-tile``, ``make scan-top``)
+passed on the final netlists of run ``revision-b`` with the spare flops in the chains.
 
 7 Port budgets
 ==============
@@ -480,10 +493,26 @@ stops it with no manifest. The views are given in the following table.
      - report
      - none
      - offset of every neighbour and wrap pin pair across the channels
+   * - ``jet_finder/jet_finder.def``
+     - placed and routed design
+     - none
+     - checksum of the released base (section 10.5)
+   * - ``jet_finder/jet_finder_spares.txt``
+     - spare-cell list
+     - none
+     - metal-only fixes (section 10.4)
    * - ``jet_tile/jet_tile.v``
      - the tile's netlist
      - none
      - flat timing
+   * - ``jet_tile/jet_tile.def``
+     - the tile's placed and routed design
+     - none
+     - checksum of the released base (section 10.5)
+   * - ``jet_tile/jet_tile_spares.txt``
+     - the tile's spare-cell list
+     - none
+     - metal-only fixes (section 10.4)
    * - ``jet_tile/jet_tile.gds``, ``.lef``
      - the tile's layout and abstract
      - none
@@ -505,8 +534,9 @@ stops it with no manifest. The views are given in the following table.
      - none
      - checksums and source revision
 
-The hand-off of revision B carries in addition the final DEF of each level, whose checksum the manifest gives beside
-that of the netlist (section 10.5), and a spare-cell list for each level (section 10.4).
+The DEF files and spare-cell lists are new in revision B. The manifest gives the checksum of each level's DEF
+beside that of its netlist (section 10.5). ``make handoff`` at commit ``c82bc63`` on a clean tree wrote 24 files
+for run ``revision-b``, and their manifest is committed.
 
 The kit's extraction rules hold one nominal corner, so the slow and fast SPEF files are the nominal extraction with
 its capacitance scaled, as sign-off times them. The kit has no SRAM view at -40 C, so the project's timing reads
@@ -604,6 +634,31 @@ written without the constraints' output load and with the clock slew that the to
 every clock-to-output arc and uses the second for all of them. A chip that times the block with the tile model
 should drive the tiles' ``clk`` pins with slews near these.
 
+Revision B's sign-off figures, the worst of func and shift, are given in the following table (run
+``revision-b``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``jet_tile``
+     - ``jet_finder``
+   * - Setup slack, slow / typ / fast (ns)
+     - +0.004 / +0.413 / +0.605
+     - +0.113 / +1.686 / +2.420
+   * - Hold slack, slow / typ / fast (ns)
+     - +0.165 / +0.097 / +0.028
+     - +0.105 / +0.079 / +0.049
+   * - Clock skew, slow (ns)
+     - 0.275
+     - 0.359
+
+In run ``revision-b`` flat timing over both levels passed in func and shift at the slow and fast corners, with the
+tile model at most 0.009 ns optimistic (``u_tile2/raw_valid[1]``, setup, slow). The flat ``clk`` spread at the slow
+corner is 0.408 ns. The neighbour and wrap path slacks of the table above were not recorded for revision B, and
+flat timing at the typical corner was not measured on revision B.
+
 10 Releases and revision B
 ==========================
 
@@ -640,38 +695,67 @@ keep-out, every pin with its layer, size and place, the pin order and the places
 release 1.0 (section 2), and its function, registers and ports are those of release 1.1. Each level's sign-off
 configuration holds a [frozen] table against release 1.0 of the same level, which keeps the ports, the pins, the pin
 order and the outline, and the floorplan check compares the place and orientation of the four tiles and ten SRAMs
-with those of release 1.0 (specification, section 15.2). Neither has yet been run on revision B.
+with those of release 1.0 (specification, section 15.2). In run ``revision-b`` the [frozen] table found 0 changes
+in all four items at both levels, the top's on its database start (specification, section 15.2), and the
+floorplan check passed.
 
 Inside the block, the spare cells add 60 scan flops to each tile and 94 to the top's own logic, so the register
-counts, the chain lengths, the power, the IR drop and the clock and timing figures of sections 3 to 9 will change.
-They will be taken again at revision B's sign-off, which has not yet been run.
+counts, the chain lengths, the power, the IR drop and the clock and timing figures change. Sections 3 to 9 give
+revision B's figures where run ``revision-b`` has them and release 1.0's otherwise.
 
 10.4 Spare cells
 ----------------
 
 Both levels of revision B hold groups of spare cells for a logic fix in metal alone (specification, section 16).
 Each group holds a tie-low and a tie-high cell, combinational cells with their inputs on the group's tie-low net,
-and two scan flops with live clock, reset and scan connections. Each tile holds 30 groups and the band 47 (floorplan
-of run ``revision-b``), and two of the band's groups, those nearest the AXI registers, are clocked by ``aclk``.
-The spare instances are named ``spare_NN_CELL``, with ``_a`` and ``_b`` for the two cells of a pair.
+and two scan flops with live clock, reset and scan connections. Two of the band's groups, those nearest the AXI
+registers (groups 10 and 11), are clocked by ``aclk``. The spare instances are named ``spare_NN_CELL``, with ``_a``
+and ``_b`` for the two cells of a pair. The spare cells of the final databases of run ``revision-b`` are given in
+the following table.
 
-The hand-off carries a spare-cell list for each level (instance, cell, location), and for each spare flop its clock
-net. The tile's list is in the tile's own coordinates. Every tile is placed in R0, so a spare cell of a tile lies at
-its place in the list plus that tile's origin (section 2.1).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 16 38
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of cell area
+     - Largest distance from a logic cell to a group
+   * - ``jet_tile``
+     - 30
+     - 540
+     - 1.40%
+     - 119.0 um
+   * - ``jet_finder``
+     - 47
+     - 846
+     - 1.54%
+     - 234.0 um
+
+The hand-off carries a spare-cell list for each level, ``jet_tile/jet_tile_spares.txt`` and
+``jet_finder/jet_finder_spares.txt``. Each line gives the group, the instance, the cell, the x and y of the cell's
+lower left corner in um, the orientation and, for a spare flop, its clock net. The tile's list is in the tile's own
+coordinates. Every tile is placed in R0, so a spare cell of a tile lies at its place in the list plus that tile's
+origin (section 2.1).
 
 10.5 Thread count and rebuilt bases
 -----------------------------------
 
 Placement, clock tree and routing results depend on the number of threads that they run on, and one cell placed a
 site away gives a database that is not the release's. Every release was built at 8 threads, and the Makefile sets
-that count for every placement, clock tree and routing stage of both levels. A run at another count prints a
-warning that its result is not the release's, and the database that it gives must not be used as the released
-base, even where it passes sign-off. ``make release-1.1`` runs release 1.1's commit at 8 threads as well.
+that count (``RELEASE_THREADS``) for every placement, clock tree and routing stage of both levels. A run at another
+count prints a warning that its result is not the release's, and the database that it gives must not be used as
+the released base, even where it passes sign-off. ``make release-1.1`` runs release 1.1's commit at 8 threads as
+well.
 
-At release 2.0 the hand-off manifest, with the SHA-256 checksum of each level's final DEF and netlist, is committed.
+The hand-off manifest of release 2.0, with the SHA-256 checksum of each level's final DEF and netlist, is committed.
 A rebuilt base is the released one only when those checksums agree. ``make check-base`` compares the DEF and
 netlist of each level that make rebuilds with the committed checksums and stops on a difference, so that a later
-metal-only fix is drawn for the base that was released. Its result is pending until release 2.0.
+metal-only fix is drawn for the base that was released. In run ``revision-b`` it matched all four checksums on the
+databases from which the manifest was written, and ``make base-bad-input`` showed it stopping on a copy of the tile
+with one cell moved by one site. A rebuild of revision B from an empty folder on a clean checkout, which must
+reproduce those checksums, has not yet been run.
 
 11 Open items and known limitations
 ===================================
@@ -682,21 +766,23 @@ The following items are open or limit the use of the hand-off.
   ``entry-buffer``: +0.069 ns of setup predicted, -0.090 ns routed), because the round times the nets that it
   edits with part of their parasitics or none (design review record, F2). The second round closes it. That ECO is
   left as it is, and the ECO of release 1.1 extracts its routed edit before its repair round.
-- Revision B is not signed off. Its [frozen] results, spare-cell check, scan flush, flat timing and sign-off at both
-  levels are not yet run, and ``make check-base`` has no committed checksums to compare with until release 2.0.
+- The top's release run of revision B is recorded in the README. Revision B has not been rebuilt from an empty
+  folder on a clean checkout to reproduce the checksums of its committed manifest (section 10.5).
+- Flat timing at the typical corner, the ``aclk`` to ``clk`` window of section 4, the insertion delays and the
+  length of each scan chain were not measured on revision B.
 - Neither level of releases 1.0 and 1.1 holds spare cells, so a logic fix after tape-out changes every layer of
-  those parts. Revision B places spare cells at both levels, and until its spare-cell check and sign-off pass,
-  the finding stays open (design review record, F1).
+  those parts. Revision B holds spare cells at both levels (design review record, F1). In the band a logic cell can
+  lie up to 234 um from the nearest group, against 119 um in a tile (run ``revision-b``).
 - The tile model's slacks lie within 0.010 ns of flat timing only for the clock slews given in section 9 at the
   tiles' ``clk`` pins. Other slews have not been tried.
 - Every SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off tool (section 8). A chip flow without that
   file must replace the two ``at_mean_arrival`` calls.
-- Inside the block the mean arrival of the ``aclk`` registers is 0.051 ns ahead of that of the ``clk`` registers at
-  the slow corner, 0.026 ns at the typical one and 0.003 ns at the fast one (run ``entry-buffer``). The crossing
-  slacks of section 4 include this offset.
-- The flat ``clk`` spread of 0.370 ns at the slow corner is over the design aim of 0.3 ns and below the 0.5 ns
-  bound, and the own spreads of the band (0.323 ns) and of each tile (0.281 ns) are over their 0.20 ns share
-  (specification, section 10.2; run ``entry-buffer``).
+- Inside the block of release 1.0 the mean arrival of the ``aclk`` registers is 0.051 ns ahead of that of the
+  ``clk`` registers at the slow corner, 0.026 ns at the typical one and 0.003 ns at the fast one (run
+  ``entry-buffer``). The crossing slacks of section 4 include this offset.
+- The flat ``clk`` spread of revision B, 0.408 ns at the slow corner against release 1.0's 0.370 ns, is over the
+  design aim of 0.3 ns and below the 0.5 ns bound, and the own spreads of the band (0.359 ns) and of each tile
+  (0.275 ns) are over their 0.20 ns share (specification, section 10.2; run ``revision-b``).
 - The slow and fast SPEF files are scaled from the nominal extraction and are not extractions of their own corners.
 - No timing model of ``jet_finder`` itself is delivered. The chip times the block flat or with the tile model.
 - No test patterns and no fault coverage are delivered, only the chains and the scan flush simulation. No mode of

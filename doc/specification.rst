@@ -32,9 +32,10 @@ Tile k covers phi 16k to 16k+15, and phi increases from west to east. The ports,
 the outcomes where requests meet are specified in the interface document. This document gives the function, the
 pipeline and the implementation plan.
 
-This document describes revision B, the base of release 2.0, which is being built and is not yet signed off. It
-has the function of release 1.1 and the outline, pins and macro positions of release 1.0, and both levels hold
-spare cells. The parts are given in the following table.
+This document describes revision B, the base of release 2.0. It has the function of release 1.1 and the outline,
+pins and macro positions of release 1.0, and both levels hold spare cells. Run ``revision-b`` built both levels,
+and the tile passed sign-off with ``--record`` and ``--release`` in it. The top's release run is recorded in the
+README. The parts are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,8 @@ spare cells. The parts are given in the following table.
    * - Revision B
      - from ``31c0b29``
      - counted from 1, ``STATUS[1]`` = 1
-     - new base of both levels with spare cells (sections 15 and 16), sign-off not yet run
+     - new base of both levels with spare cells (sections 15 and 16), run ``revision-b``, ``jet_tile`` signed off
+       with ``--release``
 
 2 Function
 ==========
@@ -955,15 +957,23 @@ grown for them. The floorplan scripts compute the die, the pins and the macro po
 sizes, and none of them depends on the thread count.
 
 Each level's sign-off configuration holds a [frozen] table against release 1.0 of the same level, which keeps
-``ports``, ``pins``, ``pin_order`` and ``outline``. Its start is a DEF of release 1.0's die area, rows, pins and
-placed cells, with no nets and no fill. The rows are needed because the ``outline`` item compares the core as well
-as the die, and the cells because the sign-off command refuses a start without any. At the top, the command takes
-a DEF start's core from its rows, which cover only the band, and the final database's core from its stored core
-area, so ``outline`` cannot pass there and stands as an open item. The floorplan check's release 1.0 outline item
-compares the top's die and stored core with those of release 1.0 instead. ``make frozen-starts`` writes each DEF from the final database of its level
-that ``make release-1.1`` rebuilds, and the DEF is committed with its generator. The floorplan check compares the
-place and orientation of the four tiles and ten SRAMs with those of release 1.0. The [frozen] results of both
-levels and the floorplan check on revision B are not yet run.
+``ports``, ``pins``, ``pin_order`` and ``outline``. The tile's start is a DEF of release 1.0's die area, rows, pins
+and placed cells, with no nets and no fill. The rows are needed because the ``outline`` item compares the core as
+well as the die, and the cells because the sign-off command refuses a start without any. The command takes a DEF
+start's core from its rows, which at the top cover only the band, and the final database's core from its stored
+core area. The top's start is therefore a database, ``build/start/jet_finder.odb``, which make writes with
+``flow/frozen_start_odb.tcl`` from the top's committed DEF and release 1.0's stored core area, taken from the
+committed macro list. ``make frozen-starts`` writes each DEF and the macro list from the final database of its
+level that ``make release-1.1`` rebuilds, and they are committed with their generator. ``make
+check-frozen-starts`` writes them again and fails when they differ from the committed ones. The floorplan check
+compares the top's die and stored core and the place and orientation of the four tiles and ten SRAMs with those of
+release 1.0.
+
+In run ``revision-b`` the tile's [frozen] table passed 4 of 4 items with 0 changes. The top's ``--record`` run,
+whose start was then the DEF, left ``outline`` open. On the database start ``signoff run --only frozen`` passed 4
+of 4 items with 0 changes, and it failed ``outline`` on a start with the core one row lower. ``make
+check-frozen-starts`` found the committed start DEFs and macro list equal to those written from release 1.0's
+final databases as ``make release-1.1`` rebuilt them in the same run, and the floorplan check passed.
 
 15.3 Earlier releases
 ---------------------
@@ -972,8 +982,26 @@ The tree holds revision B only. Releases 1.0 and 1.1 are built from their own co
 commit ``aa9828f`` from the repository's history into a folder under ``build`` and runs its own ``make signoff``
 there at 8 threads, which builds and signs off both levels of release 1.0 and the ECO of release 1.1. It stops when
 the history lacks the commit. The configuration ``jet_finder_eco``, its limits and except list, the patch and the
-ECO stages left the tree with revision B, and the lock no longer holds the ECO's limits. The thread count of every
-build and the check of a rebuilt base against the released one are given in the integration notes, section 10.5.
+ECO stages left the tree with revision B, and the lock no longer holds the ECO's limits. The lock check passed
+with 2 of 2 items in every sign-off run of revision B (run ``revision-b``). The thread count of every build and the
+check of a rebuilt base against the released one are given in the integration notes, section 10.5.
+
+In run ``revision-b``, ``make release-1.1`` reproduced the netlist and DEF of release 1.0 at both levels byte for
+byte. Their SHA-256 checksums begin as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Netlist
+     - DEF
+   * - ``jet_tile``
+     - ``7d6e8a31``
+     - ``ac1a9d70``
+   * - ``jet_finder``
+     - ``be154d7d``
+     - ``fa635b9b``
 
 16 Spare cells
 ==============
@@ -1067,13 +1095,18 @@ stays unconnected for a fix that needs a constant 1.
 
 The spare flops are live, because a metal-only fix cannot add a clock buffer, a reset or a scan connection. The
 clock pin of each spare flop is joined to ``clk`` in the floorplan stage, and the clock tree takes it as a sink on
-an ungated branch within the fanout of 8. In the band, the two groups nearest the centre of the AXI registers as
-global placement leaves them are moved to ``aclk`` by the placement stage, before repair, scan insertion and the
-clock tree. Their cells stay where the floorplan fixed them. The reset pin takes the synchronized reset of its domain after the test bypass, which is the
-tile's ``rst_n`` pin in a tile and the top's core reset or, for the two ``aclk`` groups, the AXI reset in the band.
-The scan enable is ``scan_en``, and scan insertion stitches each spare flop into a chain of its own level and clock.
-Each tile thus gains 60 scan flops, and the band 90 on ``clk`` and 4 on ``aclk``. Like every register, a spare flop
-is cleared by its reset, and its output drives nothing but the next scan input.
+an ungated branch within the fanout of 8. In the band, the placement stage moves the two groups nearest the centre
+of the cells on the ungated ``aclk`` net (registers and clock gates), as global placement leaves them, to ``aclk``
+before repair, scan insertion and the clock tree. Their cells stay where the floorplan fixed them. The reset pin
+takes the synchronized reset of its domain after the test bypass, which is the tile's ``rst_n`` pin in a tile and
+the top's core reset or, for the two ``aclk`` groups, the AXI reset in the band. The scan enable is ``scan_en``, and
+scan insertion stitches each spare flop into a chain of its own level and clock. Each tile thus gains 60 scan
+flops, and the band 90 on ``clk`` and 4 on ``aclk``. Like every register, a spare flop is cleared by its reset, and
+its output drives nothing but the next scan input.
+
+In run ``revision-b`` the ``aclk`` groups are 10 and 11, the two nearest the centre of the 94 cells on the ungated
+``aclk`` net. Note that the 31 registers behind the ``aclk`` clock gates are not counted. Counting them as well,
+group 12 would lie 3 um nearer the centre than group 10 (184 against 187 um).
 
 16.4 Use in a metal-only fix
 ----------------------------
@@ -1092,5 +1125,35 @@ cells as ``spare*``.
 ``make check-spares`` reports, for each level, the groups and the cells by type, that every combinational spare
 input and every spare data input is held by its group's tie cells, that every spare flop has its clock, its reset
 and its place in a chain, the spares' share of the cell area, and the largest distance from a logic cell to the
-nearest group. It has not yet been run on revision B. The scan flush through every chain and the sign-off command's
-clock and electrical checks cover the live spare flops too, and are not yet run on revision B either.
+nearest group. ``make spares-bad-input`` shows it failing on a copy of the tile with one spare input cut
+(``spare_07_nand2_1_b/B``).
+
+In run ``revision-b`` the check passed on the scan-stitched and the final databases of both levels. Its figures on
+the final databases are given in the following table, with the share taken over the final cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 14 16 32
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of cell area
+     - Largest distance to a group
+     - Spare flops in chains
+   * - ``jet_tile``
+     - 30
+     - 540
+     - 1.40%
+     - 119.0 um
+     - 60 on chains 0 to 3, all on ``clk``
+   * - ``jet_finder``
+     - 47
+     - 846
+     - 1.54%
+     - 234.0 um
+     - 94 on chains 16 to 19, 90 on ``clk`` and 4 on ``aclk``
+
+The scan flush through every chain (``make scan-tile``, ``make scan-top``) passed on the final netlists with the
+spare flops in the chains, and the sign-off command's clock and electrical checks, which cover the live spare flops
+too, passed at both levels in the same run.

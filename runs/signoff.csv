@@ -17,24 +17,6 @@ jet_finder,setup_slack_ns,0.112768
 jet_finder,synth_cells,44733
 jet_finder,timed_endpoints,27450
 jet_finder,wire_length_um,3.02334e+06
-jet_finder_eco,bench_event_cycles,160
-jet_finder_eco,bench_ring_latency,40
-jet_finder_eco,bench_traffic_end_ns,188327
-jet_finder_eco,bench_traffic_start_ns,178400
-jet_finder_eco,cell_area_um2,859254
-jet_finder_eco,core_area_um2,5.68932e+06
-jet_finder_eco,die_area_um2,5.81184e+06
-jet_finder_eco,die_aspect_ratio,3.01994
-jet_finder_eco,excepted_endpoints,892
-jet_finder_eco,exceptions,10
-jet_finder_eco,hold_slack_ns,0.040533
-jet_finder_eco,max_delays_ns,71.426
-jet_finder_eco,period_ns,7.142
-jet_finder_eco,power_mw,353.199
-jet_finder_eco,setup_slack_ns,0.080097
-jet_finder_eco,synth_cells,44733
-jet_finder_eco,timed_endpoints,27076
-jet_finder_eco,wire_length_um,3.06244e+06
 jet_tile,cell_area_um2,608474
 jet_tile,core_area_um2,855784
 jet_tile,die_area_um2,884284
