@@ -275,11 +275,11 @@ for byte equal to those of run ``entry-buffer``::
     be154d7da40ee2d3  build/release-1.1/src/build/jet_finder/final.v   (entry-buffer: be154d7da40ee2d3)
     fa635b9bb87f742a  build/release-1.1/src/build/jet_finder/final.def (entry-buffer: fa635b9bb87f742a)
 
-Its sign-off of ``jet_tile`` ended in SIGNOFF PASS with 28 checks, as in release 1.1's record run (the lock check
-is not applicable there, because no lock stands beside the clone). The ECO top of release 1.1 came out equal to
+Its sign-offs of ``jet_tile`` and ``jet_finder`` ended in SIGNOFF PASS with 28 and 30 checks, as in release 1.1's
+record run (the lock check is not applicable there, because no lock stands beside the clone). The ECO top of release 1.1 came out equal to
 run ``energy-bins``' as well (``final.v`` ``defde58a4f314166``, ``final.def`` ``864530eb57a547e5``, the same in both
-builds). The sign-offs of ``jet_finder`` and ``jet_finder_eco``, and the release's own project checks, were still
-running when this record was written; their verdicts are given in the README once known.
+builds). The sign-off of ``jet_finder_eco`` and the release's own project checks were still running when this
+record was written; their verdicts are given in the README once known.
 
 7 Open and not checked
 ======================
