@@ -582,10 +582,34 @@ signoff:
 
 # Continuous integration: function, coverage and mutants, the flow of both
 # levels through placement and scan insertion with the floorplan, supply
-# and spare-cell checks, and release 1.1's commit in the history
-ci: check-model cases check-lanes fourstate function-top function-tile coverage-top coverage-tile mutants-top mutants-tile \
-    release-1.1-commit tile early-tile top-synth early-top check-sram-resets top check-floorplan check-supplies pin-offsets \
-    tile-scan top-scan check-spares spares-bad-input
+# and spare-cell checks, and release 1.1's commit in the history.
+# The simulation half and the flow half share no file under build/, so ci
+# runs them as two makes side by side; the flow half's output follows the
+# simulation half's. Each half also runs alone, one target after another.
+CI_SIM  := check-model cases check-lanes fourstate function-top function-tile coverage-top coverage-tile \
+    mutants-top mutants-tile
+CI_FLOW := release-1.1-commit tile early-tile top-synth early-top check-sram-resets top check-floorplan \
+    check-supplies pin-offsets tile-scan top-scan check-spares spares-bad-input
+CI_FLOW_LOG := build/ci-flow.log
+
+.PHONY: ci ci-sim ci-flow
+ci-sim: $(CI_SIM)
+
+# The three corners' views are three sessions, written side by side.
+ci-flow:
+	$(MAKE) -j3 tile-views
+	$(MAKE) $(CI_FLOW)
+
+ci:
+	@mkdir -p build
+	@$(MAKE) ci-flow > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
+	status=0; \
+	$(MAKE) ci-sim || { echo "ci: ci-sim failed"; status=1; }; \
+	wait $$flow || { echo "ci: ci-flow failed"; status=1; }; \
+	echo "ci: output of ci-flow ($(CI_FLOW_LOG))"; \
+	cat $(CI_FLOW_LOG); \
+	[ $$status -eq 0 ] && echo "ci: ci-sim and ci-flow passed"; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Release 1.1, rebuilt from its own commit
