@@ -200,11 +200,12 @@ alignment. The clocks are given in the following table.
 In shift mode the tester drives both clocks at 20 MHz in phase. Every input, ``clk`` and ``aclk`` included, is timed
 as driven by an ``sg13g2_buf_4``, so a slower edge from the chip's driver adds to the insertion delay below.
 
-The insertion delay from each clock pin to its registers is given in the following table (run ``entry-buffer``).
-Each figure is the latency of a register's clock pin midway between its early and late values, as the port budgets
-count it, over the registers of both levels. The SRAM clock pins are left out. The figures come from the clock skew section of ``make flat-timing`` in func, on
-the final netlists and SPEF of both levels, at the slow and fast corners and, with the nominal SPEF, at the typical
-one.
+The insertion delay from each clock pin to its registers on revision B is given in the following table. Each
+figure is the latency of a register's clock pin midway between its early and late values, as the port budgets
+count it, over the registers of both levels, the spare flops included. The SRAM clock pins are left out. The
+figures come from the clock skew section of ``make flat-timing`` in func, on the final netlists and SPEF of both
+levels of run ``revision-b``: the slow and fast corners in that run, and the typical one, with the nominal SPEF,
+in run ``rebuild`` on the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -219,51 +220,59 @@ one.
      - Spread (ns)
    * - ``clk``
      - slow
-     - 27,404
-     - 4.331
-     - 4.510
-     - 4.700
-     - 0.370
+     - 27,734
+     - 4.503
+     - 4.658
+     - 4.911
+     - 0.408
    * - ``clk``
      - typ
-     - 27,404
-     - 2.689
-     - 2.796
-     - 2.922
-     - 0.233
+     - 27,734
+     - 2.787
+     - 2.881
+     - 3.022
+     - 0.235
    * - ``clk``
      - fast
-     - 27,404
-     - 1.783
-     - 1.854
-     - 1.943
-     - 0.161
+     - 27,734
+     - 1.841
+     - 1.910
+     - 2.003
+     - 0.163
    * - ``aclk``
      - slow
-     - 125
-     - 4.416
-     - 4.459
-     - 4.512
-     - 0.096
+     - 129
+     - 4.427
+     - 4.492
+     - 4.660
+     - 0.233
    * - ``aclk``
      - typ
-     - 125
-     - 2.743
-     - 2.770
-     - 2.805
-     - 0.061
+     - 129
+     - 2.747
+     - 2.787
+     - 2.891
+     - 0.145
    * - ``aclk``
      - fast
-     - 125
-     - 1.835
-     - 1.851
-     - 1.874
-     - 0.039
+     - 129
+     - 1.836
+     - 1.862
+     - 1.930
+     - 0.094
 
-Of the figures in this table, run ``revision-b`` records only the flat ``clk`` spread at the slow corner, which is
-0.408 ns on revision B (band 0.359 ns, each tile 0.275 ns). The band's tree there also reaches the 90 spare flops
-on ``clk``, which are spread over the band's length. The insertion delays and the ``aclk`` figures were not
-measured on revision B.
+At the slow corner the band's own ``clk`` spread is 0.359 ns and each tile's 0.275 ns. The band's tree also reaches
+the 90 spare flops on ``clk``, which are spread over the band's length. Release 1.0 (run ``entry-buffer``) had
+27,404 ``clk`` registers with a mean of 4.510 / 2.796 / 1.854 ns and a spread of 0.370 / 0.233 / 0.161 ns at the
+slow, typical and fast corners, and 125 ``aclk`` registers with a mean of 4.459 / 2.770 / 1.851 ns and a spread of
+0.096 / 0.061 / 0.039 ns.
+
+On revision B the mean ``aclk`` arrival is 0.166 ns ahead of the mean ``clk`` arrival at the slow corner, 0.094 ns
+at the typical one and 0.048 ns at the fast one, against 0.051, 0.026 and 0.003 ns on release 1.0. The top's flow
+balances the ``aclk`` tree to the ``clk`` tree at the clock-tree stage on placement parasitics, where revision B's
+means were 4.212 ns (``clk``) and 4.247 ns (``aclk``) at the slow corner. From there to the routed database the
+``clk`` mean grew by 0.446 ns and the ``aclk`` mean by 0.245 ns (release 1.0: 0.321 and 0.268 ns). The flow does not
+balance the two trees again after routing.
 
 Inside a tile, the mean arrival from the tile's own ``clk`` pin is 2.345 ns at the slow corner, 1.454 ns at the
 typical one and 0.959 ns at the fast one (tile sign-off of run ``entry-buffer``). The tile's timing views carry it
@@ -273,7 +282,8 @@ fast one.
 
 The constraints put both clock edges at their pins with no source latency. Any offset between the ``aclk`` and
 ``clk`` edges at the pins is therefore taken from the slack of the paths between the two domains, whose worst
-slacks are given in the following table (run ``entry-buffer``, func, in the same sessions as the insertion delay).
+slacks on revision B are given in the following table (func, in the same sessions as the insertion delay above),
+with release 1.0's (run ``entry-buffer``) in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -283,17 +293,24 @@ slacks are given in the following table (run ``entry-buffer``, func, in the same
      - Setup, slow / typ / fast (ns)
      - Hold, slow / typ / fast (ns)
    * - ``aclk`` to ``clk``
-     - +0.948 / +3.383 / +4.736
-     - +0.378 / +0.250 / +0.174
+     - +1.184 / +3.526 / +4.841 (+0.948 / +3.383 / +4.736)
+     - +0.128 / +0.079 / +0.063 (+0.378 / +0.250 / +0.174)
    * - ``clk`` to ``aclk``
-     - +3.204 / +4.720 / +5.571
-     - +0.789 / +0.409 / +0.207
+     - +2.438 / +4.271 / +5.309 (+3.204 / +4.720 / +5.571)
+     - +1.038 / +0.580 / +0.333 (+0.789 / +0.409 / +0.207)
 
 An ``aclk`` edge that arrives early takes from the hold of the ``aclk`` to ``clk`` paths, and one that arrives late
-from the hold of the ``clk`` to ``aclk`` paths. The chip must therefore deliver the ``aclk`` edge at most 0.174 ns
-ahead of the ``clk`` edge and at most 0.207 ns after it, as the fast corner binds. Both figures already hold the
-uncertainty of the table above. These slacks, and so this window, were not measured on revision B, whose band
-holds 4 spare flops on ``aclk``.
+from the hold of the ``clk`` to ``aclk`` paths. On revision B the chip must therefore deliver the ``aclk`` edge at
+most 0.063 ns ahead of the ``clk`` edge and at most 0.333 ns after it, as the fast corner binds. Both figures
+already hold the uncertainty of the table above. The worst ``aclk`` to ``clk`` hold path runs from
+``request_addr[4]`` to ``access_addr[2]``, the worst ``clk`` to ``aclk`` one from ``response_data[9]`` to
+``s_axi_rdata[9]``.
+
+Releases 1.0 and 1.1 allow the ``aclk`` edge at most 0.174 ns ahead and at most 0.207 ns after. Revision B's window
+lies 0.111 ns later on the early side and 0.126 ns later on the late side, because its ``aclk`` registers are
+clocked further ahead of its ``clk`` registers (above). A chip that delivers ``aclk`` at the ``clk`` edge, as the
+specification states, meets both windows; one that delivers it more than 0.063 ns early meets release 1.0's window
+and not revision B's (section 10.3).
 
 5 Resets
 ========
@@ -333,9 +350,9 @@ The tester holds both resets released while it shifts. In functional use ``test_
 ======
 
 Every register is a scan flop in one of 20 chains, each with its own ports. No chain mixes ``clk`` and ``aclk``
-registers, and no chain ends on a synchronizer's first stage. The chains are given in the following table (chain
-reports of the scan stages of run ``entry-buffer``, the same lengths as in runs ``cts-balance`` and
-``outline-3to1``).
+registers, and no chain ends on a synchronizer's first stage. The chains of revision B are given in the following
+table (chain reports of the scan stages of run ``revision-b``), with release 1.0's lengths in brackets (run
+``entry-buffer``, the same lengths as in runs ``cts-balance`` and ``outline-3to1``).
 
 .. list-table::
    :header-rows: 1
@@ -348,35 +365,35 @@ reports of the scan stages of run ``entry-buffer``, the same lengths as in runs 
    * - 4k to 4k + 2 (k = 0 to 3)
      - chains 0 to 2 of tile k
      - ``clk``
-     - 1,354 each
+     - 1,369 each (1,354)
    * - 4k + 3
      - chain 3 of tile k
      - ``clk``
-     - 1,353
+     - 1,368 (1,353)
    * - 16, 17
      - top
      - ``clk``
-     - 1,915 each
+     - 1,945 each (1,915)
    * - 18
      - top
      - ``clk``
-     - 1,914
+     - 1,944 (1,914)
    * - 19
      - top
      - ``aclk``
-     - 125
+     - 129 (125)
 
 To shift, the tester sets ``scan_en`` and ``test_mode`` to 1 and drives ``clk`` and ``aclk`` at 20 MHz in phase.
-Every clock gate is then forced open by its test enable, which is ``scan_en``. The longest chain takes 1,915 shift
-cycles, 95.75 us a load. Capture runs at the func clocks with ``scan_en`` at 0. ``make scan-top`` shifts patterns
-through all 20 chains of the routed netlists with 0 held in every reset distribution register. On the netlists of
-run ``entry-buffer`` it passed with no mismatch in any chain, for each of its four start patterns.
+Every clock gate is then forced open by its test enable, which is ``scan_en``. On revision B the longest chain takes
+1,945 shift cycles, 97.25 us a load (release 1.0: 1,915 cycles, 95.75 us). Capture runs at the func clocks with
+``scan_en`` at 0. ``make scan-top`` shifts patterns through all 20 chains of the routed netlists with 0 held in
+every reset distribution register. On the netlists of run ``entry-buffer`` it passed with no mismatch in any chain,
+for each of its four start patterns.
 
 Revision B keeps the 20 chains and their ports, and adds its spare flops to them (specification, section 16.3).
-In run ``revision-b`` each tile holds 60 spare flops on its chains 0 to 3, and the top 94 on chains 16 to 19, 90 on
-``clk`` and 4 on ``aclk``. The lengths in the table above are those of release 1.0, and the length of each chain
-and the longest load were not measured on revision B. The scan flush (``make scan-tile``, ``make scan-top``)
-passed on the final netlists of run ``revision-b`` with the spare flops in the chains.
+In run ``revision-b`` each tile holds 60 spare flops on its chains 0 to 3, 15 on each, and the top 94 on chains 16
+to 19, 90 on ``clk`` and 4 on ``aclk``. The scan flush (``make scan-tile``, ``make scan-top``) passed on the final
+netlists of run ``revision-b`` with the spare flops in the chains.
 
 7 Port budgets
 ==============
@@ -578,49 +595,59 @@ parasitics, one corner a session, because each view holds the clock-to-output ar
 leaves the paths inside the tiles out, and those are covered by the tile's own sign-off.
 
 The results of ``make flat-timing`` in func are given in the following table. The neighbour figure is the worst of
-the ``east_out`` and ``west_out`` paths, and the wrap figure the worst of the two wrap groups. The columns of run
-``outline-3to1`` come from the flat timing of run ``tile-replay`` on its databases, before the tile's clock entry
-buffer.
+the ``east_out`` and ``west_out`` paths, and the wrap figure the worst of the two wrap groups. Revision B's columns
+come from the final databases of run ``revision-b``: its own reports at the slow and fast corners, and run
+``rebuild`` at the typical one. Release 1.0's columns come from run ``entry-buffer``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 31 14 14 14 14 13
 
    * - Figure
-     - ``entry-buffer``, slow
-     - ``entry-buffer``, fast
-     - ``outline-3to1``, slow
-     - ``outline-3to1``, fast
+     - Revision B, slow
+     - Revision B, typ
+     - Revision B, fast
+     - 1.0, slow
+     - 1.0, fast
    * - Worst neighbour path, setup / hold (ns)
+     - +4.430 / +1.044
+     - +5.385 / +0.631
+     - +5.938 / +0.413
      - +4.454 / +0.934
      - +5.949 / +0.359
-     - +4.441 / +0.922
-     - +5.913 / +0.336
    * - Worst wrap path, setup / hold (ns)
+     - +2.717 / +2.101
+     - +4.287 / +1.295
+     - +5.185 / +0.848
      - +2.726 / +2.083
      - +5.148 / +0.859
-     - +2.800 / +2.065
-     - +5.199 / +0.835
    * - Design, setup / hold (ns)
+     - +0.047 / +0.105
+     - +1.697 / +0.079
+     - +2.433 / +0.047
      - +0.074 / +0.074
      - +2.446 / +0.042
-     - +0.072 / +0.120
-     - +2.446 / +0.036
    * - ``clk`` spread over both levels (ns)
+     - 0.408
+     - 0.235
+     - 0.163
      - 0.370
      - 0.161
-     - 0.355
-     - 0.171
    * - Tile model, largest optimism, setup / hold (ns)
+     - 0.009 / 0.000
+     - 0.005 / 0.001
+     - 0.004 / 0.000
      - 0.008 / 0.001
      - 0.004 / 0.000
-     - 0.003 / 0.0104
-     - pessimistic / 0.015
    * - Tile model, paths optimistic by more than 0.010 ns
      - 0
      - 0
-     - 2
-     - 94
+     - 0
+     - 0
+     - 0
+
+Every report of revision B, func and shift at the three corners, ended in FLAT TIMING PASS and TILE MODEL PASS. The
+largest optimism in setup is at ``u_tile2/raw_valid[1]`` at each corner.
 
 Every report of run ``entry-buffer`` ended in FLAT TIMING PASS and TILE MODEL PASS, func and shift at both corners,
 and the typical corner in func ended in FLAT TIMING PASS and TILE MODEL PASS too (largest optimism 0.006 ns of setup
@@ -654,10 +681,9 @@ Revision B's sign-off figures, the worst of func and shift, are given in the fol
      - 0.275
      - 0.359
 
-In run ``revision-b`` flat timing over both levels passed in func and shift at the slow and fast corners, with the
-tile model at most 0.009 ns optimistic (``u_tile2/raw_valid[1]``, setup, slow). The flat ``clk`` spread at the slow
-corner is 0.408 ns. The neighbour and wrap path slacks of the table above were not recorded for revision B, and
-flat timing at the typical corner was not measured on revision B.
+In run ``revision-b`` flat timing over both levels passed in func and shift at the slow and fast corners, and in
+run ``rebuild`` on the same databases at the typical corner, with the tile model at most 0.009 ns optimistic
+(``u_tile2/raw_valid[1]``, setup, slow). The flat ``clk`` spread at the slow corner is 0.408 ns.
 
 10 Releases and revision B
 ==========================
@@ -702,6 +728,11 @@ floorplan check passed.
 Inside the block, the spare cells add 60 scan flops to each tile and 94 to the top's own logic, so the register
 counts, the chain lengths, the power, the IR drop and the clock and timing figures change. Sections 3 to 9 give
 revision B's figures where run ``revision-b`` has them and release 1.0's otherwise.
+
+One of those figures bears on the chip: the window in which the ``aclk`` edge may arrive against the ``clk`` edge at
+the pins (section 4). Release 1.0 allows ``aclk`` from 0.174 ns ahead to 0.207 ns after, and revision B from 0.063
+ns ahead to 0.333 ns after. A chip that aligns the two edges at the pins, as the specification states, takes
+revision B unchanged. A chip whose clock timing relies on release 1.0's early side beyond 0.063 ns does not.
 
 10.4 Spare cells
 ----------------
@@ -768,8 +799,6 @@ The following items are open or limit the use of the hand-off.
   left as it is, and the ECO of release 1.1 extracts its routed edit before its repair round.
 - The top's release run of revision B is recorded in the README. Revision B has not been rebuilt from an empty
   folder on a clean checkout to reproduce the checksums of its committed manifest (section 10.5).
-- Flat timing at the typical corner, the ``aclk`` to ``clk`` window of section 4, the insertion delays and the
-  length of each scan chain were not measured on revision B.
 - Neither level of releases 1.0 and 1.1 holds spare cells, so a logic fix after tape-out changes every layer of
   those parts. Revision B holds spare cells at both levels (design review record, F1). In the band a logic cell can
   lie up to 234 um from the nearest group, against 119 um in a tile (run ``revision-b``).
@@ -777,9 +806,12 @@ The following items are open or limit the use of the hand-off.
   tiles' ``clk`` pins. Other slews have not been tried.
 - Every SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off tool (section 8). A chip flow without that
   file must replace the two ``at_mean_arrival`` calls.
-- Inside the block of release 1.0 the mean arrival of the ``aclk`` registers is 0.051 ns ahead of that of the
-  ``clk`` registers at the slow corner, 0.026 ns at the typical one and 0.003 ns at the fast one (run
-  ``entry-buffer``). The crossing slacks of section 4 include this offset.
+- Inside the block of revision B the mean arrival of the ``aclk`` registers is 0.166 ns ahead of that of the
+  ``clk`` registers at the slow corner, 0.094 ns at the typical one and 0.048 ns at the fast one (release 1.0:
+  0.051, 0.026 and 0.003 ns). The flow balances the two trees at the clock-tree stage on placement parasitics and
+  not again after routing, and on revision B the routed ``clk`` tree grew 0.201 ns more than the ``aclk`` tree. The
+  crossing slacks of section 4 include this offset, and it narrows the early side of the ``aclk`` window from
+  0.174 ns to 0.063 ns (sections 4 and 10.3).
 - The flat ``clk`` spread of revision B, 0.408 ns at the slow corner against release 1.0's 0.370 ns, is over the
   design aim of 0.3 ns and below the 0.5 ns bound, and the own spreads of the band (0.359 ns) and of each tile
   (0.275 ns) are over their 0.20 ns share (specification, section 10.2; run ``revision-b``).
