@@ -237,8 +237,9 @@ marked as not yet run.
      - ``make handoff`` at ``c82bc63`` on a clean tree wrote the committed manifest (24 files, each level's DEF and
        spare-cell list among them). ``make check-base`` on the same databases matched all four DEF and netlist
        checksums, and ``make base-bad-input`` stopped on a copy of the tile with one cell moved by one site (run
-       ``revision-b``). Not yet run: a rebuild of revision B from an empty folder on a clean checkout that
-       reproduces those checksums, which is the remaining test of D2
+       ``revision-b``). ``make signoff`` as one command on a clean checkout of ``85b33a5`` with an empty build
+       folder rebuilt both levels at 8 threads, and its DEF and netlist of both levels have the committed
+       checksums (run ``rebuild``)
    * - D3
      - A spare flop with tied clock, reset and scan pins cannot be used by a metal-only fix. The nearest clock
        leaf may already drive 8 sinks or be a gated clock, so hooking the flop on costs a clock buffer or clocks

@@ -17,8 +17,9 @@ registers are given in the specification and the interface specification.
 This document covers revision B, the base of release 2.0. It has the function of release 1.1, the die, pins and
 macro positions of release 1.0, and spare cells at both levels, and it can be used in place of either release
 (section 10.3). The outline and pins of section 2 hold for all three. Run ``revision-b`` built both levels of
-revision B at 8 threads from an empty build folder, and its tile passed sign-off with ``--release``. The top's
-release run is recorded in the README.
+revision B at 8 threads from an empty build folder, and both passed sign-off with ``--release``. Run ``rebuild``
+built them again with ``make signoff`` as one command on a clean checkout and gave the same databases (section
+10.5).
 
 Revision B's figures are those of run ``revision-b`` and name it. Where that run has no figure, the document gives
 release 1.0's from run ``entry-buffer``, which built both levels with ``make signoff`` from an empty build folder at
@@ -785,8 +786,8 @@ A rebuilt base is the released one only when those checksums agree. ``make check
 netlist of each level that make rebuilds with the committed checksums and stops on a difference, so that a later
 metal-only fix is drawn for the base that was released. In run ``revision-b`` it matched all four checksums on the
 databases from which the manifest was written, and ``make base-bad-input`` showed it stopping on a copy of the tile
-with one cell moved by one site. A rebuild of revision B from an empty folder on a clean checkout, which must
-reproduce those checksums, has not yet been run.
+with one cell moved by one site. In run ``rebuild``, ``make signoff`` as one command on a clean checkout with an
+empty build folder rebuilt both levels at 8 threads, and ``make check-base`` found all four checksums equal.
 
 11 Open items and known limitations
 ===================================
@@ -797,8 +798,6 @@ The following items are open or limit the use of the hand-off.
   ``entry-buffer``: +0.069 ns of setup predicted, -0.090 ns routed), because the round times the nets that it
   edits with part of their parasitics or none (design review record, F2). The second round closes it. That ECO is
   left as it is, and the ECO of release 1.1 extracts its routed edit before its repair round.
-- The top's release run of revision B is recorded in the README. Revision B has not been rebuilt from an empty
-  folder on a clean checkout to reproduce the checksums of its committed manifest (section 10.5).
 - Neither level of releases 1.0 and 1.1 holds spare cells, so a logic fix after tape-out changes every layer of
   those parts. Revision B holds spare cells at both levels (design review record, F1). In the band a logic cell can
   lie up to 234 um from the nearest group, against 119 um in a tile (run ``revision-b``).

@@ -257,6 +257,24 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 867,889 (own cells)
+   * - rebuild
+     - jet_tile
+     - release
+     - +0.004
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 608,474
+   * - rebuild
+     - jet_finder
+     - release
+     - +0.113
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 867,889 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. This folder holds
@@ -265,8 +283,9 @@ top's first routes (``top-first-signoff.rst``), the closure with the ECO stage (
 closure with the clock gates in the balance (``cts-balance.rst``), the closure on the 3:1 outline
 (``outline-3to1.rst``), the release runs with the tile's own testbench (``tile-replay.rst``) and release 1.0 with
 the tile's clock entry buffer (``entry-buffer.rst``), release 1.1 with the energy-bin ECO on the released top
-(``energy-bins.rst``), and revision B with spare cells, release 2.0 (``revision-b.rst``). The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed databases of run
-``trial-netlist``, and ``jet_tile_final.png`` and ``jet_finder_final.png`` the routed tile and top of run
-``revision-b`` with the spare groups marked in yellow, drawn by ``make pictures``. ``jet_finder_eco_changes.png``
-shows the ECO top of run ``energy-bins`` with its added and removed cells marked, drawn by ``make eco-picture`` at
-release 1.1's commit.
+(``energy-bins.rst``), and revision B with spare cells, release 2.0 (``revision-b.rst``), rebuilt by ``make
+signoff`` on a clean checkout (``rebuild.rst``). The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png``
+show the placed databases of run ``trial-netlist``, and ``jet_tile_final.png`` and ``jet_finder_final.png`` the
+routed tile and top of run ``revision-b`` with the spare groups marked in yellow, drawn by ``make pictures``.
+``jet_finder_eco_changes.png`` shows the ECO top of run ``energy-bins`` with its added and removed cells marked,
+drawn by ``make eco-picture`` at release 1.1's commit.
