@@ -162,7 +162,8 @@ mutants) and its flow half (the flow of both levels through placement and scan s
 floorplan, supply, SRAM-reset, pin-offset and spare-cell checks, and release 1.1's commit) as two makes side by
 side, and the tile's three views side by side. A trial of ``.ci/run`` on a clean clone of ``24b1207``, with an
 empty home, on 7 cores shared with the release 1.1 rebuild, passed in 1,283 s (21 min 23 s), against 1,725 s for
-the landing CI of ``85b33a5``.
+the landing CI of ``85b33a5``. A second trial, on a clean clone of ``518fd38`` with the machine otherwise idle,
+passed in 861 s (14 min 21 s).
 
 6 Open and not checked
 ======================
@@ -176,4 +177,3 @@ the landing CI of ``85b33a5``.
   after routing.
 - Flat timing at the typical corner ran on run ``revision-b``'s databases, whose DEF and netlist equal this
   rebuild's by checksum. It was not run again on the rebuild.
-- The CI trial ran on 7 cores shared with the release 1.1 rebuild. CI's time on a quiet machine was not measured.
