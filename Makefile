@@ -511,6 +511,70 @@ handoff:
 	SPARE_ODB=$(HANDOFF_TOP)/final.odb SPARE_LIST=$(HANDOFF)/jet_finder/jet_finder_spares.txt \
 	    $(OPENROAD) -log $(HANDOFF_WORK)/top_spares.log flow/spare_list.tcl > /dev/null
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_TILE=$(HANDOFF_TILE) HANDOFF_TOP=$(HANDOFF_TOP) tclsh flow/handoff_manifest.tcl
+	if [ -e $(B1)/final.odb ]; then $(MAKE) --no-print-directory handoff-b1; fi
+
+# ---------------------------------------------------------------------------
+# Revision B1 hand-off
+# ---------------------------------------------------------------------------
+# Revision B1 goes out as its top alone, because its tile is release 2.0's,
+# in a folder of its own whose manifest names release 2.0's committed
+# manifest as its base. make handoff ends with this target once
+# $(B1)/final.odb exists. B1 and HANDOFF_B1 point it at another build and
+# folder for a trial. The files are named for the level, and the cell in
+# them is still jet_finder, so that B1 drops in for release 2.0's top.
+HANDOFF_B1      ?= build/handoff_b1
+HANDOFF_B1_WORK ?= $(HANDOFF_B1).work
+HANDOFF_B1_KIT   = $(HANDOFF_B1)/jet_finder_b1
+
+HANDOFF_B1_INPUTS = $(addprefix $(B1)/,final.odb final.gds final.v final_slow.spef final.spef final_fast.spef used_spares.txt) \
+                    constraints/jet_finder.func.sdc constraints/jet_finder.shift.sdc $(BASE_MANIFEST)
+
+.PHONY: handoff-b1 handoff-b1-record
+
+# The DEF and netlist are written from the final database as check-base
+# writes them, and the netlist must equal final.v.
+handoff-b1:
+	rm -rf $(HANDOFF_B1)/MANIFEST $(HANDOFF_B1)/MANIFEST.new $(HANDOFF_B1_KIT) $(HANDOFF_B1_WORK)
+	@status=0; \
+	for file in $(HANDOFF_B1_INPUTS); do \
+	    [ -s $$file ] || { echo "handoff-b1: $$file is missing or empty"; status=1; }; \
+	done; \
+	exit $$status
+	mkdir -p $(HANDOFF_B1_KIT) $(HANDOFF_B1_WORK)
+	cp $(B1)/final.gds                  $(HANDOFF_B1_KIT)/jet_finder_b1.gds
+	cp $(B1)/final.v                    $(HANDOFF_B1_KIT)/jet_finder_b1.v
+	cp $(B1)/final_slow.spef            $(HANDOFF_B1_KIT)/jet_finder_b1_slow.spef
+	cp $(B1)/final.spef                 $(HANDOFF_B1_KIT)/jet_finder_b1_typ.spef
+	cp $(B1)/final_fast.spef            $(HANDOFF_B1_KIT)/jet_finder_b1_fast.spef
+	cp constraints/jet_finder.func.sdc  $(HANDOFF_B1_KIT)/jet_finder_b1.func.sdc
+	cp constraints/jet_finder.shift.sdc $(HANDOFF_B1_KIT)/jet_finder_b1.shift.sdc
+	BASE_ODB=$(B1)/final.odb BASE_DEF=$(HANDOFF_B1_KIT)/jet_finder_b1.def BASE_NETLIST=$(HANDOFF_B1_WORK)/jet_finder_b1.v \
+	    $(OPENROAD) -log $(HANDOFF_B1_WORK)/base.log flow/write_base.tcl > /dev/null || { tail -n 5 $(HANDOFF_B1_WORK)/base.log; exit 1; }
+	cmp -s $(HANDOFF_B1_WORK)/jet_finder_b1.v $(B1)/final.v || \
+	    { echo "handoff-b1: the netlist of $(B1)/final.odb differs from $(B1)/final.v"; exit 1; }
+	TOP_FINAL_ODB=$(B1)/final.odb TOP_LEF=$(HANDOFF_B1_KIT)/jet_finder_b1.lef \
+	    $(OPENROAD) -log $(HANDOFF_B1_WORK)/top_views.log flow/top_views.tcl > /dev/null || { tail -n 5 $(HANDOFF_B1_WORK)/top_views.log; exit 1; }
+	CHECK_ODB=$(B1)/final.odb PIN_REPORT=$(HANDOFF_B1_KIT)/jet_finder_b1_pin_offsets.rpt \
+	    $(OPENROAD) flow/report_pin_offsets.tcl
+	SPARE_ODB=$(B1)/final.odb SPARE_USED=$(B1)/used_spares.txt SPARE_LIST=$(HANDOFF_B1_KIT)/jet_finder_b1_spares.txt \
+	    $(OPENROAD) -log $(HANDOFF_B1_WORK)/spares.log flow/spare_list.tcl > /dev/null || { tail -n 5 $(HANDOFF_B1_WORK)/spares.log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF_B1) HANDOFF_LEVELS=jet_finder_b1 HANDOFF_TOP=$(B1) HANDOFF_BASE=$(BASE_MANIFEST) tclsh flow/handoff_manifest.tcl
+
+# Committed B1 manifest. The record is taken from the hand-off of
+# build/jet_finder_b1 alone, whatever B1 says, so that a trial on a
+# stand-in top never becomes the record.
+HANDOFF_B1_RECORD := handoff/jet_finder_b1/MANIFEST
+HANDOFF_B1_SOURCE := build/jet_finder_b1
+
+handoff-b1-record:
+	@manifest=$(HANDOFF_B1)/MANIFEST; \
+	[ -s $$manifest ] || { echo "handoff-b1-record: $$manifest is missing or empty, run make handoff-b1"; exit 1; }; \
+	grep -Eq '^Top database +$(HANDOFF_B1_SOURCE)/final.odb$$' $$manifest || \
+	    { echo "handoff-b1-record: $$manifest is not the hand-off of $(HANDOFF_B1_SOURCE)"; exit 1; }; \
+	[ $$manifest -nt $(HANDOFF_B1_SOURCE)/final.odb ] || \
+	    { echo "handoff-b1-record: $$manifest is older than $(HANDOFF_B1_SOURCE)/final.odb"; exit 1; }
+	mkdir -p $(dir $(HANDOFF_B1_RECORD))
+	cp $(HANDOFF_B1)/MANIFEST $(HANDOFF_B1_RECORD)
 
 # Committed excerpt of the hand-off's pin-offset report: its header, the first
 # pair of each channel and bus, and the totals. HANDOFF_RUN names the run and
@@ -552,24 +616,31 @@ $(TOP_START_ODB): signoff/start/jet_finder.def signoff/start/jet_finder_macros.t
 	tail -n 1 build/start/jet_finder.log
 
 # ---------------------------------------------------------------------------
-# Full sign-off of both levels
+# Full sign-off of both levels and of revision B1
 # ---------------------------------------------------------------------------
-# Both levels to GDS, then the sign-off command on each configuration and
-# the project's own checks. Each step runs even when an earlier one fails,
-# and the target fails if any did. The top is built in a second pass, once
-# the tile's final database exists, so that its views come from the routed
-# tile. check-base compares the rebuilt levels with the committed hand-off
-# manifest of the release.
+# Both levels to GDS and B1's metal-only fix on the top, then the sign-off
+# command on each configuration and the project's own checks. Each step
+# runs even when an earlier one fails, and the target fails if any did. The
+# top is built in a second pass, once the tile's final database exists, so
+# that its views come from the routed tile. check-base compares the rebuilt
+# levels with release 2.0's committed hand-off manifest, and B1's stages
+# stop on a difference before they start.
 SIGNOFF_STEPS := fourstate scan-tile scan-top flat-timing tile-model check-layout pin-offsets
 FINAL_STEPS   := check-floorplan check-supplies check-base
+B1_STEPS_ALL  := b1-checks b1-masks b1-masks-bad-input b1-spares-bad-input b1-timing
 
 signoff:
 	$(MAKE) tile-finish
 	$(MAKE) tile-views top-finish
+	$(MAKE) b1-finish
 	$(MAKE) power-sources handoff $(TOP_START_ODB)
 	@status=0; \
 	$(SIGNOFF) signoff/jet_tile.toml --out build/so/jet_tile.full || status=1; \
 	$(SIGNOFF) signoff/jet_finder.toml --out build/so/jet_finder.full || status=1; \
+	$(SIGNOFF) signoff/jet_finder_b1.toml --out build/so/jet_finder_b1.full || status=1; \
+	for step in $(B1_STEPS_ALL); do \
+	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) $$step PIN_ODB=$(TOP)/final.odb UNSTITCHED=0 || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
@@ -580,14 +651,273 @@ signoff:
 	done; \
 	exit $$status
 
-# Continuous integration: function, coverage and mutants, the flow of both
-# levels through placement and scan insertion with the floorplan, supply
-# and spare-cell checks, and release 1.1's commit in the history.
+# ---------------------------------------------------------------------------
+# Revision B1: decode errors as a metal-only fix on release 2.0 (release 2.1)
+# ---------------------------------------------------------------------------
+# Revision B's RTL and scripts stay as they are. B1's RTL, model, case and
+# testbench changes are a patch that b1-source applies to a copy, and the
+# ECO stages start from the top's final database of release 2.0.
+B1       := build/jet_finder_b1
+B1_SRC   := build/b1/src
+B1_PATCH := eco/decode_errors.patch
+B1_RTL   := $(addprefix $(B1_SRC)/,$(TOP_RTL))
+
+.PHONY: b1-source b1-check b1-synth function-b1 mutants-b1 coverage-b1 b1-old-rtl
+
+# The copy is made beside the old one and only changed files move, so that
+# a run that reads the copy meanwhile never finds it gone
+b1-source:
+	rm -rf $(B1_SRC).new
+	mkdir -p $(B1_SRC).new $(B1_SRC)
+	cp -r rtl tb model tests $(B1_SRC).new/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(B1_SRC).new < $(B1_PATCH)
+	rsync -rc --delete $(B1_SRC).new/ $(B1_SRC)/
+	rm -rf $(B1_SRC).new
+
+# The patch applies without fuzz, and the patched model writes exactly the
+# patched cases
+b1-check: b1-source
+	cd $(B1_SRC) && python3 model/check_model.py
+	rm -rf build/b1/cases
+	cd $(B1_SRC) && python3 model/make_cases.py $(CURDIR)/build/b1/cases
+	diff -r -x README.rst build/b1/cases $(B1_SRC)/tests/cases
+
+$(B1)/synth.stamp: b1-source FORCE
+	@flow/stamp.sh $@ $(B1_RTL) $(B1_SRC)/rtl/jet_tile.v flow/synth.tcl flow/launch_flops.v
+
+b1-synth: $(B1)/synth.v
+$(B1)/synth.v: $(B1)/synth.stamp
+	DESIGN=jet_finder BUILD_DIR=$(B1) RTL_FILES="$(B1_RTL)" BLACKBOX_FILES=$(B1_SRC)/rtl/jet_tile.v \
+	    $(TIMER) -o $(B1)/synth.time yosys -q -l $(B1)/synth.log -c flow/synth.tcl
+
+# ---------------------------------------------------------------------------
+# B1 stages on release 2.0's top
+# ---------------------------------------------------------------------------
+# The start is the top's final database as make rebuilds it, and check-base
+# first holds both levels to release 2.0's committed manifest. Its netlist,
+# written there, is the base that the patch is found against.
+B1_BASE    := build/b1/base
+B1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+B1_ENV     := $(TOP_LATE_ENV) B1_DIR=$(B1)
+KIT_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+B1_JSON     = yosys -q -p "read_liberty -lib $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	    read_liberty -lib $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib; \
+	    read_liberty -lib $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib; \
+	    read_verilog -lib rtl/jet_tile.v; read_verilog $(1); hierarchy -top jet_finder; write_json $(2)"
+
+.PHONY: b1-start b1-route b1-finish
+
+$(B1)/start.stamp: $(TOP)/final.odb $(TILE)/final.odb FORCE
+	@flow/stamp.sh $@ $(TOP)/final.odb $(TILE)/final.odb $(BASE_MANIFEST)
+
+b1-start: $(B1)/start.odb
+$(B1)/start.odb: $(B1)/start.stamp
+	$(MAKE) --no-print-directory check-base BASE_WORK=$(B1_BASE)
+	cp $(TOP)/final.odb $@
+
+# Patch, spare edit and route in rounds (flow/b1_route.sh)
+$(B1)/route.stamp: $(B1)/start.odb $(B1)/synth.v FORCE
+	@flow/stamp.sh $@ $(B1)/start.odb $(B1)/synth.v $(B1_BASE)/jet_finder/jet_finder.v $(B1_BASE)/jet_finder/jet_finder.def \
+	    flow/b1_patch.py flow/b1_edit.tcl \
+	    flow/b1_strip.tcl flow/b1_route.tcl flow/b1_route.sh flow/b1_splice.py flow/b1_wires.tcl
+
+b1-route: $(B1)/routed.odb
+$(B1)/routed.odb: $(B1)/route.stamp
+	mkdir -p $(B1)/patch
+	$(call B1_JSON,$(B1_BASE)/jet_finder/jet_finder.v,$(B1)/patch/base.json)
+	$(call B1_JSON,$(B1)/synth.v,$(B1)/patch/patched.json)
+	$(B1_ENV) $(TIMER) -o $(B1)/route.time flow/b1_route.sh $(B1) $(B1_LIBERTY) $(B1_BASE)/jet_finder/jet_finder.def
+	python3 flow/b1_splice.py $(B1)/routed_scratch.def $(B1)/changed_nets.txt $(B1)/routes.def $(B1)/routes.tcl
+	$(B1_ENV) $(OPENROAD) -log $(B1)/wires.log flow/b1_wires.tcl
+
+# Fill, netlist, GDS and extraction as the top's finish stage. Every site
+# holds a cell already, so the fill step adds none.
+$(B1)/finish.stamp: $(B1)/routed.odb $(TILE)/final.gds FORCE
+	@flow/stamp.sh $@ $< $(TILE)/final.gds flow/top_finish.tcl flow/write_gds.py flow/scale_spef.py \
+	    constraints/jet_finder.func.sdc
+
+b1-finish: $(B1)/final.odb
+$(B1)/final.odb $(B1)/final.gds &: $(B1)/finish.stamp
+	$(B1_ENV) TOP_ECO_ODB=$(B1)/routed.odb TOP_REPORT_DIR=$(B1) \
+	    $(TIMER) -o $(B1)/finish.time $(OPENROAD) -log $(B1)/finish.log flow/top_finish.tcl
+
+# Changed masks against release 2.0's GDS, and the same check on a copy of
+# release 2.0 with one Metal5 box added, where it must fail
+.PHONY: b1-masks b1-masks-bad-input b1-timing
+b1-masks: $(B1)/final.gds
+	MASK_BASE=$(TOP)/final.gds MASK_NEW=$(B1)/final.gds MASK_REPORT=$(B1)/masks.rpt MASK_TOP=jet_finder \
+	    klayout -b -r flow/b1_masks.py
+
+b1-masks-bad-input:
+	mkdir -p build/b1/masks
+	FIXTURE_IN=$(TOP)/final.gds FIXTURE_OUT=build/b1/masks/metal5.gds klayout -b -r flow/b1_mask_fixture.py
+	! MASK_BASE=$(TOP)/final.gds MASK_NEW=build/b1/masks/metal5.gds MASK_REPORT=build/b1/masks/metal5.rpt \
+	    MASK_TOP=jet_finder klayout -b -r flow/b1_masks.py > build/b1/masks/metal5.log 2>&1
+	grep -q '^Metal5 .* FAIL, outside Metal1 to Metal4' build/b1/masks/metal5.rpt
+	[ "$$(tail -n 1 build/b1/masks/metal5.rpt)" = "MASK CHECK FAIL" ]
+	@echo "b1-masks-bad-input: the mask check failed on the added Metal5 box, as it must"
+
+# Slack of the patch's paths predicted on placement estimates and routed,
+# and every endpoint and input port of B1 against release 2.0, one corner a
+# session
+B1_TIMING := $(B1)/timing
+b1-timing: $(B1)/final.odb
+	mkdir -p $(B1_TIMING)
+	@status=0; \
+	for corner in slow typ fast; do \
+	    lib=$(TILE)/views/jet_tile_$$corner.lib; \
+	    spef=$$([ $$corner = typ ] && echo final.spef || echo final_$$corner.spef); \
+	    if [ $$corner != typ ]; then \
+	        TIMING_ODB=$(B1)/edit.odb TIMING_SPEF= TIMING_USED=$(B1)/used_spares.txt TIMING_CORNER=$$corner \
+	            TIMING_MODE=func TIMING_OUT=$(B1_TIMING)/predicted_$$corner TILE_LIB=$$lib THREADS=$(THREADS) \
+	            $(OPENROAD) -log $(B1_TIMING)/predicted_$$corner.log flow/b1_timing.tcl > /dev/null || status=1; \
+	    fi; \
+	    for mode in func shift; do \
+	        TIMING_ODB=$(B1)/final.odb TIMING_SPEF=$(B1)/$$spef TIMING_USED=$(B1)/used_spares.txt TIMING_CORNER=$$corner \
+	            TIMING_MODE=$$mode TIMING_OUT=$(B1_TIMING)/b1_$${mode}_$$corner TIMING_ENDPOINTS=1 TILE_LIB=$$lib \
+	            TIMING_CHANGED=$(B1)/changed_nets.txt \
+	            THREADS=$(THREADS) $(OPENROAD) -log $(B1_TIMING)/b1_$${mode}_$$corner.log flow/b1_timing.tcl > /dev/null || status=1; \
+	        TIMING_ODB=$(TOP)/final.odb TIMING_SPEF=$(TOP)/$$spef TIMING_USED= TIMING_CORNER=$$corner \
+	            TIMING_MODE=$$mode TIMING_OUT=$(B1_TIMING)/base_$${mode}_$$corner TIMING_ENDPOINTS=1 TILE_LIB=$$lib \
+	            THREADS=$(THREADS) $(OPENROAD) -log $(B1_TIMING)/base_$${mode}_$$corner.log flow/b1_timing.tcl > /dev/null || status=1; \
+	    done; \
+	done; \
+	[ $$status = 0 ] || { echo "b1-timing: a timing session failed, see $(B1_TIMING)"; exit 1; }
+	python3 flow/b1_compare.py $(B1_TIMING) $(B1)/changed_nets.txt $(B1_TIMING)/compare.txt
+
+function-b1: b1-source
+	$(SIGNOFF) signoff/jet_finder_b1.toml --only lock,design,bench --out build/so/jet_finder_b1.function
+
+mutants-b1: b1-source
+	$(SIGNOFF) signoff/jet_finder_b1.toml --only mutants --out build/so/jet_finder_b1.mutants
+
+coverage-b1: b1-source
+	$(SIGNOFF) signoff/jet_finder_b1.toml --only coverage --out build/so/jet_finder_b1.coverage
+
+# B1's testbench and cases on revision B's RTL must fail the decode run at its
+# first step, a read of 0x2008 answered SLVERR
+b1-old-rtl: b1-source
+	mkdir -p build/b1/old
+	sed 's#"build/b1/src/rtl/#"rtl/#' designs/jet_finder_b1.json > build/b1/old/jet_finder_b1_old.json
+	sed 's#^design *= "designs/jet_finder_b1.json"#design         = "build/b1/old/jet_finder_b1_old.json"#' \
+	    signoff/jet_finder_b1.toml > build/b1/old/jet_finder_b1_old.toml
+	grep -q 'build/b1/old/jet_finder_b1_old.json' build/b1/old/jet_finder_b1_old.toml
+	! grep -q 'build/b1/src/rtl' build/b1/old/jet_finder_b1_old.json
+	grep -q '"build/b1/src/tb/jet_finder_tb.v"' build/b1/old/jet_finder_b1_old.json
+	! $(SIGNOFF) build/b1/old/jet_finder_b1_old.toml --only design,bench --out build/so/jet_finder_b1.old_rtl \
+	    > build/b1/old/signoff.log
+	grep -q '^PASS  design' build/b1/old/signoff.log
+	grep -q 'fail run/test=decode,.*BENCH FAIL, after: ERROR [0-9.]* ns: access to 0x2008 answered 10 (aborted 0), expected DECERR' \
+	    build/b1/old/signoff.log
+	@echo "b1-old-rtl: B1's testbench fails on revision B's RTL at the first DECERR, as it must"
+
+# ---------------------------------------------------------------------------
+# Revision B1: project checks on the B1 database
+# ---------------------------------------------------------------------------
+# The project's own checks of revision B1's release, run on the B1 top with
+# release 2.0's tile. B1 keeps every scan chain of release 2.0, so the scan
+# flush reads release 2.0's chain report. A trial on release 2.0 sets
+# B1=build/jet_finder, an empty used list in B1_USED and B1_PIN_REPORT
+# outside release 2.0's folder.
+# No target here depends on a database file. With B1=build/jet_finder the
+# ECO's own stage rules name release 2.0's files, and a prerequisite there
+# would rebuild release 2.0's top from B1's RTL.
+B1_USED       ?= $(B1)/used_spares.txt
+B1_CHAINS     ?= $(TOP)/scan_chains.txt
+B1_PIN_REPORT ?= $(B1)/pin_offsets.rpt
+B1_SPARE_OUT  ?= build/b1/spares
+B1_PICTURE    ?= runs/jet_finder_b1_spares.png
+B1_STEPS      := b1-fourstate b1-scan b1-flat-timing b1-tile-model b1-layout b1-pin-offsets b1-spares
+
+.PHONY: b1-checks $(B1_STEPS) b1-spares-bad-input b1-picture
+
+# Each step runs even when an earlier one fails, and the target fails if
+# any did
+b1-checks:
+	@status=0; \
+	for step in $(B1_STEPS); do \
+	    $(MAKE) $$step || { echo "b1-checks: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+b1-fourstate: b1-source
+	$(MAKE) fourstate RTL_DIR=$(B1_SRC)/rtl FOURSTATE_OUT=build/b1/fourstate
+
+b1-scan:
+	$(MAKE) scan-top SCAN_TOP_NETLIST=$(B1)/final.v SCAN_TOP_REPORT=$(B1_CHAINS) SCAN_OUT=build/b1/scan UNSTITCHED=0
+
+b1-flat-timing:
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(B1)/final.v FLAT_TOP_SPEF=$(B1)/final_%.spef FLAT_OUT=build/b1/flat
+
+b1-tile-model:
+	$(MAKE) tile-model FLAT_OUT=build/b1/flat
+
+# check-layout names jet_finder's limits, so B1's own are given here
+b1-layout:
+	TILE_ODB=$(TILE)/final.odb TOP_ODB=$(B1)/final.odb \
+	    TILE_LIMITS=signoff/jet_tile.limits.toml TOP_LIMITS=signoff/jet_finder_b1.limits.toml \
+	    $(OPENROAD) flow/check_layout.tcl
+
+b1-pin-offsets:
+	CHECK_ODB=$(B1)/final.odb PIN_REPORT=$(B1_PIN_REPORT) $(OPENROAD) flow/report_pin_offsets.tcl
+
+# The tile is untouched and has no used list
+b1-spares:
+	mkdir -p $(B1_SPARE_OUT)
+	$(SPARE_TILE_ENV) CHECK_ODB=$(TILE)/final.odb SPARE_REPORT=$(B1_SPARE_OUT)/jet_tile.rpt $(OPENROAD) flow/check_spares.tcl; \
+	tile=$$?; \
+	$(SPARE_TOP_ENV) CHECK_ODB=$(B1)/final.odb SPARE_USED=$(B1_USED) SPARE_REPORT=$(B1_SPARE_OUT)/jet_finder.rpt \
+	    $(OPENROAD) flow/check_spares.tcl; \
+	top=$$?; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ] && \
+	    [ "$$(tail -n 1 $(B1_SPARE_OUT)/jet_tile.rpt)" = "SPARE CHECK PASS" ] && \
+	    [ "$$(tail -n 1 $(B1_SPARE_OUT)/jet_finder.rpt)" = "SPARE CHECK PASS" ]
+
+# The spare check must fail on a copy of the B1 top with one spare input
+# rewired that the used list leaves out, for that pin alone, and pass on the
+# same copy once the list names it. The copy's rewire is complete, so that
+# the used gate drives a load: its inputs go onto two register outputs
+# beside its group and its output onto a base register's tied reset.
+B1_BAD       := $(B1_SPARE_OUT)/bad
+B1_BAD_SPARE := spare_20_nand2_1_a
+B1_BAD_PIN   := A
+B1_BAD_EDITS := $(B1_BAD_SPARE) Y b1_fixture_nand; \
+                $(B1_BAD_SPARE) A lane[2].u_calib.middle_product[1]; \
+                $(B1_BAD_SPARE) B lane[2].u_calib.low_product[7]; \
+                lane[2].u_calib.middle_product[0]$$_DFF_P_ RESET_B b1_fixture_nand
+
+b1-spares-bad-input:
+	mkdir -p $(B1_BAD)
+	SPARE_BAD_SOURCE=$(B1)/final.odb SPARE_BAD_ODB=$(B1_BAD)/jet_finder.odb SPARE_BAD_LIST=$(B1_BAD)/rewired.txt \
+	    SPARE_BAD_EDITS='$(B1_BAD_EDITS)' $(OPENROAD) -log $(B1_BAD)/edit.log flow/b1_spares_bad_input.tcl > /dev/null
+	cat $(B1_USED) $(B1_BAD)/rewired.txt > $(B1_BAD)/named.txt
+	awk '!($$2 == "$(B1_BAD_SPARE)" && $$4 == "$(B1_BAD_PIN)")' $(B1_BAD)/named.txt > $(B1_BAD)/unnamed.txt
+	[ $$(( $$(wc -l < $(B1_BAD)/named.txt) - $$(wc -l < $(B1_BAD)/unnamed.txt) )) -eq 1 ]
+	! $(SPARE_TOP_ENV) CHECK_ODB=$(B1_BAD)/jet_finder.odb SPARE_USED=$(B1_BAD)/unnamed.txt \
+	    $(OPENROAD) flow/check_spares.tcl > $(B1_BAD)/unnamed.out 2>&1
+	grep -q '^FAIL  held inputs .*$(B1_BAD_SPARE)/$(B1_BAD_PIN) on .*, not in the used list' $(B1_BAD)/unnamed.out
+	[ "$$(grep -c '^FAIL' $(B1_BAD)/unnamed.out)" -eq 1 ]
+	[ "$$(tail -n 1 $(B1_BAD)/unnamed.out)" = "SPARE CHECK FAIL" ]
+	$(SPARE_TOP_ENV) CHECK_ODB=$(B1_BAD)/jet_finder.odb SPARE_USED=$(B1_BAD)/named.txt \
+	    $(OPENROAD) flow/check_spares.tcl > $(B1_BAD)/named.out 2>&1
+	[ "$$(tail -n 1 $(B1_BAD)/named.out)" = "SPARE CHECK PASS" ]
+	@echo "b1-spares-bad-input: the check failed on the unlisted $(B1_BAD_SPARE)/$(B1_BAD_PIN) alone and passed once the list named it"
+
+# Committed picture of the B1 top: used spares in cyan, the other groups faint
+b1-picture:
+	mkdir -p build/b1/picture
+	PICTURE_ODB=$(B1)/final.odb PICTURE_USED=$(B1_USED) PICTURE_WORK=build/b1/picture PICTURE_WIDTH=900 \
+	    PICTURE_OUT=$(B1_PICTURE) $(OPENROAD) -log build/b1/picture/picture.log flow/b1_picture.tcl
+
+# Continuous integration: function, coverage and mutants, B1's patched
+# model, cases and testbench on the copy, the flow of both levels through
+# placement and scan insertion with the floorplan, supply and spare-cell
+# checks, and release 1.1's commit in the history.
 # The simulation half and the flow half share no file under build/, so ci
 # runs them as two makes side by side; the flow half's output follows the
 # simulation half's. Each half also runs alone, one target after another.
 CI_SIM  := check-model cases check-lanes fourstate function-top function-tile coverage-top coverage-tile \
-    mutants-top mutants-tile
+    mutants-top mutants-tile b1-check function-b1 b1-old-rtl
 CI_FLOW := release-1.1-commit tile early-tile top-synth early-top check-sram-resets top check-floorplan \
     check-supplies pin-offsets tile-scan top-scan check-spares spares-bad-input
 CI_FLOW_LOG := build/ci-flow.log

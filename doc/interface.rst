@@ -10,10 +10,12 @@ Comal-JF jet finder: interface
 =======
 
 The block ``jet_finder`` has one tower input stream, one jet output stream, an AXI4-Lite slave and the scan ports.
-Every output comes from a register. This document specifies revision B, the current design, and holds as well for
-the released parts, release 1.0 and release 1.1. All three have the same ports and registers. Release 1.1 and
-revision B have the same function, and release 1.0 differs from them only in the energy bins of the table address
-(section 5), which ``STATUS[1]`` tells apart. The ports are listed in the following table.
+Every output comes from a register. This document specifies revision B, the base of release 2.0, and revision B1
+(release 2.1), a metal-only fix of revision B. It holds as well for the earlier parts, release 1.0 and release 1.1.
+All four have the same ports and registers. Release 1.1 and revision B have the same function, and release 1.0
+differs from them only in the energy bins of the table address (section 5), which ``STATUS[1]`` tells apart.
+Revision B1 differs from revision B only in the response to an aligned access outside the register map, which
+``STATUS[2]`` tells apart (section 4.2). The ports are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -161,9 +163,11 @@ whose rings were written since the core reset, modulo 8.
 4.1 Map
 -------
 
-The slave decodes 14-bit byte addresses of 32-bit registers. The map is given in the following table. The domain
-column says which clock the register belongs to. An access to an address with bits [1:0] not zero, to an address
-not in the table, or a write to a read-only register is answered with SLVERR and has no effect.
+The slave decodes 14-bit byte addresses of 32-bit registers, a window of 16 KB. The map is given in the following
+table. The domain column says which clock the register belongs to. An access to an address with bits [1:0] not
+zero, to an address not in the table, or a write to a read-only register has no effect. Revision B and the earlier
+releases answer each of them with SLVERR, and revision B1 answers an aligned access to an address not in the table
+with DECERR (section 4.2).
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +188,8 @@ not in the table, or a write to a read-only register is answered with SLVERR and
      - RO
      - aclk
      - [0] 1 while the AXI side sees the core reset. [1] table layout (section 5), 0 on release 1.0 and 1 on
-       release 1.1 and revision B. Other bits read 0.
+       release 1.1 and revisions B and B1. [2] decode errors (section 4.2), 1 on revision B1 and 0 on revision B
+       and every earlier release. Other bits read 0.
    * - 0x2004
      - ``SCRATCH``
      - RW
@@ -231,15 +236,129 @@ Table t serves tile t/2, raw jet slot t mod 2 (section 5). Entries 160 to 255 of
 calibration. A table write uses ``wstrb[0]`` for bits [7:0] and ``wstrb[1]`` for bits [15:8]. The counters are 32
 bits wide, wrap, and are cleared by the core reset only. A counter read returns the value of one ``clk`` cycle.
 
-4.2 Handshakes
+4.2 Responses
+-------------
+
+The slave answers every access that it accepts, with the codes of the AXI4-Lite protocol on ``bresp`` and
+``rresp``: OKAY (2'b00), SLVERR (2'b10) and DECERR (2'b11). EXOKAY (2'b01) is never given. The response bits have
+a meaning only while ``bvalid`` or ``rvalid`` is high. An access answered SLVERR or DECERR has no effect.
+
+The response to each kind of access is given in the following table, for both revisions. The core reset column
+says whether the AXI side sees the core reset (``STATUS[0]``) when the access is accepted. Only the aligned access
+outside the map differs between the revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Access
+     - Core reset
+     - Revision B
+     - Revision B1
+   * - Read or write of a table entry, read of a counter
+     - not seen
+     - OKAY
+     - OKAY
+   * - Read or write of a table entry, read of a counter
+     - seen
+     - SLVERR
+     - SLVERR
+   * - Read of ``STATUS``, read or write of ``SCRATCH``
+     - either
+     - OKAY
+     - OKAY
+   * - Write of ``STATUS`` or of a counter
+     - either
+     - SLVERR
+     - SLVERR
+   * - Misaligned (address bits [1:0] not zero), inside or outside the map
+     - either
+     - SLVERR
+     - SLVERR
+   * - Aligned, outside the map
+     - either
+     - SLVERR
+     - DECERR
+
+The addresses outside the map are given in the following table. Every aligned address in them is answered DECERR on
+revision B1, with no effect, whatever the core reset does. The addresses next to each range are registers of the
+map and are answered as the table above gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - First aligned address
+     - Last aligned address
+     - Words
+     - Between
+   * - 0x2008
+     - 0x200C
+     - 2
+     - ``SCRATCH`` (0x2004) and ``EVENTS`` (0x2010)
+   * - 0x202C
+     - 0x3FFC
+     - 2,037
+     - ``FIFO_LEVEL`` (0x2028) and the end of the window
+
+Software reads ``STATUS[2]`` to learn which answer to expect for an address with no register behind it: DECERR when
+the bit is 1 (revision B1) and SLVERR when it is 0 (revision B and every earlier release). A driver that treats both
+errors as a refusal runs unchanged on both revisions.
+
+In both revisions the read data of a read answered SLVERR or DECERR is loaded when the access is accepted, with the
+one exception given below the next table. It is the value of ``STATUS`` for the addresses 0x2000 to 0x2003 and the
+value of ``SCRATCH`` for every other address. A misaligned read of 0x2001 to 0x2003 therefore returns ``STATUS``,
+which differs between the revisions in bit 2. The read data of every error response is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 21 21
+
+   * - Read
+     - Core reset
+     - Revision B
+     - Revision B1
+   * - Misaligned, 0x2001 to 0x2003
+     - not seen
+     - SLVERR, 0x00000002
+     - SLVERR, 0x00000006
+   * - Misaligned, 0x2001 to 0x2003
+     - seen
+     - SLVERR, 0x00000003
+     - SLVERR, 0x00000007
+   * - Misaligned, any other address
+     - either
+     - SLVERR, ``SCRATCH``
+     - SLVERR, ``SCRATCH``
+   * - Aligned, outside the map
+     - either
+     - SLVERR, ``SCRATCH``
+     - DECERR, ``SCRATCH``
+   * - Table entry or counter
+     - seen
+     - SLVERR, ``SCRATCH``
+     - SLVERR, ``SCRATCH``
+   * - Table entry or counter, accepted before the AXI side sees the core reset and answered after (section 4.4)
+     - becomes seen
+     - SLVERR, ``SCRATCH`` or the value read
+     - SLVERR, ``SCRATCH`` or the value read
+
+Such an outstanding read returns ``SCRATCH``, unless the clk side answers it in the first ``aclk`` cycle in which
+the AXI side sees the core reset. The read data is then the value that the clk side read. A read of ``STATUS``
+answered OKAY returns 0x00000002 on revision B and 0x00000006 on revision B1 with the core running, and 0x00000003
+and 0x00000007 while the AXI side sees the core reset.
+
+4.3 Handshakes
 --------------
 
 The slave serves one access at a time. It raises ``awready`` and ``wready`` together for one cycle once it sees
 both ``awvalid`` and ``wvalid``, and ``arready`` for one cycle for a read. When a write and a read are both presented
 in the same cycle, the write is served first. The response follows as ``bvalid`` or ``rvalid`` from a register and is
-held until ``bready`` or ``rready``.
+held until ``bready`` or ``rready``. An access answered with an error leaves the slave as an OKAY does, and the next
+access is served and answered by its own address and the core reset alone.
 
-4.3 Meeting on one resource
+4.4 Meeting on one resource
 ---------------------------
 
 The outcomes where requests meet are given in the following table.
@@ -263,9 +382,12 @@ The outcomes where requests meet are given in the following table.
        are full. Nothing is lost.
    * - AXI access to a clk-domain register while the AXI side sees the core reset
      - Accepted at once and answered SLVERR with no effect. ``STATUS`` and ``SCRATCH`` stay accessible.
+   * - Aligned AXI access outside the map while the AXI side sees the core reset
+     - Accepted at once with no effect, and answered DECERR on revision B1 and SLVERR on revision B, as with the
+       core running.
    * - AXI access to a clk-domain register outstanding when the AXI side sees the core reset
-     - Answered SLVERR. A table write answered so may or may not have taken effect, and software writes the entry
-       again after the core reset.
+     - Answered SLVERR, with the read data of section 4.2. A table write answered so may or may not have taken
+       effect, and software writes the entry again after the core reset.
    * - ``aresetn`` asserted while a table access waits for its table
      - The clk side cancels the access if it has not reached the table. The jet pipeline runs on.
 
@@ -284,9 +406,10 @@ from 0 to 19, so the highest entry read is 159.
 --------------
 
 The energy bin is the position of the leading one of the 12-bit raw ET less 5, clamped to 0 to 7, and a raw ET of 0
-uses bin 0. The parts count the position in one of two ways. Revision B and release 1.1 count it from 1 at the
-least significant bit, so all eight bins are used and raw ET 32 to 63 has a bin of its own. Release 1.0 counts it
-from 0, so only bins 0 to 6 are used. ``STATUS[1]`` reads 1 on revision B and release 1.1, and 0 on release 1.0.
+uses bin 0. The parts count the position in one of two ways. Revisions B and B1 and release 1.1 count it from 1 at
+the least significant bit, so all eight bins are used and raw ET 32 to 63 has a bin of its own. Release 1.0 counts it
+from 0, so only bins 0 to 6 are used. ``STATUS[1]`` reads 1 on revisions B and B1 and release 1.1, and 0 on release
+1.0.
 The raw ET range of each bin in the two layouts is given in the following table.
 
 .. list-table::
@@ -294,7 +417,7 @@ The raw ET range of each bin in the two layouts is given in the following table.
    :widths: 20 40 40
 
    * - Energy bin
-     - Revision B and release 1.1, ``STATUS[1]`` = 1
+     - Revisions B and B1, release 1.1, ``STATUS[1]`` = 1
      - Release 1.0, ``STATUS[1]`` = 0
    * - 0
      - 0 to 31
@@ -335,7 +458,7 @@ must be written for each folded ring r (0 to 19) are given in the following tabl
      - ``STATUS[1]``
      - Entries to write
      - Entries never read
-   * - Revision B and release 1.1
+   * - Revisions B and B1, release 1.1
      - 1
      - 8r to 8r + 7
      - 160 to 255
@@ -344,7 +467,7 @@ must be written for each folded ring r (0 to 19) are given in the following tabl
      - 8r to 8r + 6
      - 8r + 7, and 160 to 255
 
-Tables loaded for one layout are wrong on a part of the other. On a revision B or release 1.1 part, tables loaded
+Tables loaded for one layout are wrong on a part of the other. On a revision B, B1 or release 1.1 part, tables loaded
 for release 1.0 give every jet from raw ET 32 up the factor of the next bin up, and a jet from raw ET 2,048 up reads
 entry 8r + 7, which a release 1.0 loader may have left unwritten. Neither reset clears the tables, so such an entry
 holds its power-up content or a factor of an earlier load. On a release 1.0 part, tables loaded for the layout with
@@ -370,8 +493,9 @@ The resets and their minimum lengths are given in the following table.
        again at beat 0 of ring 0, and the event number starts at 0.
    * - ``aresetn``
      - 4 ``aclk`` cycles
-     - Clears the AXI slave and ``SCRATCH``. The port accepts nothing while it is asserted. A table access that has
-       not reached its table is cancelled. The jet pipeline runs on unharmed.
+     - Clears the AXI slave and ``SCRATCH``. The port accepts nothing while it is asserted, and a response not yet
+       taken is dropped. A table access that has not reached its table is cancelled. The jet pipeline runs on
+       unharmed.
 
 The AXI side sees the core reset, and ``STATUS[0]`` reads 1, from the second ``aclk`` rising edge after ``rst_n``
 falls until the third ``aclk`` rising edge after it rises. An access that the clk side acknowledged before then

@@ -33,9 +33,10 @@ the outcomes where requests meet are specified in the interface document. This d
 pipeline and the implementation plan.
 
 This document describes revision B, the base of release 2.0. It has the function of release 1.1 and the outline,
-pins and macro positions of release 1.0, and both levels hold spare cells. Run ``revision-b`` built both levels,
-and the tile passed sign-off with ``--record`` and ``--release`` in it. The top's release run is recorded in the
-README. The parts are given in the following table.
+pins and macro positions of release 1.0, and both levels hold spare cells. Section 17 describes revision B1, the
+metal-only fix of revision B's top that makes release 2.1. Run ``revision-b`` built both levels, and the tile passed
+sign-off with ``--record`` and ``--release`` in it. The top's release run is recorded in the README. The parts are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +59,10 @@ README. The parts are given in the following table.
      - counted from 1, ``STATUS[1]`` = 1
      - new base of both levels with spare cells (sections 15 and 16), run ``revision-b``, ``jet_tile`` signed off
        with ``--release``
+   * - Revision B1
+     - revision B and ``eco/decode_errors.patch``
+     - counted from 1, ``STATUS[1]`` = 1
+     - metal-only fix of revision B's top, DECERR outside the register map and ``STATUS[2]`` = 1 (section 17)
 
 2 Function
 ==========
@@ -1157,3 +1162,108 @@ the final databases are given in the following table, with the share taken over 
 The scan flush through every chain (``make scan-tile``, ``make scan-top``) passed on the final netlists with the
 spare flops in the chains, and the sign-off command's clock and electrical checks, which cover the live spare flops
 too, passed at both levels in the same run.
+
+17 Revision B1
+==============
+
+17.1 Function
+-------------
+
+Revision B1 answers an aligned AXI access to an address outside the register map (0x2008, 0x200C and 0x202C to
+0x3FFC) with DECERR instead of SLVERR, with no effect and whatever the core reset does, and ``STATUS[2]`` reads 1
+(interface, sections 4.1 and 4.2). Misaligned accesses inside and outside the map, writes to read-only registers and
+accesses to clk-domain registers while the AXI side sees the core reset are still answered SLVERR. The read data of
+an error response is loaded at acceptance as in revision B, ``STATUS`` for 0x2000 to 0x2003 and ``SCRATCH`` for
+every other address, so a misaligned read of 0x2002 returns 0x00000006 with the core running. The interface
+specification, section 4.2, gives the one exception, an outstanding read that the clk side answers in the first
+``aclk`` cycle in which the core reset is seen. Every other register
+and every port, clock, mode, memory, scan chain and table are those of revision B, and the tile is untouched.
+
+The AXI slave gains one register, ``decode_error``, loaded at acceptance from ``request_addr`` and ``misaligned``
+alone. It drives bit 0 of ``bresp`` and ``rresp``, whose bit 1 is already 1 for every access that it marks.
+``STATUS[2]`` adds one constant bit to the read data of ``STATUS``. The register takes no input from the clk side,
+so no crossing is added.
+
+17.2 Method
+-----------
+
+The tree holds revision B's RTL and scripts, so that make still rebuilds and signs off release 2.0. The RTL, model,
+case and testbench changes of revision B1 are one patch, ``eco/decode_errors.patch``, which ``make b1-source``
+applies to a copy at ``build/b1/src``. ``make b1-check`` fails when the patch needs fuzz or when the patched model
+writes other cases than those in the patch. The fix is made in metal alone on release 2.0's final top database,
+with spare cells (section 16.4). Its sign-off configuration, ``jet_finder_b1``, has the same locked limits as
+``jet_finder`` and a [frozen] table against release 2.0's top database.
+
+17.3 Verification
+-----------------
+
+The testbench of revision B1 is the patched testbench, and its design description passes the patched case folder
+with ``+cases``. The patched model gives the response and the read data of every access from the register map, and
+writes case ``decode``, a list of 4,583 AXI steps, each with its expected response and read data. Every run of
+the testbench expects ``STATUS[2]`` at 1 in every read of ``STATUS``. Runs ``edges`` and ``random`` expect DECERR
+from their aligned accesses outside the map, run ``edges`` expects ``SCRATCH`` as the read data of each error
+response, and the sweeps of runs ``reset_core`` and ``reset_both`` expect it from every table read answered SLVERR.
+The run ``decode`` plays the parts given in the following table, in that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - Content
+   * - Edges
+     - 0x1FFC, 0x2000, 0x2004, 0x2008, 0x200C, 0x2010, 0x2028, 0x202C and 0x3FFC each read, written and read again,
+       and after each outside address the table entry at the same address with bit 13 cleared
+   * - Read-only
+     - a write to ``STATUS`` and to each counter, each followed by a read that finds the value unchanged
+   * - Misaligned
+     - 18 addresses in the tables, ``STATUS``, ``SCRATCH``, a counter and both outside ranges, each read and written,
+       then the word that holds it where it is a table entry or ``SCRATCH``
+   * - Back to back
+     - 37 accesses in which every kind of access (a read or a write answered OKAY, SLVERR or DECERR) follows every
+       kind, itself included, each presented as soon as the one before it is answered, played with responses taken
+       at once, after 3 ``aclk`` cycles and after 0 to 15; then 8 writes presented in the same cycle as a read
+   * - Core reset
+     - 20 accesses of every kind while the AXI side sees the core reset, then reads after it
+   * - ``aresetn``
+     - 5 accesses (DECERR, SLVERR and OKAY) whose response waits when ``aresetn`` falls, each followed by an access
+       of another kind
+   * - Window
+     - every word from 0x1FF0 to 0x3FFC written and read, and the misaligned bytes of every 64th word
+   * - Tables
+     - every table entry written by the list read back
+   * - Reset sweeps
+     - ``rst_n`` asserted in each of 12 cycles from the start of an access outside the map and of a counter read,
+       then ``aresetn`` in each of 12 cycles from the start of an access outside the map, each followed at once by
+       a read of 0x3FFC and a table read when the reset ends
+   * - Traffic
+     - random traffic on case ``random``, as in run ``random``
+
+The sign-off list of ``jet_finder_b1`` holds 12 runs, those of revision B with ``decode`` in place of ``random``
+with ``+seed=2``. That run repeated a run on the same case with other random numbers, while ``gaps`` with
+``+seed=2`` plays case ``r1``, the test of review finding R1, and ``decode`` ends with random traffic of its own.
+``make function-b1`` runs the lock, design and bench checks of ``jet_finder_b1``, and ``make b1-old-rtl`` runs the
+testbench of revision B1 on revision B's RTL and passes only when run ``decode`` fails at its first step, a read of
+0x2008 answered SLVERR.
+
+The figures of the bench checks on the copy, at 4 threads, are given in the following table. The mutant draw holds
+one mutant of the new logic, the load enable of ``decode_error`` stuck at 0, which run ``random`` catches. The
+survivors are revision B's mutants 91 and 95 in the tile's strip history, and revision B's survivor 110 is no longer
+drawn. Changes to ``decode_error`` that show only while ``bvalid`` and ``rvalid`` are low, such as a load in every
+cycle, a load at the response or a lost reset, are not seen by the testbench, because the response bits have no
+meaning then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Result
+   * - ``function-b1``
+     - lock 2 of 2, design 14 of 14, bench 16 of 16 items (12 runs)
+   * - ``coverage-b1``
+     - lines 100% (605 of 605), branches 100% (241 of 241)
+   * - ``mutants-b1``
+     - 30 of 30 caught (1 set aside), control 18 of 20 caught (1 proved equivalent), survivors 91 and 95
+   * - ``b1-old-rtl``
+     - design passes, bench 0 of 12 runs pass, run ``decode`` first fails on 0x2008 answered 10 against DECERR

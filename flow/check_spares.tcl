@@ -205,6 +205,10 @@ check "inputs" {
             error "no database $file"
         }
     }
+    set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+    if {$used_file ne "" && ![file readable $used_file]} {
+        error "no used list $used_file"
+    }
 
     read_db $::env(CHECK_ODB)
     set block [ord::get_db_block]
@@ -219,7 +223,7 @@ check "inputs" {
     }
     set resets      [dict get $levels $level resets]
     set aclk_groups [dict get $levels $level aclk_groups]
-    list 1 "$level [file tail $::env(CHECK_ODB)] against [file tail $::env(SPARE_REFERENCE_ODB)], groups $groups_min to $groups_max, chains [expr {$chains_demanded ? "demanded" : "checked once stitched"}]"
+    list 1 "$level [file tail $::env(CHECK_ODB)] against [file tail $::env(SPARE_REFERENCE_ODB)], groups $groups_min to $groups_max, chains [expr {$chains_demanded ? "demanded" : "checked once stitched"}][expr {$used_file ne "" ? ", used spares from $used_file" : ""}]"
 }
 if {$failures > 0} {
     finish
@@ -310,13 +314,172 @@ check "cell count" {
 }
 
 # ---------------------------------------------------------------------------
+# Used spares
+# ---------------------------------------------------------------------------
+# With SPARE_USED, a metal-only fix lists every input pin that it rewired:
+# kind (spare or base), instance, master, pin, net and function, one line a
+# pin. Names are given without the backslashes that odb keeps before the
+# brackets of flattened names.
+set listed {}
+set used {}
+
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+
+# The first name that misses builds the table of every instance
+proc find_plain {block name} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        return $inst
+    }
+    if {![info exists ::plain_insts]} {
+        set ::plain_insts {}
+        foreach other [$block getInsts] {
+            dict set ::plain_insts [plain [$other getName]] $other
+        }
+    }
+    return [expr {[dict exists $::plain_insts $name] ? [dict get $::plain_insts $name] : "NULL"}]
+}
+
+proc is_driven {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+            return 1
+        }
+    }
+    return [expr {[llength [driver_of $net]] > 0}]
+}
+
+if {$used_file ne ""} {
+    check "used list" {
+        set channel [open $used_file]
+        set lines [split [read $channel] \n]
+        close $channel
+        set wrong {}
+        set spare_pins 0
+        set base_pins 0
+        set number 0
+        foreach line $lines {
+            incr number
+            set fields [regexp -all -inline {\S+} $line]
+            if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
+                continue
+            }
+            if {[llength $fields] != 6 || [lindex $fields 0] ni {spare base}} {
+                lappend wrong "line $number not parsed"
+                continue
+            }
+            lassign $fields kind name master pin net function
+            set inst [find_plain $block $name]
+            if {$inst eq "NULL"} {
+                lappend wrong "line $number: no instance $name"
+                continue
+            }
+            set cell ""
+            if {[regexp {^spare_(\d+)_(.+)$} [$inst getName] -> group cell] && ![dict exists $spares $group $cell]} {
+                set cell ""
+            }
+            if {$kind eq "spare" && $cell eq ""} {
+                lappend wrong "line $number: $name is not a spare of $level"
+                continue
+            }
+            if {$kind eq "base" && $cell ne ""} {
+                lappend wrong "line $number: $name is a spare, listed as base"
+                continue
+            }
+            if {[[$inst getMaster] getName] ne $master} {
+                lappend wrong "line $number: $name is [[$inst getMaster] getName], not $master"
+            }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+                lappend wrong "line $number: $name has no input $pin"
+                continue
+            }
+            if {$cell in {tielo tiehi} || ($cell in $flop_cells && $pin ne "D")} {
+                lappend wrong "line $number: $name/$pin is not a spare input that a fix may rewire"
+            }
+            set key [$inst getName]/$pin
+            if {[dict exists $listed $key]} {
+                lappend wrong "line $number: $name/$pin listed twice"
+                continue
+            }
+            dict set listed $key $kind
+            set actual [$iterm getNet]
+            if {$actual eq "NULL"} {
+                lappend wrong "$name/$pin floating, not on $net"
+            } elseif {[plain [$actual getName]] ne $net} {
+                lappend wrong "$name/$pin on [plain [$actual getName]], not $net"
+            } elseif {$kind eq "spare" && [$actual getName] eq "spare_${group}_low"} {
+                lappend wrong "$name/$pin still on its tie net"
+            } elseif {![is_driven $actual]} {
+                lappend wrong "$name/$pin on $net, which nothing drives"
+            }
+            if {$kind eq "spare"} {
+                dict lappend used $inst $function
+                incr spare_pins
+            } else {
+                incr base_pins
+            }
+        }
+
+        # A tie-high spare is used when a listed pin takes its output
+        dict for {group cells} $spares {
+            if {![dict exists $cells tiehi]} {
+                continue
+            }
+            set high [[dict get $cells tiehi] findITerm L_HI]
+            if {$high eq "NULL" || [$high getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$high getNet] getITerms] {
+                if {[dict exists $listed [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
+                    dict set used [dict get $cells tiehi] {"logic 1"}
+                    break
+                }
+            }
+        }
+        list [expr {[llength $wrong] == 0}] \
+            "[file tail $used_file]: $spare_pins spare pins on [dict size $used] spares and $base_pins base pins[examples $wrong]"
+    }
+
+    check "used spares" {
+        say ""
+        say [format "%-24s  %-18s  %s" "Used spare" "Cell" "Function"]
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $used]] {
+            say [format "%-24s  %-18s  %s" [$inst getName] [[$inst getMaster] getName] [join [lsort -unique [dict get $used $inst]] {, }]]
+        }
+        if {[dict size $used] == 0} {
+            say "(none)"
+        }
+        set used_by_master {}
+        dict for {inst functions} $used {
+            dict incr used_by_master [[$inst getMaster] getName]
+        }
+        say ""
+        say [format "%-18s  %7s  %7s  %7s" "Cell" "Count" "Used" "Free"]
+        dict for {master count} [lsort -stride 2 $by_master] {
+            set taken [expr {[dict exists $used_by_master $master] ? [dict get $used_by_master $master] : 0}]
+            say [format "%-18s  %7d  %7d  %7d" $master $count $taken [expr {$count - $taken}]]
+        }
+        set total [tcl::mathop::+ 0 {*}[dict values $by_master]]
+        say [format "%-18s  %7d  %7d  %7d" "all" $total [dict size $used] [expr {$total - [dict size $used]}]]
+        say ""
+        list INFO "[dict size $used] spares used, [expr {$total - [dict size $used]}] free"
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Held inputs and open outputs
 # ---------------------------------------------------------------------------
 # Every signal input of the combinational spares and the flops' data input
 # sit on the group's tie net, which the group's tie-low cell alone drives
-# and only the group's own spares read.
+# and only the group's own spares read. A pin in the used list is judged
+# by its line instead.
 check "held inputs" {
     set held 0
+    set rewired 0
+    set unlisted [expr {$used_file ne "" ? ", not in the used list" : ""}]
     set wrong {}
     dict for {group cells} $spares {
         set low_name spare_${group}_low
@@ -329,11 +492,15 @@ check "held inputs" {
                 if {$cell in $flop_cells && $pin ne "D"} {
                     continue
                 }
+                if {[dict exists $listed [pin_name $inst $pin]]} {
+                    incr rewired
+                    continue
+                }
                 set net [$iterm getNet]
                 if {$net eq "NULL"} {
-                    lappend wrong "[pin_name $inst $pin] floating"
+                    lappend wrong "[pin_name $inst $pin] floating$unlisted"
                 } elseif {[$net getName] ne $low_name} {
-                    lappend wrong "[pin_name $inst $pin] on [$net getName]"
+                    lappend wrong "[pin_name $inst $pin] on [$net getName]$unlisted"
                 } else {
                     incr held
                 }
@@ -359,16 +526,18 @@ check "held inputs" {
             }
         }
     }
-    list [expr {$held > 0 && [llength $wrong] == 0}] "$held inputs held by their own group's tie-low cell[examples $wrong]"
+    list [expr {$held > 0 && [llength $wrong] == 0}] \
+        "$held inputs held by their own group's tie-low cell[expr {$used_file ne "" ? ", $rewired listed inputs rewired" : ""}][examples $wrong]"
 }
 
-# The tie-high cell and the combinational spares drive nothing in the base
+# The tie-high cell and the combinational spares drive nothing in the base,
+# and those of them that are not used still drive nothing after a fix
 check "open outputs" {
     set open 0
     set wrong {}
     dict for {group cells} $spares {
         dict for {cell inst} $cells {
-            if {$cell in $flop_cells || $cell eq "tielo"} {
+            if {$cell in $flop_cells || $cell eq "tielo" || [dict exists $used $inst]} {
                 continue
             }
             foreach iterm [$inst getITerms] {
@@ -378,12 +547,84 @@ check "open outputs" {
                 if {[$iterm getNet] eq "NULL"} {
                     incr open
                 } else {
-                    lappend wrong "[pin_name $inst [[$iterm getMTerm] getName]] on [[$iterm getNet] getName]"
+                    lappend wrong "[pin_name $inst [[$iterm getMTerm] getName]] on [[$iterm getNet] getName][expr {$used_file ne "" ? ", though the spare is not used" : ""}]"
                 }
             }
         }
     }
     list [expr {$open > 0 && [llength $wrong] == 0}] "$open outputs of tie-high and combinational spares open[examples $wrong]"
+}
+
+# A used flop's Q reaches at least one listed pin beside its chain, and the
+# Q of a flop that is not used reaches none. The output of any other used
+# spare was open in the base, so it reaches ports and listed pins alone, and
+# at least one of them.
+if {$used_file ne ""} {
+    check "used outputs" {
+        set driving 0
+        set wrong {}
+        dict for {inst functions} $used {
+            set name [$inst getName]
+            set cell [regsub {^spare_\d+_} $name ""]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set output [pin_name $inst [[$iterm getMTerm] getName]]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    lappend wrong "$output open"
+                    continue
+                }
+                set loads [llength [$net getBTerms]]
+                set listed_loads 0
+                set unlisted {}
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    incr loads
+                    if {[dict exists $listed [pin_name [$load getInst] [[$load getMTerm] getName]]]} {
+                        incr listed_loads
+                    } else {
+                        lappend unlisted [pin_name [$load getInst] [[$load getMTerm] getName]]
+                    }
+                }
+                if {$cell in $flop_cells} {
+                    if {$listed_loads == 0} {
+                        lappend wrong "$output reaches no listed pin"
+                    } else {
+                        incr driving
+                    }
+                } elseif {[llength $unlisted] > 0} {
+                    lappend wrong "$output reaches [join [lrange $unlisted 0 2] {, }], not listed"
+                } elseif {$loads == 0} {
+                    lappend wrong "$output on [$net getName], which has no load"
+                } else {
+                    incr driving
+                }
+            }
+        }
+        dict for {group cells} $spares {
+            foreach cell $flop_cells {
+                if {![dict exists $cells $cell] || [dict exists $used [dict get $cells $cell]]} {
+                    continue
+                }
+                set net [[[dict get $cells $cell] findITerm Q] getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach load [$net getITerms] {
+                    set load_name [pin_name [$load getInst] [[$load getMTerm] getName]]
+                    if {[dict exists $listed $load_name]} {
+                        lappend wrong "$load_name on the Q of spare_${group}_$cell, whose D is not listed"
+                    }
+                }
+            }
+        }
+        list [expr {[llength $wrong] == 0}] \
+            "[expr {[dict size $used] ? "$driving outputs of [dict size $used] used spares drive a load" : "no spare used"}][examples $wrong]"
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -539,8 +780,8 @@ set before_scan "not checked: the database is before scan insertion (no scan flo
 
 # Next scan element after a Q pin: scan flops' SCD pins and scan_out ports,
 # through buffers, inverters and hold buffers. Other loads are returned too
-# when all is set.
-proc scan_loads {net {all 0}} {
+# when all is set, except the pins named in skip.
+proc scan_loads {net {all 0} {skip {}}} {
     set found {}
     set queue [expr {$net eq "NULL" ? {} : [list $net]}]
     for {set depth 0} {$depth < 16 && [llength $queue] > 0} {incr depth} {
@@ -559,6 +800,9 @@ proc scan_loads {net {all 0}} {
                 }
                 set inst [$iterm getInst]
                 set pin [[$iterm getMTerm] getName]
+                if {[dict exists $skip [pin_name $inst $pin]]} {
+                    continue
+                }
                 if {$pin eq "SCD" && [is_scan_flop $inst]} {
                     lappend found [list flop $inst]
                 } elseif {[regexp $::scan_cells [[$inst getMaster] getName]]} {
@@ -602,8 +846,9 @@ check "scan enable" {
 
 # Each spare flop's chain is walked back to its scan_in port and on to its
 # scan_out port. Its SCD comes from a scan flop's Q or the scan_in port, and
-# its Q reaches exactly one SCD or the scan_out port and nothing else. Every
-# flop on a chain that holds a spare has the spare's clock, gated or not.
+# its Q reaches exactly one SCD or the scan_out port and nothing else but the
+# pins of the used list. Every flop on a chain that holds a spare has the
+# spare's clock, gated or not.
 check "scan chains" {
     if {$stitched == 0} {
         list [expr {$chains_demanded ? "FAIL" : "OPEN"}] "$before_scan[expr {$chains_demanded ? ", and SPARE_CHAINS=1 demands it" : ""}]"
@@ -620,7 +865,7 @@ check "scan chains" {
                 lappend wrong "$name/SCD from [source_name $trace]"
                 continue
             }
-            set loads [scan_loads [[$inst findITerm Q] getNet] 1]
+            set loads [scan_loads [[$inst findITerm Q] getNet] 1 $listed]
             if {[llength $loads] != 1 || [lindex $loads 0 0] eq "other"} {
                 set names [lmap load $loads {
                     lassign $load kind item

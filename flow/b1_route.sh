@@ -1,0 +1,39 @@
+#!/bin/bash
+# ---------------------------------------------------------------------------
+# b1_route.sh : patch, edit and route rounds until the route is clean
+# ---------------------------------------------------------------------------
+# Usage: b1_route.sh B1_DIR LIBERTY BASE_DEF
+# Each round leaves out the spares and base nets on which the previous
+# round's violations lay, so the patch moves to other spares or sources.
+set -e
+out=$1
+liberty=$2
+base_def=$3
+openroad="openroad -no_init -no_splash -exit"
+rounds=6
+
+: > $out/exclude_spares.txt
+: > $out/avoid_nets.txt
+for round in $(seq 1 $rounds); do
+    echo "b1_route: round $round"
+    python3 flow/b1_patch.py $liberty $out/patch/base.json $out/patch/patched.json $base_def $out/patch $out/avoid_nets.txt \
+        > $out/patch_$round.log
+    B1_DIR=$out B1_START_ODB=$out/start.odb B1_EDITS=$out/patch/edits.tcl B1_EXCLUDE=$out/exclude_spares.txt \
+        $openroad -log $out/edit_$round.log flow/b1_edit.tcl > /dev/null
+    B1_DIR=$out $openroad -log $out/strip_$round.log flow/b1_strip.tcl > /dev/null
+    rm -f $out/route_drc.rpt
+    B1_DIR=$out $openroad -log $out/route_$round.log flow/b1_route.tcl > /dev/null
+    grep '^b1_route:' $out/route_$round.log
+    if ! grep -q 'violation type' $out/route_drc.rpt 2>/dev/null; then
+        echo "b1_route: round $round routed without violations"
+        exit 0
+    fi
+    if ! grep -q ' 0 unresolved$' $out/route_$round.log; then
+        echo "b1_route: round $round left violations that no other spare or source can mend"
+        exit 1
+    fi
+    awk '$1 == "spare" { print $2 }' $out/route_exclude.txt >> $out/exclude_spares.txt
+    awk '$1 == "net" { print $2 }' $out/route_exclude.txt >> $out/avoid_nets.txt
+done
+echo "b1_route: violations left after $rounds rounds"
+exit 1

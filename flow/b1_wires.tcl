@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------------
+# b1_wires.tcl : routed changed nets into the edited database
+# ---------------------------------------------------------------------------
+set out $::env(B1_DIR)
+read_db $out/stripped.odb
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+proc b1_wire {name body} {
+    global block tech
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "b1_wires: net $name is not in the database" }
+    if {[$net getWire] ne "NULL"} { error "b1_wires: net $name has wires already" }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach line [split $body \n] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        lassign $line step first second third fourth
+        switch $step {
+            path  { $encoder newPath [$tech findLayer $first] ROUTED }
+            point {
+                if {$third ne ""} { error "b1_wires: net $name has a point with an extension, which this script does not encode" }
+                $encoder addPoint $first $second
+            }
+            via {
+                set via [$tech findVia $first]
+                if {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                } else {
+                    set via [$block findVia $first]
+                    if {$via eq "NULL"} { error "b1_wires: via $first of net $name is not in the database" }
+                    $encoder addVia $via
+                }
+            }
+            rect  { $encoder addRect $first $second $third $fourth }
+            default { error "b1_wires: cannot read '$line' of net $name" }
+        }
+    }
+    $encoder end
+}
+source $out/routes.tcl
+
+# Every changed net with two pins or more is routed again
+set file [open $out/changed_nets.txt]
+set unrouted {}
+foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { lappend unrouted $name }
+}
+close $file
+if {[llength $unrouted]} { error "b1_wires: changed nets left without wires: $unrouted" }
+
+write_db $out/routed.odb
