@@ -719,7 +719,8 @@ $(B1)/start.odb: $(B1)/start.stamp
 $(B1)/route.stamp: $(B1)/start.odb $(B1)/synth.v FORCE
 	@flow/stamp.sh $@ $(B1)/start.odb $(B1)/synth.v $(B1_BASE)/jet_finder/jet_finder.v $(B1_BASE)/jet_finder/jet_finder.def \
 	    flow/b1_patch.py flow/b1_edit.tcl \
-	    flow/b1_strip.tcl flow/b1_route.tcl flow/b1_route.sh flow/b1_splice.py flow/b1_wires.tcl
+	    flow/b1_strip.tcl flow/b1_held_rects.py flow/b1_route.tcl flow/b1_route.sh flow/b1_splice.py flow/b1_wires.tcl \
+	    flow/b1_violations.tcl
 
 b1-route: $(B1)/routed.odb
 $(B1)/routed.odb: $(B1)/route.stamp
@@ -727,8 +728,6 @@ $(B1)/routed.odb: $(B1)/route.stamp
 	$(call B1_JSON,$(B1_BASE)/jet_finder/jet_finder.v,$(B1)/patch/base.json)
 	$(call B1_JSON,$(B1)/synth.v,$(B1)/patch/patched.json)
 	$(B1_ENV) $(TIMER) -o $(B1)/route.time flow/b1_route.sh $(B1) $(B1_LIBERTY) $(B1_BASE)/jet_finder/jet_finder.def
-	python3 flow/b1_splice.py $(B1)/routed_scratch.def $(B1)/changed_nets.txt $(B1)/routes.def $(B1)/routes.tcl
-	$(B1_ENV) $(OPENROAD) -log $(B1)/wires.log flow/b1_wires.tcl
 
 # Fill, netlist, GDS and extraction as the top's finish stage. Every site
 # holds a cell already, so the fill step adds none.

@@ -14,12 +14,13 @@ second reading of the plan added cases C1 to C5. The design as landed after its 
 at commit ``772c52b``, was then reviewed in the same way, which added findings O1 and O2. Release 1.0, at commit
 ``347db5a``, and the plan of the release 1.1 ECO had the same review, which added F1 and F2 and E1 to E3. The plan
 of revision B, a new base of both levels with spare cells (specification, sections 15 and 16), had the same review
-too, which added D1 to D4. Each finding below gives the failing case, its severity, the fix that the specification
+too, which added D1 to D4, and the plan of revision B1, a fix of revision B's top in metal alone (specification,
+section 17), added N1 to N4. Each finding below gives the failing case, its severity, the fix that the specification
 now carries or the reason why none is made, and the test or run that covers it. Runs named ``test=...`` are runs of
 the top-level testbench, and their results are in the run table under ``runs/``. The ECO's testbench is the
 top-level testbench as the release 1.1 patch changes it (specification, section 14), and in revision B it is the
-tree's own. Results on revision B are those of run ``revision-b``, and a test that has not been run on it is
-marked as not yet run.
+tree's own. Results on revision B are those of run ``revision-b``, those on revision B1 of run ``revision-b1``,
+and a test that has not been run on them is marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +269,45 @@ marked as not yet run.
        ``signoff run --only frozen`` passed 4 of 4 items with 0 changes, and it failed ``outline`` on a start with
        the core one row lower. ``make check-frozen-starts`` found the committed starts and macro list equal to
        those written from release 1.0's final databases as ``make release-1.1`` rebuilt them
+   * - N1
+     - Each constant response bit of revision B has its own tie cell and an ``sg13g2_buf_1`` to its port. Moved
+       onto the new register, ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` would be driven by the spare flop itself,
+       and the first access to 0x2008 makes an unbuffered port switch, which a metal-only fix cannot mend.
+     - high
+     - Each response port keeps its revision B buffer, and only the buffer's input moves from its tie cell to the
+       new register. The tie cell keeps its place and loses its load (specification, section 17.4).
+     - The edit's list of rewired pins names ``_76337_/A`` and ``_76335_/A``, the buffers of ``s_axi_bresp[0]``
+       and ``s_axi_rresp[0]``, and the sign-off command's electrical and [frozen] checks of ``jet_finder_b1``
+       passed (run ``revision-b1``)
+   * - N2
+     - The route and ECO stages share a detailed-route step with antenna repair, which inserts diodes. On B1 a
+       diode is an added cell and fails [frozen] ``base_layers`` and ``placement``. Spare inputs are small and lie
+       70 to 300 um from the AXI registers.
+     - medium
+     - The B1 route runs without antenna repair, checks its own nets, and a violation would be mended by a jumper
+       on Metal3 or Metal4 or by a nearer spare, never by a diode.
+     - The route's antenna check found 0 violations on the 27 changed nets, the sign-off antenna check and
+       [frozen] passed with 0 cells added (run ``revision-b1``)
+   * - N3
+     - Earlier edits of a routed database stripped every port net because the router refused their pin patches.
+       On B1 that reroutes ``clk`` and ``aclk`` from their pins, shifts their insertion delays against an
+       ``aclk`` window of +0.063 ns, and a port net with a Metal5 wire changes a mask that B1 keeps.
+     - medium
+     - Unchanged nets keep their wires. The route holds every other net as a special net in a session of its own,
+       so no port net is stripped, and no base net routed on Metal5 or above may feed the patch. The route stage
+       stops if a changed net has a wire on Metal5 or above.
+     - [frozen] ``layers`` of ``jet_finder_b1`` (Metal5 and above unchanged), the mask check by XOR of the GDS
+       against release 2.0, and the record's table of port paths, insertion delays and ``aclk`` window (run
+       ``revision-b1``)
+   * - N4
+     - The read data of an error response is loaded from ``STATUS`` when ``request_addr[13:2]`` selects it,
+       whatever ``misaligned`` says. A misaligned read of 0x2002 returns 0x00000002 on revision B and
+       0x00000006 on B1, so "read data as in revision B" contradicts ``STATUS[2]``.
+     - low
+     - The interface specification, section 4.2, states the read data of every error response for both
+       revisions: ``STATUS`` for 0x2000 to 0x2003 and ``SCRATCH`` otherwise, with the one exception of an
+       outstanding clk-domain read that the clk side answers in the first ``aclk`` cycle in which the core reset
+       is seen, which returns the value read.
+     - ``test=decode`` (misaligned reads of 0x2001 to 0x2003, which return 0x00000006 with the core running and
+       0x00000007 under the core reset, and the counter-read reset sweep), in ``make function-b1`` (run
+       ``revision-b1``)

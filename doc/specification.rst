@@ -1267,3 +1267,57 @@ meaning then.
      - 30 of 30 caught (1 set aside), control 18 of 20 caught (1 proved equivalent), survivors 91 and 95
    * - ``b1-old-rtl``
      - design passes, bench 0 of 12 runs pass, run ``decode`` first fails on 0x2008 answered 10 against DECERR
+
+17.4 Fix in metal
+-----------------
+
+The fix starts from the top's final database of release 2.0 as make rebuilds it, after ``make check-base`` has
+found both levels' DEF and netlist equal to release 2.0's committed manifest. The patched RTL is synthesized with
+the top's own script, and both netlists are simulated with biased random words over the same register outputs,
+macro outputs and input ports. A register input or output port whose word differs is a changed point. The changed
+points are the D input of ``s_axi_rdata[2]``, the two response ports and the new register's data input. The cone of
+each point is cut at every net whose word equals that of a release 2.0 net, which then feeds the patch. A port net,
+a clock net and a net with a wire on Metal5 or above never feeds it, because their wires must stay. Where the new
+function of a register input covers the old one, the point may instead take the old net ORed with a net of the
+patched cone. ``s_axi_rdata[2]`` takes that form, because its direct patch needs the clk-side read data net
+``response_data[2]``, which is routed on Metal5. The patch is mapped onto the spare cell types alone. The equivalence check of the sign-off command, which
+compares the finished netlist with the patched synthesis, proves the result.
+
+Each gate of the patch takes the free spare of its type nearest its sources, and the new register takes the spare
+flop of groups 10 and 11 nearest the patch. Only spare inputs leave their tie nets, the spare flop keeps its clock,
+reset and place in chain 19, and each response port keeps its revision B buffer, of which only the input moves to
+the new register. Gates of revision B that leave the function (the tie cells of the two buffers) keep their place
+and inputs and lose their loads.
+
+The changed nets are routed on Metal1 to Metal4 without antenna repair, in a session read from DEF in which every
+other net is a special net with its wires and patch rectangles as special shapes, so that the router moves no other
+wire. The routes are then written into the edited database by wire encoder calls, and the router's checker runs
+again there over the changed nets' area, because it judges special shapes by their own width and not by the width
+of the net's merged shape. Where a violation is left on a spare's pin under a held wire, the spare is left out, and
+where it is left on another cell's pin, that base net is given up for another of the same function. The patch, edit
+and route then run again, at most six times, and a violation that neither mends stops the stage. The mask check
+compares the GDS of the fix with release 2.0's by XOR on every layer, and fails on a change outside Metal1 to Metal4
+and Via1 to Via3 or on a cell that moved.
+
+The fix of run ``revision-b1`` is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Run ``revision-b1``
+   * - Spare cells used
+     - 12 combinational cells and 1 flop in groups 9, 10 and 11 (specification, section 16)
+   * - Input pins rewired
+     - 22 of spare cells (the flop's D among them) and 3 of revision B cells (the D of ``s_axi_rdata[2]`` and the
+       inputs of the two response buffers)
+   * - Nets changed and routed again
+     - 27 (11 new), 4,299 um of wire and 397 vias
+   * - Route rounds
+     - 3, leaving out ``spare_10_or2_1`` and ``spare_10_o21ai_1`` after the first and ``spare_26_o21ai_1`` after
+       the second
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - Changed layers
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4

@@ -21,19 +21,29 @@ for round in $(seq 1 $rounds); do
     B1_DIR=$out B1_START_ODB=$out/start.odb B1_EDITS=$out/patch/edits.tcl B1_EXCLUDE=$out/exclude_spares.txt \
         $openroad -log $out/edit_$round.log flow/b1_edit.tcl > /dev/null
     B1_DIR=$out $openroad -log $out/strip_$round.log flow/b1_strip.tcl > /dev/null
+    python3 flow/b1_held_rects.py $out/stripped.def $out/changed_nets.txt $out/held_rects.tcl
     rm -f $out/route_drc.rpt
     B1_DIR=$out $openroad -log $out/route_$round.log flow/b1_route.tcl > /dev/null
     grep '^b1_route:' $out/route_$round.log
+    exclude=$out/route_exclude.txt
+    log=$out/route_$round.log
     if ! grep -q 'violation type' $out/route_drc.rpt 2>/dev/null; then
-        echo "b1_route: round $round routed without violations"
-        exit 0
+        python3 flow/b1_splice.py $out/routed_scratch.def $out/changed_nets.txt $out/routes.def $out/routes.tcl
+        B1_DIR=$out $openroad -log $out/wires_$round.log flow/b1_wires.tcl > /dev/null
+        grep '^b1_route:' $out/wires_$round.log
+        exclude=$out/wires_exclude.txt
+        log=$out/wires_$round.log
+        if ! grep -q 'violation type' $out/wires_drc.rpt 2>/dev/null; then
+            echo "b1_route: round $round routed without violations, in the routing session and in the database"
+            exit 0
+        fi
     fi
-    if ! grep -q ' 0 unresolved$' $out/route_$round.log; then
+    if ! grep -q ' 0 unresolved$' $log; then
         echo "b1_route: round $round left violations that no other spare or source can mend"
         exit 1
     fi
-    awk '$1 == "spare" { print $2 }' $out/route_exclude.txt >> $out/exclude_spares.txt
-    awk '$1 == "net" { print $2 }' $out/route_exclude.txt >> $out/avoid_nets.txt
+    awk '$1 == "spare" { print $2 }' $exclude >> $out/exclude_spares.txt
+    awk '$1 == "net" { print $2 }' $exclude >> $out/avoid_nets.txt
 done
 echo "b1_route: violations left after $rounds rounds"
 exit 1

@@ -62,7 +62,18 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy $wire
 }
-puts "b1_route: $held nets held as special nets with $shapes shapes, [dict size $changed] nets to route"
+# Patch rectangles, which the path walk above leaves out
+set rects 0
+proc b1_rect {name layer x1 y1 x2 y2} {
+    global block rects
+    set net [$block findNet $name]
+    set swire [lindex [$net getSWires] 0]
+    if {$net eq "NULL" || $swire eq ""} { error "b1_route: held net $name has no special wire for its patches" }
+    odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    incr rects
+}
+source $out/held_rects.tcl
+puts "b1_route: $held nets held as special nets with $shapes shapes and $rects patch rectangles, [dict size $changed] nets to route"
 
 # ---------------------------------------------------------------------------
 # Route
@@ -80,49 +91,5 @@ write_def $out/routed_scratch.def
 # ---------------------------------------------------------------------------
 # Violations left
 # ---------------------------------------------------------------------------
-# A held wire over a pin that the patch needs cannot move. Where a violation
-# of a changed net lies on a spare cell, that spare is left out of the next
-# round, and where it lies on another cell, the base net is given up for
-# another of the same function.
-set violations 0
-set spares {}
-set nets {}
-set unresolved 0
-if {[file exists $out/route_drc.rpt]} {
-    set file [open $out/route_drc.rpt]
-    set sources {}
-    foreach line [split [read $file] \n] {
-        if {[regexp {srcs: (.*)} $line -> sources]} continue
-        if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} continue
-        incr violations
-        set dbu [$block getDbUnitsPerMicron]
-        set margin [expr {1.0 * $dbu}]
-        set box [list [expr {$x1 * $dbu - $margin}] [expr {$y1 * $dbu - $margin}] [expr {$x2 * $dbu + $margin}] [expr {$y2 * $dbu + $margin}]]
-        set resolved 0
-        foreach source $sources {
-            if {![regexp {^net:(.*)$} $source -> name] || ![dict exists $changed $name]} continue
-            foreach iterm [[$block findNet $name] getITerms] {
-                set inst [$iterm getInst]
-                set bbox [$inst getBBox]
-                if {[$bbox xMax] < [lindex $box 0] || [$bbox xMin] > [lindex $box 2] ||
-                    [$bbox yMax] < [lindex $box 1] || [$bbox yMin] > [lindex $box 3]} continue
-                if {[string match spare_* [$inst getName]]} {
-                    lappend spares [$inst getName]
-                    set resolved 1
-                } elseif {![string match b1_* $name]} {
-                    lappend nets $name
-                    set resolved 1
-                }
-            }
-        }
-        if {!$resolved} { incr unresolved }
-    }
-    close $file
-}
-set spares [lsort -unique $spares]
-set nets   [lsort -unique $nets]
-puts "b1_route: $violations violations, spares to leave out: [join $spares { }], base nets to give up: [join $nets { }], $unresolved unresolved"
-set file [open $out/route_exclude.txt w]
-foreach name $spares { puts $file "spare $name" }
-foreach name $nets { puts $file "net $name" }
-close $file
+source flow/b1_violations.tcl
+b1_violations $out/route_drc.rpt $changed $out/route_exclude.txt

@@ -84,18 +84,23 @@ if {[info exists ::env(TIMING_ENDPOINTS)] && $::env(TIMING_ENDPOINTS) eq "1"} {
     }
     close $file
 
-    # Endpoints behind the changed nets
+    # Endpoints of paths through a pin of a changed net
     if {[info exists ::env(TIMING_CHANGED)] && $::env(TIMING_CHANGED) ne ""} {
         set pins {}
         set file [open $::env(TIMING_CHANGED)]
         foreach name [split [string trim [read $file]] \n] {
-            foreach pin [get_pins -quiet -of_objects [get_nets -quiet [string map {\\ {}} $name]]] {
-                if {[get_property $pin direction] eq "input"} { lappend pins $pin }
-            }
+            set net [get_nets -quiet $name]
+            if {![llength $net]} { set net [get_nets -quiet [string map {\\ {}} $name]] }
+            if {![llength $net]} { error "b1_timing: changed net $name is not in the netlist" }
+            foreach pin [get_pins -quiet -of_objects $net] { lappend pins $pin }
         }
         close $file
         set file [open $out.fanout w]
-        foreach pin [all_fanout -from $pins -endpoints_only -flat] { puts $file [get_full_name $pin] }
+        set endpoints {}
+        foreach path [find_timing_paths -through $pins -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+            dict set endpoints [get_full_name [get_property $path endpoint]] 1
+        }
+        foreach name [dict keys $endpoints] { puts $file $name }
         close $file
     }
 }

@@ -52,3 +52,30 @@ close $file
 if {[llength $unrouted]} { error "b1_wires: changed nets left without wires: $unrouted" }
 
 write_db $out/routed.odb
+
+# ---------------------------------------------------------------------------
+# Local check
+# ---------------------------------------------------------------------------
+# The routing session saw the held nets as special shapes. The checker runs
+# again here, where every net is a signal net, over the changed nets' area.
+set dbu [$block getDbUnitsPerMicron]
+set changed [dict create]
+set file [open $out/changed_nets.txt]
+foreach name [split [string trim [read $file]] \n] { dict set changed $name 1 }
+close $file
+set xs {}
+set ys {}
+foreach name [dict keys $changed] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+}
+set margin [expr {20 * $dbu}]
+set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+file delete $out/wires_drc.rpt
+drt::check_drc -box $area -output_file $out/wires_drc.rpt -marker_name b1
+source flow/b1_violations.tcl
+b1_violations $out/wires_drc.rpt $changed $out/wires_exclude.txt
