@@ -758,7 +758,8 @@ b1-masks-bad-input:
 
 # Slack of the patch's paths predicted on placement estimates and routed,
 # and every endpoint and input port of B1 against release 2.0, one corner a
-# session
+# session. Endpoints that lose slack outside the changed nets' fanout are
+# traced to the coupling of their data pin's net to the changed nets.
 B1_TIMING := $(B1)/timing
 b1-timing: $(B1)/final.odb
 	mkdir -p $(B1_TIMING)
@@ -783,6 +784,8 @@ b1-timing: $(B1)/final.odb
 	done; \
 	[ $$status = 0 ] || { echo "b1-timing: a timing session failed, see $(B1_TIMING)"; exit 1; }
 	python3 flow/b1_compare.py $(B1_TIMING) $(B1)/changed_nets.txt $(B1_TIMING)/compare.txt
+	python3 flow/b1_coupling.py $(TOP)/final_slow.spef $(B1)/final_slow.spef $(B1)/changed_nets.txt $(B1)/final.v \
+	    $(B1_TIMING)/compare.txt $(B1_TIMING)/coupling.txt
 
 function-b1: b1-source
 	$(SIGNOFF) signoff/jet_finder_b1.toml --only lock,design,bench --out build/so/jet_finder_b1.function

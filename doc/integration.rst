@@ -16,7 +16,8 @@ registers are given in the specification and the interface specification.
 
 This document covers revision B, the base of release 2.0. It has the function of release 1.1, the die, pins and
 macro positions of release 1.0, and spare cells at both levels, and it can be used in place of either release
-(section 10.3). The outline and pins of section 2 hold for all three. Run ``revision-b`` built both levels of
+(section 10.3). Revision B1, release 2.1, is revision B's top with a fix in metal alone, and drops in for all of
+them (section 10.6). The outline and pins of section 2 hold for all three. Run ``revision-b`` built both levels of
 revision B at 8 threads from an empty build folder, and both passed sign-off with ``--release``. Run ``rebuild``
 built them again with ``make signoff`` as one command on a clean checkout and gave the same databases (section
 10.5).
@@ -686,8 +687,8 @@ In run ``revision-b`` flat timing over both levels passed in func and shift at t
 run ``rebuild`` on the same databases at the typical corner, with the tile model at most 0.009 ns optimistic
 (``u_tile2/raw_valid[1]``, setup, slow). The flat ``clk`` spread at the slow corner is 0.408 ns.
 
-10 Releases and revision B
-==========================
+10 Releases, revision B and revision B1
+=======================================
 
 10.1 Release 1.1
 ----------------
@@ -788,6 +789,29 @@ metal-only fix is drawn for the base that was released. In run ``revision-b`` it
 databases from which the manifest was written, and ``make base-bad-input`` showed it stopping on a copy of the tile
 with one cell moved by one site. In run ``rebuild``, ``make signoff`` as one command on a clean checkout with an
 empty build folder rebuilt both levels at 8 threads, and ``make check-base`` found all four checksums equal.
+
+10.6 Revision B1 as a drop-in part (release 2.1)
+-----------------------------------------------
+
+Revision B1 is revision B's top with a fix in metal alone (specification, section 17): an aligned AXI access
+outside the register map is answered DECERR instead of SLVERR, and ``STATUS[2]`` reads 1 (interface, section 4.2).
+It drops in for release 2.0 and, like revision B, for releases 1.0 and 1.1. Its cells, their places, the clock
+tree, the tiles, the SRAMs, the pins, the outline and every shape from Metal5 up are those of release 2.0, held by
+the [frozen] table of ``jet_finder_b1`` and by the mask check, and only Metal1 to Metal4 and Via1 to Via3 change.
+The tile and its views are release 2.0's.
+
+Two output ports now switch: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which read 0 on every earlier part, are 1
+with ``bvalid`` or ``rvalid`` for an access answered DECERR. Each is driven by the same ``sg13g2_buf_1`` as in
+revision B, whose input moved from a tie cell to the new register, so the drive and the pin are unchanged, and their
+output budgets are those of the other ``s_axi_*`` outputs (section 7). A chip that ties off or leaves unconnected
+bit 0 of either response, because it never changed, must connect it. Software reads ``STATUS[2]`` to tell which
+answer to expect.
+
+``make handoff`` writes B1's views beside release 2.0's, in ``build/handoff_b1/jet_finder_b1``: GDS, LEF, netlist,
+DEF, SPEF of each corner, SDC of each mode, the pin-offset report and the spare-cell list, whose last column gives
+each spare's use, ``free`` or its function in B1. The files are named ``jet_finder_b1``, and the cell inside them
+keeps the name ``jet_finder``. Their manifest is committed as ``handoff/jet_finder_b1/MANIFEST`` and names release
+2.0's manifest, ``handoff/MANIFEST``, as its base, which stays the record of release 2.0.
 
 11 Open items and known limitations
 ===================================

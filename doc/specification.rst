@@ -1246,7 +1246,7 @@ with ``+seed=2``. That run repeated a run on the same case with other random num
 testbench of revision B1 on revision B's RTL and passes only when run ``decode`` fails at its first step, a read of
 0x2008 answered SLVERR.
 
-The figures of the bench checks on the copy, at 4 threads, are given in the following table. The mutant draw holds
+The figures of the bench checks on the copy in run ``revision-b1`` are given in the following table. The mutant draw holds
 one mutant of the new logic, the load enable of ``decode_error`` stuck at 0, which run ``random`` catches. The
 survivors are revision B's mutants 91 and 95 in the tile's strip history, and revision B's survivor 110 is no longer
 drawn. Changes to ``decode_error`` that show only while ``bvalid`` and ``rvalid`` are low, such as a load in every
@@ -1308,12 +1308,12 @@ The fix of run ``revision-b1`` is given in the following table.
    * - Figure
      - Run ``revision-b1``
    * - Spare cells used
-     - 12 combinational cells and 1 flop in groups 9, 10 and 11 (specification, section 16)
+     - 11 combinational cells and 1 flop in groups 9, 10 and 11 (section 16)
    * - Input pins rewired
-     - 22 of spare cells (the flop's D among them) and 3 of revision B cells (the D of ``s_axi_rdata[2]`` and the
-       inputs of the two response buffers)
+     - 22 of spare cells (the flop's D among them) and 3 of revision B's cells (the D of ``s_axi_rdata[2]`` and
+       the inputs of the two response buffers)
    * - Nets changed and routed again
-     - 27 (11 new), 4,299 um of wire and 397 vias
+     - 27 (11 new), 4,296 um of wire and 394 vias
    * - Route rounds
      - 3, leaving out ``spare_10_or2_1`` and ``spare_10_o21ai_1`` after the first and ``spare_26_o21ai_1`` after
        the second

@@ -56,7 +56,11 @@ dict for {group centre} [spare_centres $block] {
     lassign [pixel {*}$centre] px py
     lappend draw -stroke "rgba(255,255,0,0.5)" -fill none -strokewidth 1 -draw "circle $px,$py [expr {$px + 5}],$py"
 }
+# Labels stack upward from the marks, one line a group, so that nearby
+# groups do not cover each other's
+set line [dict size $used]
 dict for {group cells} $used {
+    incr line -1
     set label "group $group: [join [lsort [dict keys $cells]] {, }]"
     dict for {cell instance} $cells {
         set box [$instance getBBox]
@@ -67,7 +71,7 @@ dict for {group cells} $used {
     # Labels of groups in the east third go to the left of their marks
     set x [expr {$px > 2 * $pixels / 3 ? $px - 14 - 8 * ([string length $label] + 2) : $px + 14}]
     lappend draw -stroke none -fill white -undercolor "rgba(0,0,0,0.7)" -font DejaVu-Sans -pointsize 14 \
-        -annotate +$x+[expr {max(16, $py - 10)}] " $label "
+        -annotate +$x+[expr {max(16, $py - 16 - 20 * $line)}] " $label "
     puts "b1_picture: $label"
 }
 file delete -force $::env(PICTURE_OUT)

@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# b1_coupling.py : unchanged nets that B1's new wires load
+# ---------------------------------------------------------------------------
+# Usage: b1_coupling.py BASE_SPEF B1_SPEF CHANGED_NETS B1_NETLIST COMPARE REPORT
+#
+# An unchanged net keeps its wires, so its capacitance can rise only through
+# coupling to a changed net routed beside it. Each such net is listed with
+# the changed nets that it couples to, and each endpoint that compare lists
+# outside the changed nets' fanout is traced to its data pin's net.
+import re
+import sys
+
+base_path, new_path, changed_path, netlist_path, compare_path, report_path = sys.argv[1:7]
+changed = {line.strip().replace("\\", "") for line in open(changed_path) if line.strip()}
+lines = []
+
+
+def say(line):
+    print(line)
+    lines.append(line)
+
+
+def read_spef(path, want_coupling):
+    names = {}
+    totals = {}
+    coupling = {}
+    net = None
+    in_cap = False
+    for line in open(path):
+        if line.startswith("*D_NET"):
+            fields = line.split()
+            net = names.get(fields[1], fields[1]).replace("\\", "")
+            totals[net] = float(fields[2])
+            in_cap = False
+            continue
+        if line.startswith("*CAP"):
+            in_cap = True
+            continue
+        if line.startswith("*RES") or line.startswith("*END") or line.startswith("*CONN"):
+            in_cap = False
+            continue
+        if line.startswith("*") and not in_cap:
+            match = re.match(r"\*(\d+) (\S+)", line)
+            if match and net is None:
+                names[f"*{match.group(1)}"] = match.group(2)
+            continue
+        if in_cap and want_coupling:
+            fields = line.split()
+            if len(fields) == 4:
+                # A coupling capacitor is written under one of its two nets
+                other = fields[2].split(":")[0]
+                other = names.get(other, other).replace("\\", "")
+                for first, second in ((net, other), (other, net)):
+                    coupling.setdefault(first, {})
+                    coupling[first][second] = coupling[first].get(second, 0.0) + float(fields[3])
+    if not totals:
+        sys.exit(f"b1_coupling: no net read from {path}")
+    return totals, coupling
+
+
+base_totals, _ = read_spef(base_path, False)
+new_totals, coupling = read_spef(new_path, True)
+
+victims = {}
+for net, total in new_totals.items():
+    if net in changed or net not in base_totals:
+        continue
+    delta = total - base_totals[net]
+    if delta > 0.0001:
+        aggressors = {other: value for other, value in coupling.get(net, {}).items() if other in changed}
+        victims[net] = (delta, aggressors)
+lower = sum(1 for net, total in new_totals.items() if net not in changed and net in base_totals
+            and total < base_totals[net] - 0.0001)
+
+say(f"Unchanged nets whose capacitance rose by more than 0.1 fF: {len(victims)}, and {lower} fell")
+say(f"{'net':<44} {'rise (fF)':>9}  coupled changed nets (fF)")
+for net, (delta, aggressors) in sorted(victims.items(), key=lambda item: -item[1][0])[:25]:
+    text = ", ".join(f"{other} {value * 1000:.1f}" for other, value in sorted(aggressors.items(), key=lambda item: -item[1]))
+    say(f"{net:<44} {delta * 1000:9.2f}  {text or 'none'}")
+unexplained = [net for net, (delta, aggressors) in victims.items() if not aggressors]
+say(f"Nets whose rise couples to no changed net: {len(unexplained)}")
+
+# Data pin nets of the endpoints, from the netlist
+pin_nets = {}
+text = open(netlist_path).read()
+for cell in re.finditer(r"^\s*sg13g2_\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
+    instance = cell.group(1).lstrip("\\")
+    for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)", cell.group(2)):
+        pin_nets[f"{instance}/{pin}"] = net.lstrip("\\").strip()
+
+say("")
+say("Endpoints outside the changed nets' fanout, traced to their data pin's net")
+traced = 0
+listed = 0
+reading = False
+for line in open(compare_path):
+    if line.startswith("Endpoints outside"):
+        reading = True
+        continue
+    if reading and not line.strip():
+        break
+    if not reading or line.strip() == "none":
+        continue
+    fields = line.split()
+    endpoint = fields[3]
+    loss = re.search(r"\(([-+\d.]+) ps\)", line).group(1)
+    net = pin_nets.get(endpoint)
+    listed += 1
+    if net in victims:
+        traced += 1
+        delta, aggressors = victims[net]
+        names = ", ".join(sorted(aggressors, key=lambda other: -aggressors[other])) or "no changed net"
+        say(f"  {fields[0]:<5} {fields[1]:<5} {endpoint:<44} {loss:>6} ps  {net}: +{delta * 1000:.1f} fF from {names}")
+    else:
+        say(f"  {fields[0]:<5} {fields[1]:<5} {endpoint:<44} {loss:>6} ps  {net}: no rise on the data pin's net")
+say(f"{traced} of {listed} listed endpoints trace to a rise on their data pin's net")
+
+with open(report_path, "w") as file:
+    file.write("\n".join(lines) + "\n")
