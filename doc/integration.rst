@@ -791,7 +791,7 @@ with one cell moved by one site. In run ``rebuild``, ``make signoff`` as one com
 empty build folder rebuilt both levels at 8 threads, and ``make check-base`` found all four checksums equal.
 
 10.6 Revision B1 as a drop-in part (release 2.1)
------------------------------------------------
+------------------------------------------------
 
 Revision B1 is revision B's top with a fix in metal alone (specification, section 17): an aligned AXI access
 outside the register map is answered DECERR instead of SLVERR, and ``STATUS[2]`` reads 1 (interface, section 4.2).
