@@ -299,7 +299,9 @@ and 23 lost. Of the 20 worst outside endpoints, 16 trace to a rise on their data
 nets ``b1_n14`` to ``b1_n23`` that cross the sort network between groups 9, 10 and 11. The other 4 are
 ``response_data[23]`` and ``[24]``, whose paths from ``request_addr[2]`` gained 3 fF on the net of ``_68192_`` and
 1 fF on two more nets of the AXI decode, 52 ps in all. The 25 nets whose rise shows no coupling to a changed net
-were not traced further.
+gained at most 0.55 fF each, one of them the ``aclk`` leaf net ``clknet_2_1_0_aclk_regs`` (0.30 fF). The
+extractor lumps coupling below its threshold into ground capacitance, which would explain them, but they were not
+traced further.
 
 6.3 Ports, clock roots and the ``aclk`` window
 ----------------------------------------------
@@ -370,7 +372,7 @@ The project's checks gave the lines in the following list, all on the B1 databas
   of run ``rebuild``'s scripts, whose databases ``make check-base`` matched with release 2.0's manifest.
 - The slacks of section 6 come from sessions without the sign-off's derates and are comparisons. The sign-off's own
   figures are those of section 6.2's first table.
-- 25 unchanged nets gained capacitance without coupling to a changed net in the SPEF, the small losses on 20 output
-  ports, and the outside endpoints below the worst 20 were not traced.
+- 25 unchanged nets gained up to 0.55 fF without a coupling entry to a changed net in the SPEF, and they, the small
+  losses on 20 output ports and the outside endpoints below the worst 20 were not traced.
 - The prediction before routing was 0.42 ns optimistic on ``s_axi_rdata[2]`` and 0.51 ns on ``decode_error``,
   because placement estimates do not see the detour of a net to a spare in another group.
