@@ -1246,12 +1246,12 @@ with ``+seed=2``. That run repeated a run on the same case with other random num
 testbench of revision B1 on revision B's RTL and passes only when run ``decode`` fails at its first step, a read of
 0x2008 answered SLVERR.
 
-The figures of the bench checks on the copy in run ``revision-b1`` are given in the following table. The mutant draw holds
-one mutant of the new logic, the load enable of ``decode_error`` stuck at 0, which run ``random`` catches. The
-survivors are revision B's mutants 91 and 95 in the tile's strip history, and revision B's survivor 110 is no longer
-drawn. Changes to ``decode_error`` that show only while ``bvalid`` and ``rvalid`` are low, such as a load in every
-cycle, a load at the response or a lost reset, are not seen by the testbench, because the response bits have no
-meaning then.
+The figures of the bench checks on the copy in run ``revision-b1`` are given in the following table. The mutant
+draw holds one mutant of the new logic, the load enable of ``decode_error`` stuck at 0, which run ``random``
+catches. The survivors are revision B's mutants 91 and 95 in the tile's strip history, and revision B's survivor
+110 is no longer drawn. Changes to ``decode_error`` that show only while ``bvalid`` and ``rvalid`` are low, such as
+a load in every cycle, a load at the response or a lost reset, are not seen by the testbench, because the response
+bits have no meaning then.
 
 .. list-table::
    :header-rows: 1
@@ -1280,8 +1280,9 @@ each point is cut at every net whose word equals that of a release 2.0 net, whic
 a clock net and a net with a wire on Metal5 or above never feeds it, because their wires must stay. Where the new
 function of a register input covers the old one, the point may instead take the old net ORed with a net of the
 patched cone. ``s_axi_rdata[2]`` takes that form, because its direct patch needs the clk-side read data net
-``response_data[2]``, which is routed on Metal5. The patch is mapped onto the spare cell types alone. The equivalence check of the sign-off command, which
-compares the finished netlist with the patched synthesis, proves the result.
+``response_data[2]``, which is routed on Metal5. The patch is mapped onto the spare cell types alone. The
+equivalence check of the sign-off command, which compares the finished netlist with the patched synthesis, proves
+the result.
 
 Each gate of the patch takes the free spare of its type nearest its sources, and the new register takes the spare
 flop of groups 10 and 11 nearest the patch. Only spare inputs leave their tie nets, the spare flop keeps its clock,

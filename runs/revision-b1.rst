@@ -340,14 +340,14 @@ corner), against 0.063 and 0.333 ns on release 2.0. The spare flop is one of the
 7 Sign-off and project checks
 =============================
 
-``signoff run --record`` on ``jet_finder_b1`` wrote its row of ``runs/signoff.csv`` and ended in SIGNOFF PASS with 31
-checks passed (its DRC, with the extra decks of a record run, took 4,460 s).
-``signoff run --release`` then ended in SIGNOFF PASS with 32 checks passed, record 20 of 20 and goals 9 of 9. Among its checks, [frozen] passed 13 of 13 items against
-release 2.0's top database (base layers, placement, clock tree, ports, pins, pin order, outline and the six layers
-from Metal5 up), with 0 cells added, removed, resized or moved and 27 nets rerouted. The equivalence check proved
-the B1 netlist against the patched synthesis (6 of 6), the structure check passed without the constant-output
-allowance of release 2.0, and DRC and LVS passed on the B1 GDS. An earlier ``--release`` run on the same database
-failed only ``record``, because no row of B1 stood in ``runs/signoff.csv`` yet.
+``signoff run --record`` on ``jet_finder_b1`` wrote its row of ``runs/signoff.csv`` and ended in SIGNOFF PASS with
+31 checks passed (its DRC, with the extra decks of a record run, took 4,460 s). ``signoff run --release`` then
+ended in SIGNOFF PASS with 32 checks passed, record 20 of 20 and goals 9 of 9. Among its checks, [frozen] passed 13
+of 13 items against release 2.0's top database (base layers, placement, clock tree, ports, pins, pin order, outline
+and the six layers from Metal5 up), with 0 cells added, removed, resized or moved and 27 nets rerouted. The
+equivalence check proved the B1 netlist against the patched synthesis (6 of 6), the structure check passed without
+the constant-output allowance of release 2.0, and DRC and LVS passed on the B1 GDS. An earlier ``--release`` run on
+the same database failed only ``record``, because no row of B1 stood in ``runs/signoff.csv`` yet.
 
 The project's checks gave the lines in the following list, all on the B1 database of this run.
 
