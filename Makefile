@@ -619,7 +619,7 @@ $(TOP_START_ODB): signoff/start/jet_finder.def signoff/start/jet_finder_macros.t
 # Full sign-off of both levels and of revision B1
 # ---------------------------------------------------------------------------
 # Both levels to GDS and B1's metal-only fix on the top, then the sign-off
-# command on each configuration and the project's own checks. Each step
+# command on each configuration beside the project's own checks. Each step
 # runs even when an earlier one fails, and the target fails if any did. The
 # top is built in a second pass, once the tile's final database exists, so
 # that its views come from the routed tile. check-base compares the rebuilt
@@ -628,16 +628,22 @@ $(TOP_START_ODB): signoff/start/jet_finder.def signoff/start/jet_finder_macros.t
 SIGNOFF_STEPS := fourstate scan-tile scan-top flat-timing tile-model check-layout pin-offsets
 FINAL_STEPS   := check-floorplan check-supplies check-base
 B1_STEPS_ALL  := b1-checks b1-masks b1-masks-bad-input b1-spares-bad-input b1-timing
+# The sign-off runs go side by side with the project's checks, the tile's
+# first because B1's configuration reads its report
+SIGNOFF_SIDE  := signoff run -j 4
 
 signoff:
 	$(MAKE) tile-finish
 	$(MAKE) tile-views top-finish
 	$(MAKE) b1-finish
 	$(MAKE) power-sources handoff $(TOP_START_ODB)
-	@status=0; \
-	$(SIGNOFF) signoff/jet_tile.toml --out build/so/jet_tile.full || status=1; \
-	$(SIGNOFF) signoff/jet_finder.toml --out build/so/jet_finder.full || status=1; \
-	$(SIGNOFF) signoff/jet_finder_b1.toml --out build/so/jet_finder_b1.full || status=1; \
+	@mkdir -p build/so; \
+	{ tile=0; b1=0; \
+	  $(SIGNOFF_SIDE) signoff/jet_tile.toml --out build/so/jet_tile.full || tile=1; \
+	  $(SIGNOFF_SIDE) signoff/jet_finder_b1.toml --out build/so/jet_finder_b1.full || b1=1; \
+	  exit $$((tile | b1)); } > build/so/signoff_tile_b1.log 2>&1 & first=$$!; \
+	$(SIGNOFF_SIDE) signoff/jet_finder.toml --out build/so/jet_finder.full > build/so/signoff_top.log 2>&1 & second=$$!; \
+	status=0; \
 	for step in $(B1_STEPS_ALL); do \
 	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
@@ -649,6 +655,9 @@ signoff:
 	for step in $(FINAL_STEPS); do \
 	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
+	wait $$first || { echo "signoff: the sign-off of jet_tile or jet_finder_b1 failed"; status=1; }; \
+	wait $$second || { echo "signoff: the sign-off of jet_finder failed"; status=1; }; \
+	cat build/so/signoff_tile_b1.log build/so/signoff_top.log; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
