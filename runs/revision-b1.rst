@@ -10,8 +10,8 @@ Run record: revision B1, decode errors in metal alone (release 2.1)
 ==============
 
 Run ``revision-b1`` made revision B1 (specification, section 17) on the top's final database of release 2.0 in
-``build/jet_finder``, the database of run ``rebuild``'s scripts that ``make check-base`` found equal to the committed
-manifest of release 2.0. The stages ran as ``make b1-finish`` at 8 threads, the sign-off of ``jet_finder_b1`` as
+``build/jet_finder``, built by run ``revision-b``, which ``make check-base`` found equal to the committed manifest of
+release 2.0. The stages ran as ``make b1-finish`` at 8 threads, the sign-off of ``jet_finder_b1`` as
 ``signoff run --release`` in a folder of its own, and the project's checks as ``make b1-checks``, ``make b1-masks``,
 ``make b1-timing`` and the bad-input targets, side by side. The stage scripts changed twice during the run, after
 the two sign-off failures of section 4, and ``make`` redid the stages whose inputs changed. ``make signoff`` did not
@@ -365,11 +365,18 @@ The project's checks gave the lines in the following list, all on the B1 databas
   ``handoff/jet_finder_b1/MANIFEST``. It names release 2.0's manifest and commit ``c82bc63`` as its base, and the
   spare-cell list gives 12 spares a function and 834 as free.
 
+After the release commit, ``make b1-finish`` ran again at 8 threads in a clean clone of ``77df506`` whose build
+folder held copies of release 2.0's two level folders. make found every stage of both levels up to date, ``make
+check-base`` passed, and the B1 stages took 13 min 15 s in the same three rounds. The DEF and netlist written from
+the new final database have the checksums of ``handoff/jet_finder_b1/MANIFEST``, the SPEF files equal the released
+ones but for their date line, and the mask check found no layer changed between the two GDS files, whose bytes
+differ only where the GDS format stores the time of writing.
+
 8 Not checked and open
 ======================
 
 - ``make signoff`` did not run as one command, and not on a clean checkout. The B1 stages ran in the build folder
-  of run ``rebuild``'s scripts, whose databases ``make check-base`` matched with release 2.0's manifest.
+  of run ``revision-b``, whose databases ``make check-base`` matched with release 2.0's manifest.
 - The slacks of section 6 come from sessions without the sign-off's derates and are comparisons. The sign-off's own
   figures are those of section 6.2's first table.
 - 25 unchanged nets gained up to 0.55 fF without a coupling entry to a changed net in the SPEF, and they, the small
