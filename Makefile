@@ -627,7 +627,7 @@ $(TOP_START_ODB): signoff/start/jet_finder.def signoff/start/jet_finder_macros.t
 # stop on a difference before they start.
 SIGNOFF_STEPS := fourstate scan-tile scan-top flat-timing tile-model check-layout pin-offsets
 FINAL_STEPS   := check-floorplan check-supplies check-base
-B1_STEPS_ALL  := b1-checks b1-masks b1-masks-bad-input b1-spares-bad-input b1-timing
+B1_STEPS_ALL  := b1-checks b1-masks b1-masks-bad-input b1-spares-bad-input b1-timing b1-trace b1-trace-bad-input
 # The sign-off runs go side by side with the project's checks, the tile's
 # first because B1's configuration reads its report
 SIGNOFF_SIDE  := signoff run -j 4
@@ -795,6 +795,74 @@ b1-timing: $(B1)/final.odb
 	python3 flow/b1_compare.py $(B1_TIMING) $(B1)/changed_nets.txt $(B1_TIMING)/compare.txt
 	python3 flow/b1_coupling.py $(TOP)/final_slow.spef $(B1)/final_slow.spef $(B1)/changed_nets.txt $(B1)/final.v \
 	    $(B1_TIMING)/compare.txt $(B1_TIMING)/coupling.txt
+
+# Every endpoint that b1-timing finds losing slack outside the changed nets'
+# fanout, traced stage by stage on both databases to the load of its nets,
+# the slew passed on, its clock paths and the library terms (b1_trace.py).
+# It reads b1-timing's sessions and fails where they are missing.
+B1_TRACE := $(B1)/trace
+.PHONY: b1-trace
+b1-trace: $(B1)/final.odb
+	mkdir -p $(B1_TRACE)
+	python3 flow/b1_compare.py $(B1_TIMING) $(B1)/changed_nets.txt $(B1_TRACE)/compare.txt $(B1_TRACE)/outside.txt > /dev/null
+	python3 flow/b1_coupling.py $(TOP)/final_slow.spef $(B1)/final_slow.spef $(B1)/changed_nets.txt $(B1)/final.v \
+	    $(B1_TRACE)/compare.txt $(B1_TRACE)/coupling.txt $(B1_TRACE)/victims.txt > /dev/null
+	@status=0; \
+	for corner in slow typ fast; do \
+	    lib=$(TILE)/views/jet_tile_$$corner.lib; \
+	    spef=$$([ $$corner = typ ] && echo final.spef || echo final_$$corner.spef); \
+	    for mode in func shift; do \
+	        awk -v c=$$corner -v m=$$mode '$$1 == c && $$2 == m { print $$3, $$4 }' $(B1_TRACE)/outside.txt \
+	            > $(B1_TRACE)/list_$${mode}_$$corner.txt; \
+	        [ -s $(B1_TRACE)/list_$${mode}_$$corner.txt ] || continue; \
+	        for design in b1 base; do \
+	            build=$$([ $$design = b1 ] && echo $(B1) || echo $(TOP)); \
+	            TRACE_ODB=$$build/final.odb TRACE_SPEF=$$build/$$spef TRACE_CORNER=$$corner TRACE_MODE=$$mode \
+	                TRACE_LIST=$(B1_TRACE)/list_$${mode}_$$corner.txt TRACE_OUT=$(B1_TRACE)/$${design}_$${mode}_$$corner.paths \
+	                TILE_LIB=$$lib THREADS=$(THREADS) \
+	                $(OPENROAD) -log $(B1_TRACE)/$${design}_$${mode}_$$corner.log flow/b1_trace.tcl > /dev/null || status=1; \
+	        done; \
+	    done; \
+	done; \
+	[ $$status = 0 ] || { echo "b1-trace: a trace session failed, see $(B1_TRACE)"; exit 1; }
+	python3 flow/b1_trace.py --through $(B1_TRACE) $(B1_TRACE)/outside.txt $(B1_TRACE)/victims.txt
+	@status=0; \
+	for corner in slow typ fast; do \
+	    lib=$(TILE)/views/jet_tile_$$corner.lib; \
+	    spef=$$([ $$corner = typ ] && echo final.spef || echo final_$$corner.spef); \
+	    for mode in func shift; do \
+	        [ -s $(B1_TRACE)/through_$${mode}_$$corner.txt ] || continue; \
+	        for design in b1 base; do \
+	            build=$$([ $$design = b1 ] && echo $(B1) || echo $(TOP)); \
+	            TRACE_ODB=$$build/final.odb TRACE_SPEF=$$build/$$spef TRACE_CORNER=$$corner TRACE_MODE=$$mode \
+	                TRACE_LIST=$(B1_TRACE)/through_$${mode}_$$corner.txt \
+	                TRACE_OUT=$(B1_TRACE)/$${design}_$${mode}_$$corner.through TILE_LIB=$$lib THREADS=$(THREADS) \
+	                $(OPENROAD) -log $(B1_TRACE)/$${design}_$${mode}_$${corner}_through.log flow/b1_trace.tcl > /dev/null || \
+	                status=1; \
+	        done; \
+	    done; \
+	done; \
+	[ $$status = 0 ] || { echo "b1-trace: a session on B1's own paths failed, see $(B1_TRACE)"; exit 1; }
+	NEIGHBOUR_ODB=$(B1)/final.odb NEIGHBOUR_CHANGED=$(B1)/changed_nets.txt NEIGHBOUR_VICTIMS=$(B1_TRACE)/victims.txt \
+	    NEIGHBOUR_REPORT=$(B1_TRACE)/neighbours.txt openroad -python -exit flow/b1_neighbours.py > $(B1_TRACE)/neighbours.log 2>&1 || \
+	    { echo "b1-trace: b1_neighbours.py failed, see $(B1_TRACE)/neighbours.log"; exit 1; }
+	python3 flow/b1_trace.py $(B1_TRACE) $(B1_TRACE)/outside.txt $(B1_TRACE)/victims.txt $(B1_TRACE)/trace.txt
+
+# The trace must fail where B1's path to an endpoint is not release 2.0's
+# and was not timed in both designs: one input pin of the first slow path
+# is renamed in a copy of B1's sessions.
+.PHONY: b1-trace-bad-input
+b1-trace-bad-input:
+	rm -rf build/b1/trace_bad
+	cp -r $(B1_TRACE) build/b1/trace_bad
+	awk '!done && /\/A \(sg13g2_/ { sub(/\/A \(/, "/B ("); done = 1 } { print }' \
+	    $(B1_TRACE)/b1_func_slow.paths > build/b1/trace_bad/b1_func_slow.paths
+	! cmp -s $(B1_TRACE)/b1_func_slow.paths build/b1/trace_bad/b1_func_slow.paths
+	! python3 flow/b1_trace.py build/b1/trace_bad build/b1/trace_bad/outside.txt build/b1/trace_bad/victims.txt \
+	    build/b1/trace_bad/trace.txt > build/b1/trace_bad/trace.log 2>&1
+	grep -q ' path differs$$' build/b1/trace_bad/trace.txt
+	[ "$$(tail -n 1 build/b1/trace_bad/trace.txt)" = "TRACE FAIL" ]
+	@echo "b1-trace-bad-input: the trace failed on the renamed pin, as it must"
 
 function-b1: b1-source
 	$(SIGNOFF) signoff/jet_finder_b1.toml --only lock,design,bench --out build/so/jet_finder_b1.function

@@ -2,16 +2,18 @@
 # ---------------------------------------------------------------------------
 # b1_compare.py : B1's slack against release 2.0's, endpoint by endpoint
 # ---------------------------------------------------------------------------
-# Usage: b1_compare.py TIMING_DIR CHANGED_NETS REPORT
+# Usage: b1_compare.py TIMING_DIR CHANGED_NETS REPORT [OUTSIDE]
 #
 # Reads the sessions of make b1-timing. An endpoint that loses more than
 # 1 ps is listed, marked by whether it lies behind a changed net. One that
-# does not is named in the report for the run record to trace.
+# does not is named in the report for the run record to trace, and OUTSIDE,
+# when given, gets every such endpoint for b1_trace.py.
 import os
 import re
 import sys
 
 folder, changed_path, report_path = sys.argv[1:4]
+outside_path = sys.argv[4] if len(sys.argv) > 4 else None
 LOSS = 0.001
 lines = []
 failures = 0
@@ -95,3 +97,8 @@ if count == 0:
 
 with open(report_path, "w") as file:
     file.write("\n".join(lines) + "\n")
+if outside_path:
+    with open(outside_path, "w") as file:
+        file.write("# corner mode side endpoint base_ns b1_ns\n")
+        for corner, mode, side, delta, name, before, after in outside_all:
+            file.write(f"{corner} {mode} {side} {name} {before:.4f} {after:.4f}\n")

@@ -2,16 +2,19 @@
 # ---------------------------------------------------------------------------
 # b1_coupling.py : unchanged nets that B1's new wires load
 # ---------------------------------------------------------------------------
-# Usage: b1_coupling.py BASE_SPEF B1_SPEF CHANGED_NETS B1_NETLIST COMPARE REPORT
+# Usage: b1_coupling.py BASE_SPEF B1_SPEF CHANGED_NETS B1_NETLIST COMPARE REPORT [VICTIMS]
 #
 # An unchanged net keeps its wires, so its capacitance can rise only through
 # coupling to a changed net routed beside it. Each such net is listed with
 # the changed nets that it couples to, and each endpoint that compare lists
-# outside the changed nets' fanout is traced to its data pin's net.
+# outside the changed nets' fanout is traced to its data pin's net. VICTIMS,
+# when given, gets every such net with its rise and coupled changed nets, for
+# b1_trace.py and b1_neighbours.py.
 import re
 import sys
 
 base_path, new_path, changed_path, netlist_path, compare_path, report_path = sys.argv[1:7]
+victims_path = sys.argv[7] if len(sys.argv) > 7 else None
 changed = {line.strip().replace("\\", "") for line in open(changed_path) if line.strip()}
 lines = []
 
@@ -80,6 +83,8 @@ for net, (delta, aggressors) in sorted(victims.items(), key=lambda item: -item[1
     say(f"{net:<44} {delta * 1000:9.2f}  {text or 'none'}")
 unexplained = [net for net, (delta, aggressors) in victims.items() if not aggressors]
 say(f"Nets whose rise couples to no changed net: {len(unexplained)}")
+for net in sorted(unexplained, key=lambda name: -victims[name][0]):
+    say(f"  {net:<44} {victims[net][0] * 1000:9.2f}")
 
 # Data pin nets of the endpoints, from the netlist
 pin_nets = {}
@@ -118,3 +123,9 @@ say(f"{traced} of {listed} listed endpoints trace to a rise on their data pin's 
 
 with open(report_path, "w") as file:
     file.write("\n".join(lines) + "\n")
+if victims_path:
+    with open(victims_path, "w") as file:
+        file.write("# net  rise_fF  coupled changed nets as name:fF, or none\n")
+        for net, (delta, aggressors) in sorted(victims.items()):
+            text = " ".join(f"{other}:{value * 1000:.3f}" for other, value in sorted(aggressors.items()))
+            file.write(f"{net} {delta * 1000:.3f} {text or 'none'}\n")
