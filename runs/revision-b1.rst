@@ -299,16 +299,111 @@ and 23 lost. Of the 20 worst outside endpoints, 16 trace to a rise on their data
 nets ``b1_n14`` to ``b1_n23`` that cross the sort network between groups 9, 10 and 11. The other 4 are
 ``response_data[23]`` and ``[24]``, whose paths from ``request_addr[2]`` gained 3 fF on the net of ``_68192_`` and
 1 fF on two more nets of the AXI decode, 52 ps in all. The 25 nets whose rise shows no coupling to a changed net
-gained at most 0.55 fF each, one of them the ``aclk`` leaf net ``clknet_2_1_0_aclk_regs`` (0.30 fF). The
-extractor lumps coupling below its threshold into ground capacitance, which would explain them, but they were not
-traced further.
+gained at most 0.55 fF each, one of them the ``aclk`` leaf net ``clknet_2_1_0_aclk_regs`` (0.30 fF).
+
+``make b1-trace`` (commit ``d66ed2c``, on the databases of this run) traced them and every endpoint. For the 25
+nets, ``flow/b1_neighbours.py`` measured the gap from each unchanged net's wires to the nearest changed wire on the
+same layer or the layer above or below: 24 of them cross a changed wire a layer apart, and the 25th, ``_23746_``
+(0.10 fF), runs 0.64 um from ``b1_n13`` on the layer above. Of the 57,548 unchanged signal nets, 901 have a changed
+wire within 0.5 um, and 259 of those rose by more than 0.1 fF. The extractor grounds a coupling below its threshold
+(OpenRCX, ``extract_parasitics``, ``-coupling_threshold``), and a crossing of two wires a layer apart stays below
+it, so the 25 rises are taken as coupling to the crossing changed wires that has no entry of its own.
+
+For the endpoints, ``flow/b1_trace.tcl`` wrote the worst path of each endpoint that loses more than 1 ps outside the
+changed nets' fan-out, at every corner, mode and side (1,972 endpoint checks), with both clock paths, input pins,
+loads and slews, from both databases, and ``flow/b1_trace.py`` gave each stage's change of delay to a cause: the load
+of the stage's own net, split by whether the SPEF couples that net to a changed net; the slew that an earlier stage
+passed on; or none. The launch clock, the capture clock and the terms after the capture clock pin (uncertainty,
+pessimism removal, library time) are causes of their own. Where B1's worst path to an endpoint is not release
+2.0's (9 checks at the typical and fast corners), B1's path was timed in both databases through its own pins; its
+loss bounds the endpoint's and is the one split. Two input-port paths at the typical corner changed only their
+launch clock, because the input delays of the core inputs refer to the register clock pin nearest the clock's mean
+arrival, and that pin moved. The trace ended in ``TRACE PASS``: no endpoint check keeps more than 0.5 ps without a
+cause. ``make b1-trace-bad-input`` saw it fail on a copy with one pin of the first slow path renamed. The sums over
+the endpoints, in ps (``build/jet_finder_b1/trace/trace.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 9 9 9 8 8 9 9 9
+
+   * - Corner, mode, side
+     - Checks
+     - Loss
+     - Coupled net's load
+     - Load, no entry
+     - Slew passed on
+     - Launch clock
+     - Capture clock
+     - Library and pessimism
+     - None
+   * - slow, func, setup
+     - 407
+     - 3,531.1
+     - 2,313.5
+     - 198.3
+     - 618.8
+     - 325.1
+     - -196.0
+     - 267.8
+     - 3.5
+   * - slow, shift, setup
+     - 409
+     - 3,475.1
+     - 2,312.5
+     - 189.3
+     - 620.8
+     - 234.1
+     - -157.7
+     - 271.4
+     - 4.6
+   * - slow, func, hold
+     - 23
+     - 33.3
+     - -0.7
+     - 1.9
+     - -0.5
+     - -9.2
+     - 36.6
+     - 5.4
+     - -0.2
+   * - typ, func, setup
+     - 321
+     - 1,883.8
+     - 1,328.1
+     - 100.7
+     - 326.6
+     - 150.2
+     - -78.3
+     - 76.9
+     - 2.4
+   * - fast, func, setup
+     - 225
+     - 977.4
+     - 694.6
+     - 35.3
+     - 170.5
+     - 61.7
+     - -32.7
+     - 47.1
+     - 0.9
+
+The load of nets coupled to a changed net gives two thirds of the setup loss, the slew that those stages pass on a
+sixth, and the clocks and library terms the rest. The nets that cost the most, summed over the endpoints at every corner and mode, are
+``u_event_counters.jets_written_step[1]`` (2.2 ns over 192 endpoint checks, the 32 counters of ``jets_written``),
+``u_jet_sort.sort3_records[176]`` and the reset fan-out net ``net22222``. One net, ``_16101_``, gives 139 ps over
+264 checks with a load change below the 0.1 fF that ``flow/b1_coupling.py`` counts. Hold loses at most 3.8 ps at an
+endpoint, mostly through a later capture clock at ``aclk`` registers and the ``sort3`` registers. The typical and shift rows not shown and the fast shift row are
+like their neighbours (``trace.txt``).
 
 6.3 Ports, clock roots and the ``aclk`` window
 ----------------------------------------------
 
 No port net changed, so no port wire was rerouted. The input ports' worst slack moved by at most 3 ps, through the
 coupling above. Of the 125 other output ports, 20 lose more than 1 ps of slow setup, at most 14 ps on
-``s_axi_rdata[16]``, and gain as much hold. Their paths were not traced further.
+``s_axi_rdata[16]``, and gain as much hold. The trace of section 6.2 gives their 85.9 ps in all to the load of
+coupled nets (53.0 ps), load without a coupling entry (9.7), slew (19.4) and the launch clock of ``aclk`` (36.3),
+less 32.0 ps gained at the capture clock. ``s_axi_rdata[16]`` loses 10.5 of its 14.3 ps on ``net21037``, the net
+from its register to its output buffer, which couples to a changed net.
 The two response bits were constant in release 2.0 and now have +6.05 ns of slow setup and +0.24 ns of fast hold,
 about as much as the bit beside them.
 The flat timing reports of both give the figures in the following table (func; release 2.0's typical figures are
@@ -379,7 +474,7 @@ differ only where the GDS format stores the time of writing.
   of run ``revision-b``, whose databases ``make check-base`` matched with release 2.0's manifest.
 - The slacks of section 6 come from sessions without the sign-off's derates and are comparisons. The sign-off's own
   figures are those of section 6.2's first table.
-- 25 unchanged nets gained up to 0.55 fF without a coupling entry to a changed net in the SPEF, and they, the small
-  losses on 20 output ports and the outside endpoints below the worst 20 were not traced.
+- The trace of section 6.2 takes a rise without a coupling entry as grounded coupling to the crossing changed wire
+  from the geometry alone; the extractor's own per-pair figures below its threshold were not read.
 - The prediction before routing was 0.42 ns optimistic on ``s_axi_rdata[2]`` and 0.51 ns on ``decode_error``,
   because placement estimates do not see the detour of a net to a spare in another group.
