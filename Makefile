@@ -628,8 +628,9 @@ $(TOP_START_ODB): signoff/start/jet_finder.def signoff/start/jet_finder_macros.t
 SIGNOFF_STEPS := fourstate scan-tile scan-top flat-timing tile-model check-layout pin-offsets
 FINAL_STEPS   := check-floorplan check-supplies check-base
 B1_STEPS_ALL  := b1-checks b1-masks b1-masks-bad-input b1-spares-bad-input b1-timing b1-trace b1-trace-bad-input
-# The sign-off runs go side by side with the project's checks, the tile's
-# first because B1's configuration reads its report
+# The sign-off runs go side by side with the project's checks: the tile's
+# first, because both top configurations read its report (the [[macro]]
+# entry's report), then the top's and B1's side by side
 SIGNOFF_SIDE  := signoff run -j 4
 
 signoff:
@@ -638,11 +639,12 @@ signoff:
 	$(MAKE) b1-finish
 	$(MAKE) power-sources handoff $(TOP_START_ODB)
 	@mkdir -p build/so; \
-	{ tile=0; b1=0; \
-	  $(SIGNOFF_SIDE) signoff/jet_tile.toml --out build/so/jet_tile.full || tile=1; \
-	  $(SIGNOFF_SIDE) signoff/jet_finder_b1.toml --out build/so/jet_finder_b1.full || b1=1; \
-	  exit $$((tile | b1)); } > build/so/signoff_tile_b1.log 2>&1 & first=$$!; \
-	$(SIGNOFF_SIDE) signoff/jet_finder.toml --out build/so/jet_finder.full > build/so/signoff_top.log 2>&1 & second=$$!; \
+	{ tile=0; top=0; b1=0; \
+	  $(SIGNOFF_SIDE) signoff/jet_tile.toml --out build/so/jet_tile.full > build/so/signoff_tile.log 2>&1 || tile=1; \
+	  $(SIGNOFF_SIDE) signoff/jet_finder_b1.toml --out build/so/jet_finder_b1.full > build/so/signoff_b1.log 2>&1 & b1_run=$$!; \
+	  $(SIGNOFF_SIDE) signoff/jet_finder.toml --out build/so/jet_finder.full > build/so/signoff_top.log 2>&1 || top=1; \
+	  wait $$b1_run || b1=1; \
+	  exit $$((tile | top | b1)); } & runs=$$!; \
 	status=0; \
 	for step in $(B1_STEPS_ALL); do \
 	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
@@ -655,9 +657,8 @@ signoff:
 	for step in $(FINAL_STEPS); do \
 	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
-	wait $$first || { echo "signoff: the sign-off of jet_tile or jet_finder_b1 failed"; status=1; }; \
-	wait $$second || { echo "signoff: the sign-off of jet_finder failed"; status=1; }; \
-	cat build/so/signoff_tile_b1.log build/so/signoff_top.log; \
+	wait $$runs || { echo "signoff: the sign-off of jet_tile, jet_finder or jet_finder_b1 failed"; status=1; }; \
+	cat build/so/signoff_tile.log build/so/signoff_top.log build/so/signoff_b1.log; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
