@@ -470,8 +470,9 @@ differ only where the GDS format stores the time of writing.
 8 Not checked and open
 ======================
 
-- ``make signoff`` did not run as one command, and not on a clean checkout. The B1 stages ran in the build folder
-  of run ``revision-b``, whose databases ``make check-base`` matched with release 2.0's manifest.
+- ``make signoff`` did not run as one command in this run, and not on a clean checkout. The B1 stages ran in the
+  build folder of run ``revision-b``, whose databases ``make check-base`` matched with release 2.0's manifest. Run
+  ``clean-b1`` ran it later from an empty folder (``runs/clean-b1.rst``).
 - The slacks of section 6 come from sessions without the sign-off's derates and are comparisons. The sign-off's own
   figures are those of section 6.2's first table.
 - The trace of section 6.2 takes a rise without a coupling entry as grounded coupling to the crossing changed wire

@@ -294,9 +294,10 @@ closure with the clock gates in the balance (``cts-balance.rst``), the closure o
 the tile's clock entry buffer (``entry-buffer.rst``), release 1.1 with the energy-bin ECO on the released top
 (``energy-bins.rst``), and revision B with spare cells, release 2.0 (``revision-b.rst``), rebuilt by ``make
 signoff`` on a clean checkout (``rebuild.rst``), and revision B1, release 2.1, the decode-error fix in metal alone
-(``revision-b1.rst``). The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png``
-show the placed databases of run ``trial-netlist``, and ``jet_tile_final.png`` and ``jet_finder_final.png`` the
-routed tile and top of run ``revision-b`` with the spare groups marked in yellow, drawn by ``make pictures``.
-``jet_finder_eco_changes.png`` shows the ECO top of run ``energy-bins`` with its added and removed cells marked,
-drawn by ``make eco-picture`` at release 1.1's commit. ``jet_finder_b1_spares.png`` shows the top of run ``revision-b1`` with the spares that B1 uses
-marked, drawn by ``make b1-picture``.
+(``revision-b1.rst``), with ``make signoff`` run from an empty folder (``clean-b1.rst``). The pictures
+``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed databases of run ``trial-netlist``, and
+``jet_tile_final.png`` and ``jet_finder_final.png`` the routed tile and top of run ``revision-b`` with the spare
+groups marked in yellow, drawn by ``make pictures``. ``jet_finder_eco_changes.png`` shows the ECO top of run
+``energy-bins`` with its added and removed cells marked, drawn by ``make eco-picture`` at release 1.1's commit.
+``jet_finder_b1_spares.png`` shows the top of run ``revision-b1`` with the spares that B1 uses marked, drawn by
+``make b1-picture``.
