@@ -13,17 +13,8 @@ set mode   $::env(TRACE_MODE)
 set out    $::env(TRACE_OUT)
 set_thread_count $::env(THREADS)
 
-read_db $::env(TRACE_ODB)
-
-# Views of the corner, as in b1_timing.tcl
-set cells  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
-set srams  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set corners {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
-lassign [dict get $corners $corner] cell_corner memory_corner
-read_liberty ${cells}_$cell_corner.lib
-read_liberty $srams/RM_IHPSG13_1P_256x16_c2_bm_bist_$memory_corner.lib
-read_liberty $srams/RM_IHPSG13_2P_256x32_c2_bm_bist_$memory_corner.lib
-read_liberty $::env(TILE_LIB)
+source [file dirname [info script]]/b1_views.tcl
+b1_read_views $::env(TRACE_ODB) $corner
 read_spef $::env(TRACE_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/jet_finder.$mode.sdc
