@@ -475,7 +475,8 @@ differ only where the GDS format stores the time of writing.
   ``clean-b1`` ran it later from an empty folder (``runs/clean-b1.rst``).
 - The slacks of section 6 come from sessions without the sign-off's derates and are comparisons. The sign-off's own
   figures are those of section 6.2's first table.
-- The trace of section 6.2 takes a rise without a coupling entry as grounded coupling to the crossing changed wire
-  from the geometry alone; the extractor's own per-pair figures below its threshold were not read.
+- The trace of section 6.2 takes a rise without a coupling entry as grounded coupling to the nearest changed wire
+  (crossing for 24 of the 25 nets) from the geometry alone; the extractor's own per-pair figures below its
+  threshold were not read.
 - The prediction before routing was 0.42 ns optimistic on ``s_axi_rdata[2]`` and 0.51 ns on ``decode_error``,
   because placement estimates do not see the detour of a net to a spare in another group.
