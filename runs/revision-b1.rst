@@ -306,8 +306,8 @@ nets, ``flow/b1_neighbours.py`` measured the gap from each unchanged net's wires
 same layer or the layer above or below: 24 of them cross a changed wire a layer apart, and the 25th, ``_23746_``
 (0.10 fF), runs 0.64 um from ``b1_n13`` on the layer above. Of the 57,548 unchanged signal nets, 901 have a changed
 wire within 0.5 um, and 259 of those rose by more than 0.1 fF. The extractor grounds a coupling below its threshold
-(OpenRCX, ``extract_parasitics``, ``-coupling_threshold``), and a crossing of two wires a layer apart can stay below
-it, so the 25 rises are taken as coupling to the nearest changed wires without an entry of its own.
+(OpenRCX, ``extract_parasitics``, ``-coupling_threshold``), and a crossing of two wires a layer apart can stay
+below it, so the 25 rises are taken as coupling to the nearest changed wires without an entry of its own.
 
 For the endpoints, ``flow/b1_trace.tcl`` wrote the worst path of each endpoint that loses more than 1 ps outside the
 changed nets' fan-out, at every corner, mode and side (1,972 endpoint checks), with both clock paths, input pins,
