@@ -309,18 +309,18 @@ wire within 0.5 um, and 259 of those rose by more than 0.1 fF. The extractor gro
 (OpenRCX, ``extract_parasitics``, ``-coupling_threshold``), and a crossing of two wires a layer apart can stay
 below it, so the 25 rises are taken as coupling to the nearest changed wires without an entry of its own.
 
-For the endpoints, ``flow/b1_trace.tcl`` wrote the worst path of each endpoint that loses more than 1 ps outside the
-changed nets' fan-out, at every corner, mode and side (1,972 endpoint checks), with both clock paths, input pins,
-loads and slews, from both databases, and ``flow/b1_trace.py`` gave each stage's change of delay to a cause: the load
-of the stage's own net, split by whether the SPEF couples that net to a changed net; the slew that an earlier stage
-passed on; or none. The launch clock, the capture clock and the terms after the capture clock pin (uncertainty,
-pessimism removal, library time) are causes of their own. Where B1's worst path to an endpoint is not release
-2.0's (9 checks at the typical and fast corners), B1's path was timed in both databases through its own pins; its
-loss bounds the endpoint's and is the one split. Two input-port paths at the typical corner changed only their
-launch clock, because the input delays of the core inputs refer to the register clock pin nearest the clock's mean
-arrival, and that pin moved. The trace ended in ``TRACE PASS``: no endpoint check keeps more than 0.5 ps without a
-cause. ``make b1-trace-bad-input`` saw it fail on a copy with one pin of the first slow path renamed. The sums over
-the endpoints, in ps (``build/jet_finder_b1/trace/trace.txt``):
+For the endpoints, ``flow/b1_trace.tcl`` wrote the worst path of each endpoint that loses more than 1 ps outside
+the changed nets' fan-out, at every corner, mode and side (1,972 endpoint checks), with both clock paths, input
+pins, loads and slews, from both databases, and ``flow/b1_trace.py`` gave each stage's change of delay to a cause:
+the load of the stage's own net, split by whether the SPEF couples that net to a changed net; the slew that an
+earlier stage passed on; or none. The launch clock, the capture clock and the terms after the capture clock pin
+(uncertainty, pessimism removal, library time) are causes of their own. Where B1's worst path to an endpoint is not
+release 2.0's (9 checks at the typical and fast corners), B1's path was timed in both databases through its own
+pins; its loss bounds the endpoint's and is the one split. Two input-port paths at the typical corner changed only
+their launch clock, because the input delays of the core inputs refer to the register clock pin nearest the clock's
+mean arrival, and that pin moved. The trace ended in ``TRACE PASS``: no endpoint check keeps more than 0.5 ps
+without a cause. ``make b1-trace-bad-input`` saw it fail on a copy with one pin of the first slow path renamed. The
+sums over the endpoints, in ps (``build/jet_finder_b1/trace/trace.txt``):
 
 .. list-table::
    :header-rows: 1
