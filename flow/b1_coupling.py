@@ -5,13 +5,17 @@
 # Usage: b1_coupling.py BASE_SPEF B1_SPEF CHANGED_NETS B1_NETLIST COMPARE REPORT [VICTIMS]
 #
 # An unchanged net keeps its wires, so its capacitance can rise only through
-# coupling to a changed net routed beside it. Each such net is listed with
-# the changed nets that it couples to, and each endpoint that compare lists
-# outside the changed nets' fanout is traced to its data pin's net. VICTIMS,
-# when given, gets every such net with its rise and coupled changed nets, for
-# b1_trace.py and b1_neighbours.py.
+# a changed wire near it: as coupling to a changed net in the SPEF, or in its
+# ground capacitance, where the extractor writes the capacitance to a wire on
+# another layer (b1_ground.py). Each net that rose is listed with the changed
+# nets that it couples to, and each endpoint that compare lists outside the
+# changed nets' fanout is traced to its data pin's net. VICTIMS, when given,
+# gets every such net with its rise and coupled changed nets, for
+# b1_trace.py, b1_neighbours.py and b1_ground.py.
 import re
 import sys
+
+from b1_spef import read_spef
 
 base_path, new_path, changed_path, netlist_path, compare_path, report_path = sys.argv[1:7]
 victims_path = sys.argv[7] if len(sys.argv) > 7 else None
@@ -22,44 +26,6 @@ lines = []
 def say(line):
     print(line)
     lines.append(line)
-
-
-def read_spef(path, want_coupling):
-    names = {}
-    totals = {}
-    coupling = {}
-    net = None
-    in_cap = False
-    for line in open(path):
-        if line.startswith("*D_NET"):
-            fields = line.split()
-            net = names.get(fields[1], fields[1]).replace("\\", "")
-            totals[net] = float(fields[2])
-            in_cap = False
-            continue
-        if line.startswith("*CAP"):
-            in_cap = True
-            continue
-        if line.startswith("*RES") or line.startswith("*END") or line.startswith("*CONN"):
-            in_cap = False
-            continue
-        if line.startswith("*") and not in_cap:
-            match = re.match(r"\*(\d+) (\S+)", line)
-            if match and net is None:
-                names[f"*{match.group(1)}"] = match.group(2)
-            continue
-        if in_cap and want_coupling:
-            fields = line.split()
-            if len(fields) == 4:
-                # A coupling capacitor is written under one of its two nets
-                other = fields[2].split(":")[0]
-                other = names.get(other, other).replace("\\", "")
-                for first, second in ((net, other), (other, net)):
-                    coupling.setdefault(first, {})
-                    coupling[first][second] = coupling[first].get(second, 0.0) + float(fields[3])
-    if not totals:
-        sys.exit(f"b1_coupling: no net read from {path}")
-    return totals, coupling
 
 
 base_totals, _ = read_spef(base_path, False)

@@ -6,14 +6,15 @@
 #   nets), NEIGHBOUR_VICTIMS (b1_coupling.py's list of unchanged nets whose
 #   capacitance rose) and NEIGHBOUR_REPORT.
 #
-# The extractor grounds a coupling below its threshold (OpenRCX,
-# extract_parasitics, -coupling_threshold), so a net can gain load from a new
-# wire beside it without a coupling entry in the SPEF. For every unchanged
-# net this measures the gap from its wires to the nearest changed wire on
-# the same layer or the layer above or below (0 where they cross), and the
-# report sets the nets that rose without a coupling entry against all nets
-# and against those with one. A changed net missing from the database, or a
-# victim without wires, stops it.
+# A net can gain load from a changed wire without a coupling entry in the
+# SPEF: the extraction of this flow (OpenRCX) puts the capacitance between
+# wires on different layers into each net's ground capacitance, as
+# b1_ground.py finds for these nets with no coupling grounded. For every
+# unchanged net this measures the gap from its wires to the nearest changed
+# wire on the same layer or the layer above or below (0 where they cross),
+# and the report sets the nets that rose without a coupling entry against
+# all nets and against those with one. A changed net missing from the
+# database, or a victim without wires, stops it.
 import os
 import sys
 from collections import defaultdict

@@ -363,13 +363,13 @@ if not changed_paths:
 say("")
 say("Worst 25 losses, with the net on the data path that gave the most")
 for loss, corner, mode, side, name, row, top in sorted(worst_rows, key=lambda item: -item[0])[:25]:
-    kind = "coupled" if victims.get(top[0]) else ("no coupling entry" if top[0] in victims else "below 0.1 fF in the SPEF")
+    kind = "coupled" if victims.get(top[0]) else ("no coupling entry" if top[0] in victims else "did not rise by 0.1 fF")
     say(f"  {corner:<5} {mode:<6} {side:<6} {name:<44} {loss * 1000:6.1f}  {top[0]} {top[1] * 1000:+.1f} ({kind})")
 
 say("")
 say("Data-path nets whose load change gave the most loss, summed over the endpoints (ps, endpoints)")
 for net, value in sorted(net_totals.items(), key=lambda item: -item[1])[:20]:
-    kind = "coupled" if victims.get(net) else ("no coupling entry" if net in victims else "below 0.1 fF in the SPEF")
+    kind = "coupled" if victims.get(net) else ("no coupling entry" if net in victims else "did not rise by 0.1 fF")
     say(f"  {net:<44} {value * 1000:8.1f} {net_hits[net]:>5}  {kind}")
 
 say("")
