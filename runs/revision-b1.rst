@@ -292,22 +292,32 @@ Of 13,726 setup endpoints, 494 lose more than 1 ps at the slow corner in func mo
 ``u_jet_sort.sort3_records[31]`` (+0.345 to +0.268 ns). Hold loses more than 1 ps at 28 slow, 7 typical and 3 fast
 endpoints, and no hold slack of the design moves. ``build/jet_finder_b1/timing/compare.txt`` lists them.
 
-An unchanged net keeps its wires, so its delay can change only through the load of a new wire beside it.
+An unchanged net keeps its wires, so its delay can change only through the load of a new wire near it.
 ``flow/b1_coupling.py`` compares every net's capacitance in both slow SPEF files: 266 unchanged nets gained more than
-0.1 fF (the most 9.8 fF, ``u_jet_sort.sort3_records[148]``), 241 of them with coupling to a changed net in B1's SPEF,
+0.1 fF (the most 9.8 fF, ``u_jet_sort.sort3_records[148]``), 199 of them with coupling to a changed net in B1's SPEF,
 and 23 lost. Of the 20 worst outside endpoints, 16 trace to a rise on their data pin's own net, coupled to the new
 nets ``b1_n14`` to ``b1_n23`` that cross the sort network between groups 9, 10 and 11. The other 4 are
 ``response_data[23]`` and ``[24]``, whose paths from ``request_addr[2]`` gained 3 fF on the net of ``_68192_`` and
-1 fF on two more nets of the AXI decode, 52 ps in all. The 25 nets whose rise shows no coupling to a changed net
-gained at most 0.55 fF each, one of them the ``aclk`` leaf net ``clknet_2_1_0_aclk_regs`` (0.30 fF).
+1 fF on two more nets of the AXI decode, 52 ps in all. The 67 nets whose rise shows no coupling to a changed net
+gained at most 0.93 fF each (``_14597_``); among them are the ``aclk`` leaf net ``clknet_2_1_0_aclk_regs``
+(0.30 fF) and ``clk`` (0.10 fF).
 
-``make b1-trace`` (commit ``d66ed2c``, on the databases of this run) traced them and every endpoint. For the 25
-nets, ``flow/b1_neighbours.py`` measured the gap from each unchanged net's wires to the nearest changed wire on the
-same layer or the layer above or below: 24 of them cross a changed wire a layer apart, and the 25th, ``_23746_``
-(0.10 fF), runs 0.64 um from ``b1_n13`` on the layer above. Of the 57,548 unchanged signal nets, 901 have a changed
-wire within 0.5 um, and 259 of those rose by more than 0.1 fF. The extractor grounds a coupling below its threshold
-(OpenRCX, ``extract_parasitics``, ``-coupling_threshold``), and a crossing of two wires a layer apart can stay
-below it, so the 25 rises are taken as coupling to the nearest changed wires without an entry of its own.
+``make b1-trace`` (commit ``ae14cb0``, on the databases of this run) traced them and every endpoint. Up to commit
+``d66ed2c`` its SPEF reader took the second node of each coupling capacitor as the other net and counted couplings
+written as 0 (grounded) as entries: a coupling to a pin node (``*instance:pin``) stayed with the instance's name,
+and a net with only grounded couplings to a changed net counted as coupled. That reader gave 241 coupled nets and
+25 without an entry; ``flow/b1_spef.py`` now resolves pin and port nodes through the ``*CONN`` sections and counts
+only couplings above 0, and the figures here are its own. For the 67 nets, ``flow/b1_neighbours.py`` measured the
+gap from each unchanged net's wires to the nearest changed wire on the same layer or the layer above or below: 60
+of them cross a changed wire a layer apart, and 7 lie 0.22 to 1.06 um from one (3 of them on the same layer). Of
+the 57,548 unchanged signal nets, 901 have a changed wire within 0.5 um, and 259 of those rose by more than 0.1 fF.
+``make b1-trace`` then extracts both final databases again with a coupling threshold of 0 fF
+(``flow/b1_extract_zero.tcl``), and ``flow/b1_ground.py`` compares them: every net's total equals that of the
+sign-off extraction, and none of the 67 nets has a coupling to a changed net at 0 fF either, while at least 90 % of
+each one's rise is in its ground capacitance (``GROUND PASS``; the same check fails with the two extractions
+swapped, in ``make b1-trace-bad-input``). The extraction of this flow therefore writes the capacitance from these
+nets to the changed wires that cross them or run near them as ground capacitance of each net, not as coupling; the
+trace counts it as "load without a coupling entry".
 
 For the endpoints, ``flow/b1_trace.tcl`` wrote the worst path of each endpoint that loses more than 1 ps outside
 the changed nets' fan-out, at every corner, mode and side (1,972 endpoint checks), with both clock paths, input
@@ -339,8 +349,8 @@ sums over the endpoints, in ps (``build/jet_finder_b1/trace/trace.txt``):
    * - slow, func, setup
      - 407
      - 3,531.1
-     - 2,313.5
-     - 198.3
+     - 2,278.7
+     - 233.1
      - 618.8
      - 325.1
      - -196.0
@@ -349,8 +359,8 @@ sums over the endpoints, in ps (``build/jet_finder_b1/trace/trace.txt``):
    * - slow, shift, setup
      - 409
      - 3,475.1
-     - 2,312.5
-     - 189.3
+     - 2,277.7
+     - 224.1
      - 620.8
      - 234.1
      - -157.7
@@ -359,8 +369,8 @@ sums over the endpoints, in ps (``build/jet_finder_b1/trace/trace.txt``):
    * - slow, func, hold
      - 23
      - 33.3
-     - -0.7
-     - 1.9
+     - -0.4
+     - 1.6
      - -0.5
      - -9.2
      - 36.6
@@ -369,8 +379,8 @@ sums over the endpoints, in ps (``build/jet_finder_b1/trace/trace.txt``):
    * - typ, func, setup
      - 321
      - 1,883.8
-     - 1,328.1
-     - 100.7
+     - 1,291.5
+     - 137.3
      - 326.6
      - 150.2
      - -78.3
@@ -379,8 +389,8 @@ sums over the endpoints, in ps (``build/jet_finder_b1/trace/trace.txt``):
    * - fast, func, setup
      - 225
      - 977.4
-     - 694.6
-     - 35.3
+     - 685.6
+     - 44.3
      - 170.5
      - 61.7
      - -32.7
@@ -401,7 +411,7 @@ like their neighbours (``trace.txt``).
 No port net changed, so no port wire was rerouted. The input ports' worst slack moved by at most 3 ps, through the
 coupling above. Of the 125 other output ports, 20 lose more than 1 ps of slow setup, at most 14 ps on
 ``s_axi_rdata[16]``, and gain as much hold. The trace of section 6.2 gives their 85.9 ps in all to the load of
-coupled nets (53.0 ps), load without a coupling entry (9.7), slew (19.4) and the launch clock of ``aclk`` (36.3),
+coupled nets (54.3 ps), load without a coupling entry (8.4), slew (19.4) and the launch clock of ``aclk`` (36.3),
 less 32.0 ps gained at the capture clock. ``s_axi_rdata[16]`` loses 10.5 of its 14.3 ps on ``net21037``, the net
 from its register to its output buffer, which couples to a changed net.
 The two response bits were constant in release 2.0 and now have +6.05 ns of slow setup and +0.24 ns of fast hold,
@@ -475,8 +485,7 @@ differ only where the GDS format stores the time of writing.
   ``clean-b1`` ran it later from an empty folder (``runs/clean-b1.rst``).
 - The slacks of section 6 come from sessions without the sign-off's derates and are comparisons. The sign-off's own
   figures are those of section 6.2's first table.
-- The trace of section 6.2 takes a rise without a coupling entry as grounded coupling to the nearest changed wire
-  (crossing for 24 of the 25 nets) from the geometry alone; the extractor's own per-pair figures below its
-  threshold were not read.
+- The trace of section 6.2 reads where the extractor puts a rise without a coupling entry (ground capacitance, at a
+  coupling threshold of 0 fF too), not how the extractor's rules derive it; no second extractor was run.
 - The prediction before routing was 0.42 ns optimistic on ``s_axi_rdata[2]`` and 0.51 ns on ``decode_error``,
   because placement estimates do not see the detour of a net to a spare in another group.
