@@ -284,6 +284,33 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 867,889 (own cells)
+   * - rebuild-b1
+     - jet_tile
+     - sign-off
+     - +0.004
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 608,474
+   * - rebuild-b1
+     - jet_finder
+     - sign-off
+     - +0.113
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 867,889 (own cells)
+   * - rebuild-b1
+     - jet_finder_b1
+     - sign-off
+     - +0.113
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 867,889 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. This folder holds
@@ -294,7 +321,8 @@ closure with the clock gates in the balance (``cts-balance.rst``), the closure o
 the tile's clock entry buffer (``entry-buffer.rst``), release 1.1 with the energy-bin ECO on the released top
 (``energy-bins.rst``), and revision B with spare cells, release 2.0 (``revision-b.rst``), rebuilt by ``make
 signoff`` on a clean checkout (``rebuild.rst``), and revision B1, release 2.1, the decode-error fix in metal alone
-(``revision-b1.rst``), with ``make signoff`` run from an empty folder (``clean-b1.rst``). The pictures
+(``revision-b1.rst``), with ``make signoff`` run from an empty folder (``clean-b1.rst``, and with the tile's
+sign-off first ``rebuild-b1.rst``). The pictures
 ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed databases of run ``trial-netlist``, and
 ``jet_tile_final.png`` and ``jet_finder_final.png`` the routed tile and top of run ``revision-b`` with the spare
 groups marked in yellow, drawn by ``make pictures``. ``jet_finder_eco_changes.png`` shows the ECO top of run
