@@ -16,7 +16,7 @@ of commit ``1b8bd4d``: the tile's sign-off first, then the sign-offs of ``jet_fi
 by side, while the project checks run. Run ``clean-b1`` (``clean-b1.rst``) had ended in status 2 because the
 top's sign-off started before the tile's report existed.
 
-The machine was shared: from 22:06 to 22:10 two extractions of release databases, from 22:14 to 22:25 ``make
+The machine was shared: from 22:05 to 22:13 five extractions of release databases, from 22:14 to 22:25 ``make
 b1-trace`` at 4 threads in another build folder, from 22:37 to 22:51 a CI run, and from 01:17 to 01:25 the mask
 comparison of section 2, so the times below are not those of a machine of its own.
 
