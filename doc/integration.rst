@@ -332,16 +332,17 @@ following table (specification, section 3.3).
    * - ``rst_n``
      - ``clk``
      - 8 ``clk`` cycles
-     - synchronized to ``clk`` for the core and to ``aclk`` for the AXI side; ``tower_ready`` may rise from the
-       fourth ``clk`` rising edge after release
+     - Synchronized to ``clk`` for the core and to ``aclk`` for the AXI side. In functional mode ``tower_ready``
+       rises at the fifth ``clk`` rising edge after release, and the first beat can be taken at the sixth.
    * - ``aresetn``
      - ``aclk``
      - 4 ``aclk`` cycles
-     - synchronized to ``aclk``
+     - Synchronized to ``aclk``.
 
 Both clocks must run during the minimum length. The resets may be asserted in any order and at any time, alone or
 together, and neither needs the other. The AXI side reports the core reset in ``STATUS[0]`` from the second
-``aclk`` rising edge after ``rst_n`` falls until the third after it rises (interface, section 6).
+``aclk`` rising edge after ``rst_n`` falls until the third after it rises, and an access accepted at either of these
+edges sees the core reset (interface, section 6).
 
 With ``test_mode`` at 1, every asynchronous reset input is driven from ``rst_n`` or ``aresetn`` through a bypass
 after the last register of its reset path, which for the tiles is at each tile's ``rst_n`` input. Each reset then

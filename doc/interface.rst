@@ -50,7 +50,7 @@ Revision B1 differs from revision B only in the response to an aligned access ou
      - in
      - 144
      - clk
-     - 16 towers of one beat, tower i in bits [9i+8:9i]
+     - 16 towers of one beat, tower i (phi 16b + i of beat b) in bits [9i+8:9i]
    * - ``tower_valid``
      - in
      - 1
@@ -106,13 +106,21 @@ Revision B1 differs from revision B only in the response to an aligned access ou
 ==============
 
 An event is 64 phi by 40 eta towers of 9-bit unsigned ET. It arrives as 40 rings in eta order, and each ring as
-four beats. Beat b of a ring holds phi 16b to 16b+15. Framing is by count from the end of the core reset: the
-first beat accepted is beat 0 of ring 0 of an event, and events follow each other with no marker. ``tower_valid``
-may drop at any beat, inside a ring or between rings, and the stream continues with the next beat when it returns.
+four beats. Beat b of a ring holds phi 16b to 16b+15, and tower i of beat b is phi 16b + i. Framing is by count
+from the end of the core reset: the first beat accepted is beat 0 of ring 0 of an event, and events follow each
+other with no marker. ``tower_valid`` may drop at any beat, inside a ring or between rings, and the stream continues
+with the next beat when it returns. ``tower_valid`` may also fall before its beat is accepted. The tower input
+changes no state unless ``tower_valid`` and ``tower_ready`` are both high, so a beat withdrawn in this way is taken
+when it is offered again.
 
-``tower_ready`` is low while the core reset is asserted, and when the sector buffers for the next ring are not free.
-The buffers are freed as the jet pipeline takes rings, and the pipeline takes a ring only when the output FIFO has
-room for every ring then in flight. Back-pressure on ``jet_ready`` therefore reaches ``tower_ready`` without loss.
+``tower_ready`` is low from the assertion of the core reset until the edge given in section 6, and whenever the
+sector buffers for the next ring are not free. The buffers are freed as the jet pipeline takes rings, and the
+pipeline takes a ring only when the output FIFO has room for every ring then in flight. Back-pressure on
+``jet_ready`` therefore reaches ``tower_ready`` without loss.
+
+A source that offers a beat in every cycle meets the rate of one event every 160 cycles. After a cycle without a
+beat, ``tower_ready`` can be low for up to two cycles with the output free, while the late ring waits for its slot
+time (specification, section 5.1). A source below the full rate keeps its own rate if it can queue three beats.
 
 3 Jet stream
 ============
@@ -234,7 +242,10 @@ with DECERR (section 4.2).
 
 Table t serves tile t/2, raw jet slot t mod 2 (section 5). Entries 160 to 255 of each table are never read by the
 calibration. A table write uses ``wstrb[0]`` for bits [7:0] and ``wstrb[1]`` for bits [15:8]. The counters are 32
-bits wide, wrap, and are cleared by the core reset only. A counter read returns the value of one ``clk`` cycle.
+bits wide, wrap, and are cleared by the core reset only. After the core reset, the first cycle that
+``INPUT_STALLS`` counts ends at the fifth ``clk`` rising edge after ``rst_n`` rises, so a source that holds
+``tower_valid`` high through the release reads 1 if no later stall occurs. A counter read returns the value of one
+``clk`` cycle.
 
 4.2 Responses
 -------------
@@ -498,9 +509,11 @@ The resets and their minimum lengths are given in the following table.
        unharmed.
 
 The AXI side sees the core reset, and ``STATUS[0]`` reads 1, from the second ``aclk`` rising edge after ``rst_n``
-falls until the third ``aclk`` rising edge after it rises. An access that the clk side acknowledged before then
-completes with OKAY. The tower stream is taken again from the fourth ``clk`` rising edge after ``rst_n`` rises, when
-``tower_ready`` may rise.
+falls until the third ``aclk`` rising edge after it rises. An access accepted at either of these edges sees the core
+reset. An access that the clk side acknowledged before the AXI side sees the core reset completes with OKAY.
+
+In functional mode ``tower_ready`` rises at the fifth ``clk`` rising edge after ``rst_n`` rises, and the first beat
+can be taken at the sixth.
 
 The lengths cover the two-stage synchronizers of both clocks and the clearing of every pipeline and handshake.
 Both resets may be asserted in any order and at any time.

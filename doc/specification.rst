@@ -189,8 +189,10 @@ register that samples the distributed core reset, so that an SRAM pin never chan
 
 The AXI side registers its synchronized copy of the core reset once more before it decides on it, so that one
 access is never split between two decisions. It therefore sees the core reset from the second ``aclk`` rising edge
-after ``rst_n`` falls, and until the third ``aclk`` rising edge after ``rst_n`` rises. An access acknowledged by the
-clk side before the AXI side sees the core reset completes with OKAY, and a read then returns the table entry.
+after ``rst_n`` falls, and until the third ``aclk`` rising edge after ``rst_n`` rises. An access accepted at either of
+these edges sees the core reset. A read of ``STATUS`` then returns bit 0 set, and a clk-domain access is answered
+SLVERR. An access acknowledged by the clk side before the AXI side sees the core reset completes with OKAY, and a
+read then returns the table entry.
 
 The effect of each reset alone and its minimum length are given in the interface document, section 6. The
 ``rst_n`` minimum of 8 ``clk`` cycles covers the clk synchronizer and distribution (4 cycles) and the AXI side's
@@ -245,9 +247,11 @@ The port budgets hold in func, counted from the mean clock arrival at the regist
 ----------
 
 The ring latency is counted from the handshake of the last beat of ring c+7 to the handshake of the last record of
-ring c, with ``jet_ready`` high. For c above 32 the missing rings count as entering one slot period (4 cycles) apart
-after ring 39, as the drain slots do. The designed stage counts, for four lanes, are given in the following table.
-They come from the RTL and were measured in the testbench's ``workload`` run.
+ring c, with ``jet_ready`` high. Both handshake cycles are counted, so handshakes at ``clk`` edges X and Y are
+Y - X + 1 cycles apart. For c above 32 the missing rings count as entering one slot period (4 cycles) apart after
+ring 39, as the drain slots do. The designed stage counts, for four lanes and a ring that completes on the slot
+grid, are given in the following table. They come from the RTL. The testbench's ``ring_latency`` figure is Y - X,
+one cycle less than this count, so the 40 that its ``workload`` run prints is 41 cycles.
 
 .. list-table::
    :header-rows: 1
