@@ -616,6 +616,43 @@ $(TOP_START_ODB): signoff/start/jet_finder.def signoff/start/jet_finder_macros.t
 	tail -n 1 build/start/jet_finder.log
 
 # ---------------------------------------------------------------------------
+# Antenna rules on the GDS, with the gates and metal inside the macros
+# ---------------------------------------------------------------------------
+# The sign-off antenna check reads check_antennas on the database, which sees
+# neither the gates nor the metal inside the tile and the memories. These
+# targets run the kit's antenna deck on each top's GDS, held to the ratio
+# without a diode wherever no diode or driver is joined by the metal up to
+# the layer (flow/antenna_gds.sh). The bad input is a fixture with one bare
+# gate on a long wire and one with a diode beside it, where the check must
+# fail and mark the bare gate alone.
+ANTENNA         := build/antenna
+ANTENNA_THREADS ?= 3
+
+.PHONY: antenna-top antenna-b1 antenna-gds-bad-input
+antenna-top: $(TOP)/final.gds
+	flow/antenna_gds.sh $(TOP)/final.gds jet_finder $(ANTENNA)/jet_finder $(ANTENNA_THREADS)
+
+antenna-b1: $(B1)/final.gds
+	flow/antenna_gds.sh $(B1)/final.gds jet_finder $(ANTENNA)/jet_finder_b1 $(ANTENNA_THREADS)
+
+antenna-gds-bad-input:
+	rm -rf $(ANTENNA)/fixture && mkdir -p $(ANTENNA)/fixture
+	klayout -b -r flow/antenna_fixture.py -rd out=$(ANTENNA)/fixture/fixture.gds
+	@report=$(ANTENNA)/fixture/antenna.rpt; \
+	if flow/antenna_gds.sh $(ANTENNA)/fixture/fixture.gds antenna_fixture $(ANTENNA)/fixture 2 > $(ANTENNA)/fixture/check.log 2>&1; then \
+	    cat $(ANTENNA)/fixture/check.log; echo "antenna-gds-bad-input: FAIL, the check passed a bare gate on a 600 um wire"; exit 1; \
+	fi; \
+	[ -s $$report ] || { tail -n 5 $(ANTENNA)/fixture/check.log; echo "antenna-gds-bad-input: FAIL, the check failed without a report"; exit 1; }; \
+	grep '^  marker' $$report; \
+	bare=$$(awk '$$1 == "marker" && $$2 == "Ant.b_Metal1" { y = $$4; sub(/\)/, "", y); if (y + 0 < 25) n++ } END { print n + 0 }' $$report); \
+	guarded=$$(awk '$$1 == "marker" { y = $$4; sub(/\)/, "", y); if (y + 0 >= 25) n++ } END { print n + 0 }' $$report); \
+	if [ $$bare -ge 1 ] && [ $$guarded = 0 ]; then \
+	    echo "antenna-gds-bad-input: PASS, the check marked the bare gate at Metal1 and not the gate with a diode"; \
+	else \
+	    echo "antenna-gds-bad-input: FAIL, $$bare markers at Metal1 on the bare gate and $$guarded on the gate with a diode"; exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------
 # Full sign-off of both levels and of revision B1
 # ---------------------------------------------------------------------------
 # Both levels to GDS and B1's metal-only fix on the top, then the sign-off
@@ -630,7 +667,8 @@ FINAL_STEPS   := check-floorplan check-supplies check-base
 B1_STEPS_ALL  := b1-checks b1-masks b1-masks-bad-input b1-spares-bad-input b1-timing b1-trace b1-trace-bad-input
 # The sign-off runs go side by side with the project's checks: the tile's
 # first, because both top configurations read its report (the [[macro]]
-# entry's report), then the top's and B1's side by side
+# entry's report), then the top's and B1's side by side. The antenna rules on
+# both tops' GDS run beside them from the start.
 SIGNOFF_SIDE  := signoff run -j 4
 
 signoff:
@@ -645,6 +683,9 @@ signoff:
 	  $(SIGNOFF_SIDE) signoff/jet_finder.toml --out build/so/jet_finder.full > build/so/signoff_top.log 2>&1 || top=1; \
 	  wait $$b1_run || b1=1; \
 	  exit $$((tile | top | b1)); } & runs=$$!; \
+	mkdir -p $(ANTENNA); \
+	$(MAKE) antenna-top > $(ANTENNA)/antenna_top.log 2>&1 & antenna_top=$$!; \
+	$(MAKE) antenna-b1 > $(ANTENNA)/antenna_b1.log 2>&1 & antenna_b1=$$!; \
 	status=0; \
 	for step in $(B1_STEPS_ALL); do \
 	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
@@ -657,7 +698,11 @@ signoff:
 	for step in $(FINAL_STEPS); do \
 	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
+	$(MAKE) antenna-gds-bad-input || { echo "signoff: antenna-gds-bad-input failed"; status=1; }; \
+	wait $$antenna_top || { echo "signoff: antenna-top failed"; status=1; }; \
+	wait $$antenna_b1 || { echo "signoff: antenna-b1 failed"; status=1; }; \
 	wait $$runs || { echo "signoff: the sign-off of jet_tile, jet_finder or jet_finder_b1 failed"; status=1; }; \
+	tail -n 1 $(ANTENNA)/antenna_top.log $(ANTENNA)/antenna_b1.log; \
 	cat build/so/signoff_tile.log build/so/signoff_top.log build/so/signoff_b1.log; \
 	exit $$status
 
@@ -1037,7 +1082,7 @@ b1-picture:
 CI_SIM  := check-model cases check-lanes fourstate function-top function-tile coverage-top coverage-tile \
     mutants-top mutants-tile b1-check function-b1 b1-old-rtl
 CI_FLOW := release-1.1-commit tile early-tile top-synth early-top check-sram-resets top check-floorplan \
-    check-supplies pin-offsets tile-scan top-scan check-spares spares-bad-input
+    check-supplies pin-offsets tile-scan top-scan check-spares spares-bad-input antenna-gds-bad-input
 CI_FLOW_LOG := build/ci-flow.log
 
 .PHONY: ci ci-sim ci-flow

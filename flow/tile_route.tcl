@@ -17,11 +17,15 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # The top sees the tile only as an abstract without antenna values, so its
 # wires into the tile can break the antenna rule at gates in here while
 # check_antennas passes at both levels. Every input gets a diode beside its
-# pin.
+# pin, and another beside each gate that it drives. A diode protects only
+# from the lowest layer that joins it to the gate, and the router may join
+# the pin's diode through a layer above the wires to the gate, so only the
+# diode beside the gate holds every layer.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
+set gate_diodes 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}} continue
     set net [$bterm getNet]
@@ -31,8 +35,18 @@ foreach bterm [$block getBTerms] {
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
+    foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
+        set cell_box [[$load getInst] getBBox]
+        set cell [odb::dbInst_create $block $diode "gate_diode_[incr gate_diodes]"]
+        $cell setLocation [$cell_box xMin] [$cell_box yMin]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+    }
 }
-puts "tile_route: $diodes port diodes"
+puts "tile_route: $diodes port diodes, $gate_diodes diodes at the gates that the ports drive"
 detailed_placement
 check_placement -verbose
 global_connect

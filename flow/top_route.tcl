@@ -18,14 +18,83 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
-# Diodes at the gates that the tiles drive
+# Diodes at the inputs of hardened blocks
 # ---------------------------------------------------------------------------
-# The tile's abstract has no antenna values, so a wire from a tile output to
-# a gate here can break the antenna rule while check_antennas passes. Each
-# such gate gets a diode beside it. The tiles' own inputs have theirs inside
-# the tile.
+# The tile's abstract holds neither the gates nor the metal inside it, and
+# check_antennas leaves out the metal inside a memory, whose abstract gives
+# its own ratio as up to 41% of the limit (ANTENNAMAXAREACAR 82.4 against
+# 200). So a wire here into such an input can break the antenna rule at a
+# gate inside while check_antennas passes. The same holds for the wires of
+# chip integration into this block's own inputs. A diode protects only from the lowest layer that joins it to the
+# gate, so each such input gets one beside it:
+#   - each input of this block, and each gate that such an input drives
+#   - each input of a memory or tile whose net a cell here drives, except a
+#     tie cell's net, which the tie cell's own diffusion beside it holds
+#   - each gate here that a tile output drives, since the tile's abstract
+#     holds no driver area either
+# The tiles' inputs have diodes beside their gates inside the tile, and a
+# net from one tile to the next has no row beside its pins.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
+proc add_diode {net x y} {
+    global block diode diodes
+    set cell [odb::dbInst_create $block $diode "input_diode_[incr diodes]"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+}
+proc is_diode {iterm} {
+    return [expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# This block's inputs and the gates that they drive
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load getIoType] eq "INPUT" && ![is_diode $load]} { lappend loads $load }
+    }
+    add_diode $net {*}[center [[lindex [$bterm getBPins] 0] getBBox]]
+    incr port_diodes
+    foreach load $loads {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            add_diode $net {*}[center [$load getBBox]]
+        } else {
+            set box [[$load getInst] getBBox]
+            add_diode $net [$box xMin] [$box yMin]
+        }
+        incr port_diodes
+    }
+}
+
+# Memory and tile inputs driven from here
+set macro_diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set skip 1
+        foreach driver [$net getITerms] {
+            if {[$driver getIoType] ne "OUTPUT"} continue
+            set master [[$driver getInst] getMaster]
+            set skip [expr {[$master isBlock] || [string match sg13g2_tie* [$master getName]]}]
+        }
+        if {$skip} continue
+        add_diode $net {*}[center [$iterm getBBox]]
+        incr macro_diodes
+    }
+}
+
+# Gates driven by the tiles
+set tile_diodes 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "jet_tile"} continue
     foreach iterm [$inst getITerms] {
@@ -33,16 +102,15 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         foreach load [$net getITerms] {
-            if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+            if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock] || [is_diode $load]} continue
             set box [[$load getInst] getBBox]
-            set cell [odb::dbInst_create $block $diode "tile_diode_[incr diodes]"]
-            $cell setLocation [$box xMin] [$box yMin]
-            $cell setPlacementStatus PLACED
-            [$cell findITerm A] connect $net
+            add_diode $net [$box xMin] [$box yMin]
+            incr tile_diodes
         }
     }
 }
-puts "top_route: $diodes diodes at gates driven by the tiles"
+puts "top_route: $port_diodes diodes at the block's inputs and their gates, $macro_diodes at memory and tile inputs,\
+      $tile_diodes at gates driven by the tiles"
 detailed_placement
 check_placement -verbose
 global_connect
