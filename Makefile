@@ -620,15 +620,18 @@ $(TOP_START_ODB): signoff/start/jet_finder.def signoff/start/jet_finder_macros.t
 # ---------------------------------------------------------------------------
 # The sign-off antenna check reads check_antennas on the database, which sees
 # neither the gates nor the metal inside the tile and the memories. These
-# targets run the kit's antenna deck on each top's GDS, held to the ratio
-# without a diode wherever no diode or driver is joined by the metal up to
-# the layer (flow/antenna_gds.sh). The bad input is a fixture with one bare
+# targets run the kit's antenna deck on the GDS of the tile and of each top,
+# held to the ratio without a diode wherever no diode or driver is joined by
+# the metal up to the layer (flow/antenna_gds.sh). The bad input is a fixture with one bare
 # gate on a long wire and one with a diode beside it, where the check must
 # fail and mark the bare gate alone.
 ANTENNA         := build/antenna
 ANTENNA_THREADS ?= 3
 
-.PHONY: antenna-top antenna-b1 antenna-gds-bad-input
+.PHONY: antenna-tile antenna-top antenna-b1 antenna-gds-bad-input
+antenna-tile: $(TILE)/final.gds
+	flow/antenna_gds.sh $(TILE)/final.gds jet_tile $(ANTENNA)/jet_tile $(ANTENNA_THREADS)
+
 antenna-top: $(TOP)/final.gds
 	flow/antenna_gds.sh $(TOP)/final.gds jet_finder $(ANTENNA)/jet_finder $(ANTENNA_THREADS)
 
@@ -698,6 +701,7 @@ signoff:
 	for step in $(FINAL_STEPS); do \
 	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
+	$(MAKE) antenna-tile || { echo "signoff: antenna-tile failed"; status=1; }; \
 	$(MAKE) antenna-gds-bad-input || { echo "signoff: antenna-gds-bad-input failed"; status=1; }; \
 	wait $$antenna_top || { echo "signoff: antenna-top failed"; status=1; }; \
 	wait $$antenna_b1 || { echo "signoff: antenna-b1 failed"; status=1; }; \
