@@ -113,6 +113,21 @@ on Metal5 and the TopMetal1 and TopMetal2 straps. On the final top of run ``entr
 inside. Run ``outline-3to1`` looked at its DEF by hand: the shapes over the keep-out were Metal5 signal wires, the
 TopMetal1 and TopMetal2 straps and the vias between those two layers.
 
+2.4 Antennas
+------------
+
+The abstract view gives no antenna values, so the chip's own antenna check sees no gate behind an input pin and no
+driver behind an output pin. From release 2.2 every input of the block has an ``sg13g2_antennanp`` beside its pin
+and another beside each gate that it drives, and the same holds for each input of the tiles inside. A chip wire
+into an input pin therefore cannot break the antenna rule at a gate inside the block, on any layer. An output is
+driven by a cell inside, but the chip cannot count that driver's diffusion from the LEF: a chip gate that an
+output drives needs its own diode beside it, as the block gives each gate that a tile drives.
+
+``make antenna-top`` runs the kit's antenna deck on the block's GDS with the tiles and the SRAMs in it, counting a
+diode or driver at a layer only where the metal up to that layer joins it to the gate (specification, section 18).
+Releases 2.0 and 2.1 lack the diodes beside the gates, and their GDS breaks the rule at two gates inside
+``u_tile0`` and ``u_tile3`` (section 10.7).
+
 3 Power
 =======
 

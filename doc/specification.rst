@@ -1326,3 +1326,54 @@ The fix of run ``revision-b1`` is given in the following table.
      - 0, 0, 0, 0
    * - Changed layers
      - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+
+18 Release 2.2: antenna diodes at the inputs
+============================================
+
+18.1 Fault
+----------
+
+The sign-off antenna check reads ``check_antennas`` on each level's database. At the top it sees a tile only as its
+abstract, which gives neither the gates nor the metal inside it, and a memory as its LEF, whose gate areas it reads
+but whose own metal it leaves out (the LEF gives that metal's ratio as up to 82.4, 41% of the limit of 200). A wire
+of the top into a tile input can therefore break the antenna rule at a gate inside the tile while the check passes
+at both levels. On the GDS of the release 2.1 layout, built from commit ``2a08710``, a copy of the kit's antenna deck
+that counts a diode or driver at a layer only where the metal up to that layer joins it to the gate marks two such
+gates, behind ``u_tile0/feed_empty`` and ``u_tile3/feed_empty``, at ratios of 530 and 522 on Metal3 against 200, in
+both ``jet_finder`` and ``jet_finder_b1``. The project did not run the deck on those databases itself.
+
+Revision B has a diode beside each tile input pin. A diode protects a gate at a layer only where the metal up to
+that layer joins the two, and nothing in revision B's flow makes the router join the pin's diode below the wires
+that run to the gate. The two gates lie in the tiles at the ends of the row.
+
+18.2 Fix
+--------
+
+Release 2.2 keeps revision B's RTL, function, pins, outline, macro places and spare cells, and adds an
+``sg13g2_antennanp`` in these places before global routing, at the pin or at the cell's lower-left corner, after
+which the placer legalizes them with the rest:
+
+- in the tile, beside each gate that a tile input drives, beside the pin's diode of revision B
+  (``flow/tile_route.tcl``)
+- at the top, beside each input pin of the block and each gate that such an input drives, beside each input of a
+  memory or tile whose net a cell of the top drives, and beside each gate that a tile output drives, as in
+  revision B (``flow/top_route.tcl``). A net that a tie cell drives is left out, since the tie cell's own diffusion
+  beside it protects it, and so is a net from one tile to the next, which has no row beside its pins.
+
+A diode beside the gate is joined to it by the lowest metal, so it protects the gate on every layer, wherever the
+rest of the net runs. The base layers change at both levels, so release 2.2 is a new layout of both levels of
+revision B, and ``handoff/MANIFEST`` holds its checksums. Revision B1 is the same fix in metal alone (section 17)
+made again on release 2.2's top by the same stage scripts.
+
+18.3 Check
+----------
+
+``make antenna-tile``, ``make antenna-top`` and ``make antenna-b1`` run the kit's antenna deck on the GDS of the
+tile, of ``jet_finder`` and of ``jet_finder_b1``, with the tiles and the memories in it (``flow/antenna_gds.sh``).
+The script writes a copy of the deck at run time with three changes: every net is held to the ratio without a
+diode, a diode or driver adds to a net at a layer only where the metal up to that layer joins it to the gate, and
+the ratio of each layer is summed from the metal so joined. It fails on any marker of any rule, on a change that did
+not match the kit's text, on a deck whose log does not reach its last rule, on an error in the log, and on a report
+without a section for every rule. ``make antenna-gds-bad-input`` builds a fixture from the kit's cells at run time:
+an ``sg13g2_inv_1`` whose input has a 600 um Metal1 wire, and the same with an ``sg13g2_antennanp`` on the wire
+beside it. The check must fail and mark the bare gate alone. ``make signoff`` runs all four, and CI the last.
