@@ -27,16 +27,29 @@ for round in $(seq 1 $rounds); do
     grep '^b1_route:' $out/route_$round.log
     exclude=$out/route_exclude.txt
     log=$out/route_$round.log
-    if ! grep -q 'violation type' $out/route_drc.rpt 2>/dev/null; then
-        python3 flow/b1_splice.py $out/routed_scratch.def $out/changed_nets.txt $out/routes.def $out/routes.tcl
-        B1_DIR=$out $openroad -log $out/wires_$round.log flow/b1_wires.tcl > /dev/null
-        grep '^b1_route:' $out/wires_$round.log
+    [ -f $out/route_drc.rpt ] || { echo "b1_route: round $round wrote no route_drc.rpt"; exit 1; }
+    # The routing session holds every other net as special shapes, which its
+    # checker judges by their own width. The routes are therefore written into
+    # the database and checked again there, where every net is a signal net,
+    # and that check decides. A violation that only the routing session shows
+    # is printed and left to sign-off's DRC on the GDS.
+    python3 flow/b1_splice.py $out/routed_scratch.def $out/changed_nets.txt $out/routes.def $out/routes.tcl
+    rm -f $out/wires_drc.rpt
+    B1_DIR=$out $openroad -log $out/wires_$round.log flow/b1_wires.tcl > /dev/null
+    grep '^b1_route:' $out/wires_$round.log
+    [ -f $out/wires_drc.rpt ] || { echo "b1_route: round $round wrote no wires_drc.rpt"; exit 1; }
+    if ! grep -q 'violation type' $out/wires_drc.rpt; then
+        if grep -q 'violation type' $out/route_drc.rpt; then
+            echo "b1_route: round $round routed without violations in the database; the routing session's were:"
+            grep -A 2 'violation type' $out/route_drc.rpt
+        else
+            echo "b1_route: round $round routed without violations, in the routing session and in the database"
+        fi
+        exit 0
+    fi
+    if ! grep -q 'violation type' $out/route_drc.rpt; then
         exclude=$out/wires_exclude.txt
         log=$out/wires_$round.log
-        if ! grep -q 'violation type' $out/wires_drc.rpt 2>/dev/null; then
-            echo "b1_route: round $round routed without violations, in the routing session and in the database"
-            exit 0
-        fi
     fi
     if ! grep -q ' 0 unresolved$' $log; then
         echo "b1_route: round $round left violations that no other spare or source can mend"
