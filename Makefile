@@ -635,9 +635,6 @@ antenna-tile: $(TILE)/final.gds
 antenna-top: $(TOP)/final.gds
 	flow/antenna_gds.sh $(TOP)/final.gds jet_finder $(ANTENNA)/jet_finder $(ANTENNA_THREADS)
 
-antenna-b1: $(B1)/final.gds
-	flow/antenna_gds.sh $(B1)/final.gds jet_finder $(ANTENNA)/jet_finder_b1 $(ANTENNA_THREADS)
-
 antenna-gds-bad-input:
 	rm -rf $(ANTENNA)/fixture && mkdir -p $(ANTENNA)/fixture
 	klayout -b -r flow/antenna_fixture.py -rd out=$(ANTENNA)/fixture/fixture.gds
@@ -798,6 +795,10 @@ b1-finish: $(B1)/final.odb
 $(B1)/final.odb $(B1)/final.gds &: $(B1)/finish.stamp
 	$(B1_ENV) TOP_ECO_ODB=$(B1)/routed.odb TOP_REPORT_DIR=$(B1) \
 	    $(TIMER) -o $(B1)/finish.time $(OPENROAD) -log $(B1)/finish.log flow/top_finish.tcl
+
+# The GDS antenna check of the section "Antenna rules on the GDS" on B1's top
+antenna-b1: $(B1)/final.gds
+	flow/antenna_gds.sh $(B1)/final.gds jet_finder $(ANTENNA)/jet_finder_b1 $(ANTENNA_THREADS)
 
 # Changed masks against release 2.0's GDS, and the same check on a copy of
 # release 2.0 with one Metal5 box added, where it must fail
