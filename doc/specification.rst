@@ -1297,9 +1297,11 @@ and inputs and lose their loads.
 The changed nets are routed on Metal1 to Metal4 without antenna repair, in a session read from DEF in which every
 other net is a special net with its wires and patch rectangles as special shapes, so that the router moves no other
 wire. The routes are then written into the edited database by wire encoder calls, and the router's checker runs
-again there over the changed nets' area, because it judges special shapes by their own width and not by the width
-of the net's merged shape. Where a violation is left on a spare's pin under a held wire, the spare is left out, and
-where it is left on another cell's pin, that base net is given up for another of the same function. The patch, edit
+again there over the changed nets' area, because the routing session judges special shapes by their own width and
+not by the width of the net's merged shape. The check in the database decides: a violation that only the routing
+session shows is printed and left to sign-off's DRC on the GDS. Where a violation is left on a spare's pin under a
+held wire, the spare is left out, and where it is left on another cell's pin, that base net is given up for another
+of the same function. The patch, edit
 and route then run again, at most six times, and a violation that neither mends stops the stage. The mask check
 compares the GDS of the fix with release 2.0's by XOR on every layer, and fails on a change outside Metal1 to Metal4
 and Via1 to Via3 or on a cell that moved.
@@ -1363,7 +1365,9 @@ which the placer legalizes them with the rest:
 A diode beside the gate is joined to it by the lowest metal, so it protects the gate on every layer, wherever the
 rest of the net runs. The base layers change at both levels, so release 2.2 is a new layout of both levels of
 revision B, and ``handoff/MANIFEST`` holds its checksums. Revision B1 is the same fix in metal alone (section 17)
-made again on release 2.2's top by the same stage scripts.
+made again on release 2.2's top by the same stage scripts. On that base the routing session left three Metal2
+spacing violations between changed and held nets that the check in the database does not find, so the database's
+check now decides each route round (section 17.4 and the run record ``runs/antenna-diodes.rst``).
 
 18.3 Check
 ----------

@@ -35,16 +35,16 @@ jet_finder_b1,setup_slack_ns,0.112768
 jet_finder_b1,synth_cells,44375
 jet_finder_b1,timed_endpoints,27456
 jet_finder_b1,wire_length_um,3.02705e+06
-jet_tile,cell_area_um2,608474
+jet_tile,cell_area_um2,609744
 jet_tile,core_area_um2,855784
 jet_tile,die_area_um2,884284
-jet_tile,excepted_endpoints,1660
+jet_tile,excepted_endpoints,1664
 jet_tile,exceptions,14
-jet_tile,hold_slack_ns,0.028142
-jet_tile,max_delays_ns,227.244
+jet_tile,hold_slack_ns,0.028654
+jet_tile,max_delays_ns,227.272
 jet_tile,period_ns,7.142
-jet_tile,power_mw,79.3411
-jet_tile,setup_slack_ns,0.003921
+jet_tile,power_mw,79.3577
+jet_tile,setup_slack_ns,0.032905
 jet_tile,synth_cells,23184
-jet_tile,timed_endpoints,23254
-jet_tile,wire_length_um,1.51845e+06
+jet_tile,timed_endpoints,23256
+jet_tile,wire_length_um,1.52343e+06
