@@ -36,6 +36,12 @@ proc find_object {name kinds} {
         } else {
             set object [get_$kind -quiet $escaped]
             if {[llength $object]} { return $object }
+            # A bus pin of a macro's Liberty model is found by its index as
+            # written, so the unescaped name is tried too, taking only the
+            # object of exactly that name
+            foreach object [get_$kind -quiet $name] {
+                if {[get_full_name $object] eq $name} { return $object }
+            }
         }
     }
     error "b1_trace: $name is not in the design"
