@@ -17,10 +17,11 @@ registers are given in the specification and the interface specification.
 This document covers revision B, the base of release 2.0. It has the function of release 1.1, the die, pins and
 macro positions of release 1.0, and spare cells at both levels, and it can be used in place of either release
 (section 10.3). Revision B1, release 2.1, is revision B's top with a fix in metal alone, and drops in for all of
-them (section 10.6). The outline and pins of section 2 hold for all three. Run ``revision-b`` built both levels of
-revision B at 8 threads from an empty build folder, and both passed sign-off with ``--release``. Run ``rebuild``
-built them again with ``make signoff`` as one command on a clean checkout and gave the same databases (section
-10.5).
+them (section 10.6). Release 2.2 builds both again with antenna diodes at the inputs and replaces releases 2.0 and
+2.1, whose GDS breaks the antenna rule inside two tiles (sections 2.4 and 10.7). The outline and pins of section 2
+hold for all of them. Run ``revision-b`` built both levels of revision B at 8 threads from an empty build folder,
+and both passed sign-off with ``--release``. Run ``rebuild`` built them again with ``make signoff`` as one command
+on a clean checkout and gave the same databases (section 10.5).
 
 Revision B's figures are those of run ``revision-b`` and name it. Where that run has no figure, the document gives
 release 1.0's from run ``entry-buffer``, which built both levels with ``make signoff`` from an empty build folder at
@@ -829,10 +830,53 @@ each spare's use, ``free`` or its function in B1. The files are named ``jet_find
 keeps the name ``jet_finder``. Their manifest is committed as ``handoff/jet_finder_b1/MANIFEST`` and names release
 2.0's manifest, ``handoff/MANIFEST``, as its base, which stays the record of release 2.0.
 
+10.7 Release 2.2: antenna diodes
+--------------------------------
+
+Release 2.2 builds both levels of revision B and revision B1's top again with the antenna diodes of section 2.4
+(specification, section 18). The outline, the pins and their order, the keep-out, the macro places, the function,
+the registers and the ports of each revision are unchanged, held by the same [frozen] tables and floorplan check,
+so release 2.2's revision B drops in where release 2.0 did and its B1 where release 2.1 did. Every layer changes,
+and ``handoff/MANIFEST`` and ``handoff/jet_finder_b1/MANIFEST`` hold release 2.2's checksums. The GDS of releases
+2.0 and 2.1 breaks the antenna rule at the gates behind ``u_tile0/feed_empty`` and ``u_tile3/feed_empty`` (ratios
+of 530 and 522 on Metal3 against 200, specification, section 18.1), and release 2.2 replaces both.
+
+The placement and clock tree were built again, so the clock and timing figures of sections 4, 7 and 9 change. Run
+``antenna-diodes`` measured those given in the following table (``runs/antenna-diodes.rst``). Sections 2 to 9 give
+release 2.0's figures otherwise, which were not measured again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 2.2
+     - Release 2.0
+   * - Worst hold, ``aclk`` to ``clk`` / ``clk`` to ``aclk``, flat, func, fast corner
+     - +0.076 / +0.311 ns
+     - +0.063 / +0.333 ns
+   * - Flat ``clk`` spread, slow / fast corner
+     - 0.553 / 0.179 ns
+     - 0.408 / 0.163 ns
+   * - Setup / hold slack of the top, func, slow / fast corner
+     - +0.063 / +0.036 ns
+     - +0.113 / +0.049 ns
+   * - Power at the workload, block / tile (typical corner)
+     - 367.6 / 79.4 mW
+     - 367.0 / 79.3 mW
+
+By section 4's reading, the ``aclk`` edge may then arrive at most 0.076 ns ahead of the ``clk`` edge and at most
+0.311 ns after it on release 2.2. The flat ``clk`` spread at the slow corner is over the bound of 0.5 ns (section
+11).
+
 11 Open items and known limitations
 ===================================
 
 The following items are open or limit the use of the hand-off.
+
+- On release 2.2 the flat ``clk`` spread is 0.553 ns at the slow corner, over the bound of 0.5 ns, and the tile
+  model is optimistic by 0.011 ns on 4 setup paths there, over its bound of 0.010 ns (section 10.7). Flat timing
+  and the tile model fail at the slow corner and pass at the fast one.
 
 - Each round of the top's timing ECO of release 1.0 reads worse once routed than it predicted (run
   ``entry-buffer``: +0.069 ns of setup predicted, -0.090 ns routed), because the round times the nets that it

@@ -34,7 +34,8 @@ pipeline and the implementation plan.
 
 This document describes revision B, the base of release 2.0. It has the function of release 1.1 and the outline,
 pins and macro positions of release 1.0, and both levels hold spare cells. Section 17 describes revision B1, the
-metal-only fix of revision B's top that makes release 2.1. Run ``revision-b`` built both levels, and the tile passed
+metal-only fix of revision B's top that makes release 2.1, and section 18 release 2.2, which builds both again with
+antenna diodes at the inputs. Run ``revision-b`` built both levels, and the tile passed
 sign-off with ``--record`` and ``--release`` in it. The top's release run is recorded in the README. The parts are
 given in the following table.
 
@@ -63,6 +64,11 @@ given in the following table.
      - revision B and ``eco/decode_errors.patch``
      - counted from 1, ``STATUS[1]`` = 1
      - metal-only fix of revision B's top, DECERR outside the register map and ``STATUS[2]`` = 1 (section 17)
+   * - Release 2.2
+     - from ``a401ba5``
+     - counted from 1, ``STATUS[1]`` = 1
+     - revision B and revision B1 built again with antenna diodes at the inputs (section 18), run
+       ``antenna-diodes``
 
 2 Function
 ==========
@@ -1381,3 +1387,7 @@ not match the kit's text, on a deck whose log does not reach its last rule, on a
 without a section for every rule. ``make antenna-gds-bad-input`` builds a fixture from the kit's cells at run time:
 an ``sg13g2_inv_1`` whose input has a 600 um Metal1 wire, and the same with an ``sg13g2_antennanp`` on the wire
 beside it. The check must fail and mark the bare gate alone. ``make signoff`` runs all four, and CI the last.
+
+In run ``antenna-diodes`` the check found no marker in any rule section on the GDS of the tile, of ``jet_finder``
+and of ``jet_finder_b1``, and failed on the fixture, marking the bare gate alone (``runs/antenna-diodes.rst``,
+section 6).

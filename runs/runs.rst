@@ -311,6 +311,33 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 867,889 (own cells)
+   * - antenna-diodes
+     - jet_tile
+     - sign-off
+     - +0.033
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 609,744
+   * - antenna-diodes
+     - jet_finder
+     - sign-off
+     - +0.063
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 879,391 (own cells)
+   * - antenna-diodes
+     - jet_finder_b1
+     - sign-off
+     - +0.063
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 879,391 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. This folder holds
@@ -322,10 +349,11 @@ the tile's clock entry buffer (``entry-buffer.rst``), release 1.1 with the energ
 (``energy-bins.rst``), and revision B with spare cells, release 2.0 (``revision-b.rst``), rebuilt by ``make
 signoff`` on a clean checkout (``rebuild.rst``), and revision B1, release 2.1, the decode-error fix in metal alone
 (``revision-b1.rst``), with ``make signoff`` run from an empty folder (``clean-b1.rst``, and with the tile's
-sign-off first ``rebuild-b1.rst``). The pictures
+sign-off first ``rebuild-b1.rst``), and release 2.2 with antenna diodes beside the gates at both levels
+(``antenna-diodes.rst``). The pictures
 ``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed databases of run ``trial-netlist``, and
-``jet_tile_final.png`` and ``jet_finder_final.png`` the routed tile and top of run ``revision-b`` with the spare
-groups marked in yellow, drawn by ``make pictures``. ``jet_finder_eco_changes.png`` shows the ECO top of run
+``jet_tile_final.png`` and ``jet_finder_final.png`` the routed tile and top of run ``antenna-diodes`` with the
+spare groups marked in yellow, drawn by ``make pictures``. ``jet_finder_eco_changes.png`` shows the ECO top of run
 ``energy-bins`` with its added and removed cells marked, drawn by ``make eco-picture`` at release 1.1's commit.
-``jet_finder_b1_spares.png`` shows the top of run ``revision-b1`` with the spares that B1 uses marked, drawn by
+``jet_finder_b1_spares.png`` shows B1's top of run ``antenna-diodes`` with the spares that B1 uses marked, drawn by
 ``make b1-picture``.
