@@ -516,12 +516,12 @@ handoff:
 # ---------------------------------------------------------------------------
 # Revision B1 hand-off
 # ---------------------------------------------------------------------------
-# Revision B1 goes out as its top alone, because its tile is release 2.0's,
-# in a folder of its own whose manifest names release 2.0's committed
+# Revision B1 goes out as its top alone, because its tile is the base's,
+# in a folder of its own whose manifest names the base's committed
 # manifest as its base. make handoff ends with this target once
 # $(B1)/final.odb exists. B1 and HANDOFF_B1 point it at another build and
 # folder for a trial. The files are named for the level, and the cell in
-# them is still jet_finder, so that B1 drops in for release 2.0's top.
+# them is still jet_finder, so that B1 drops in for the base top.
 HANDOFF_B1      ?= build/handoff_b1
 HANDOFF_B1_WORK ?= $(HANDOFF_B1).work
 HANDOFF_B1_KIT   = $(HANDOFF_B1)/jet_finder_b1
@@ -660,7 +660,7 @@ antenna-gds-bad-input:
 # runs even when an earlier one fails, and the target fails if any did. The
 # top is built in a second pass, once the tile's final database exists, so
 # that its views come from the routed tile. check-base compares the rebuilt
-# levels with release 2.0's committed hand-off manifest, and B1's stages
+# levels with the base's committed hand-off manifest, and B1's stages
 # stop on a difference before they start.
 SIGNOFF_STEPS := fourstate scan-tile scan-top flat-timing tile-model check-layout pin-offsets
 FINAL_STEPS   := check-floorplan check-supplies check-base
@@ -708,11 +708,11 @@ signoff:
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# Revision B1: decode errors as a metal-only fix on release 2.0 (release 2.1)
+# Revision B1: decode errors as a metal-only fix on revision B's top (releases 2.1 and 2.2)
 # ---------------------------------------------------------------------------
 # Revision B's RTL and scripts stay as they are. B1's RTL, model, case and
 # testbench changes are a patch that b1-source applies to a copy, and the
-# ECO stages start from the top's final database of release 2.0.
+# ECO stages start from the top's final database, the base.
 B1       := build/jet_finder_b1
 B1_SRC   := build/b1/src
 B1_PATCH := eco/decode_errors.patch
@@ -747,10 +747,10 @@ $(B1)/synth.v: $(B1)/synth.stamp
 	    $(TIMER) -o $(B1)/synth.time yosys -q -l $(B1)/synth.log -c flow/synth.tcl
 
 # ---------------------------------------------------------------------------
-# B1 stages on release 2.0's top
+# B1 stages on the base top
 # ---------------------------------------------------------------------------
 # The start is the top's final database as make rebuilds it, and check-base
-# first holds both levels to release 2.0's committed manifest. Its netlist,
+# first holds both levels to the base's committed manifest. Its netlist,
 # written there, is the base that the patch is found against.
 B1_BASE    := build/b1/base
 B1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -800,8 +800,8 @@ $(B1)/final.odb $(B1)/final.gds &: $(B1)/finish.stamp
 antenna-b1: $(B1)/final.gds
 	flow/antenna_gds.sh $(B1)/final.gds jet_finder $(ANTENNA)/jet_finder_b1 $(ANTENNA_THREADS)
 
-# Changed masks against release 2.0's GDS, and the same check on a copy of
-# release 2.0 with one Metal5 box added, where it must fail
+# Changed masks against the base top's GDS, and the same check on a copy of
+# the base with one Metal5 box added, where it must fail
 .PHONY: b1-masks b1-masks-bad-input b1-timing
 b1-masks: $(B1)/final.gds
 	MASK_BASE=$(TOP)/final.gds MASK_NEW=$(B1)/final.gds MASK_REPORT=$(B1)/masks.rpt MASK_TOP=jet_finder \
@@ -817,7 +817,7 @@ b1-masks-bad-input:
 	@echo "b1-masks-bad-input: the mask check failed on the added Metal5 box, as it must"
 
 # Slack of the patch's paths predicted on placement estimates and routed,
-# and every endpoint and input port of B1 against release 2.0, one corner a
+# and every endpoint and input port of B1 against the base, one corner a
 # session. Endpoints that lose slack outside the changed nets' fanout are
 # traced to the coupling of their data pin's net to the changed nets.
 B1_TIMING := $(B1)/timing
@@ -913,7 +913,7 @@ b1-trace: $(B1)/final.odb
 	    { tail -n 5 $(B1_TRACE)/ground.txt; echo "b1-trace: see $(B1_TRACE)/ground.txt"; exit 1; }
 	@tail -n 1 $(B1_TRACE)/ground.txt
 
-# The trace must fail where B1's path to an endpoint is not release 2.0's
+# The trace must fail where B1's path to an endpoint is not the base's
 # and was not timed in both designs: one input pin of the first slow path
 # is renamed in a copy of B1's sessions.
 .PHONY: b1-trace-bad-input
@@ -983,13 +983,13 @@ b1-old-rtl: b1-source
 # Revision B1: project checks on the B1 database
 # ---------------------------------------------------------------------------
 # The project's own checks of revision B1's release, run on the B1 top with
-# release 2.0's tile. B1 keeps every scan chain of release 2.0, so the scan
-# flush reads release 2.0's chain report. A trial on release 2.0 sets
+# the base's tile. B1 keeps every scan chain of the base, so the scan
+# flush reads the base's chain report. A trial on the base sets
 # B1=build/jet_finder, an empty used list in B1_USED and B1_PIN_REPORT
-# outside release 2.0's folder.
+# outside the base's folder.
 # No target here depends on a database file. With B1=build/jet_finder the
-# ECO's own stage rules name release 2.0's files, and a prerequisite there
-# would rebuild release 2.0's top from B1's RTL.
+# ECO's own stage rules name the base's files, and a prerequisite there
+# would rebuild the base top from B1's RTL.
 B1_USED       ?= $(B1)/used_spares.txt
 B1_CHAINS     ?= $(TOP)/scan_chains.txt
 B1_PIN_REPORT ?= $(B1)/pin_offsets.rpt

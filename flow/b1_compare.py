@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# b1_compare.py : B1's slack against release 2.0's, endpoint by endpoint
+# b1_compare.py : B1's slack against the base top's, endpoint by endpoint
 # ---------------------------------------------------------------------------
 # Usage: b1_compare.py TIMING_DIR CHANGED_NETS REPORT [OUTSIDE]
 #

@@ -50,7 +50,7 @@ if not changed:
 
 base_zero, base_coupling = read_spef(base_zero_path, True)
 new_zero, new_coupling = read_spef(new_zero_path, True)
-for label, zero_totals, sign_off_path in (("release 2.0", base_zero, base_path), ("B1", new_zero, new_path)):
+for label, zero_totals, sign_off_path in (("base", base_zero, base_path), ("B1", new_zero, new_path)):
     totals, _ = read_spef(sign_off_path, False)
     if set(totals) != set(zero_totals):
         failures.append(f"{label}: the two extractions hold different nets")

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# b1_masks.py : changed masks of the B1 top against release 2.0
+# b1_masks.py : changed masks of the B1 top against its base top
 # ---------------------------------------------------------------------------
 # Run by klayout -b -r with MASK_BASE, MASK_NEW, MASK_REPORT and MASK_TOP.
 # Every layer of the top cell's own wiring, its via cells included, is

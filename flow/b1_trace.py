@@ -19,7 +19,7 @@
 # report rose, split by whether the SPEF couples it to a changed net), the
 # slew that an earlier stage passed on, or neither. The capture side's
 # change is split into its clock path and the library and pessimism terms.
-# Where B1's worst path to an endpoint is not release 2.0's, the first pass
+# Where B1's worst path to an endpoint is not the base's, the first pass
 # (--through) lists B1's path pin by pin, b1_trace.tcl times that path in
 # both designs (.through files), and its loss, which bounds the endpoint's,
 # is the one split into causes. An endpoint whose loss is not all given to
@@ -61,6 +61,7 @@ class Path:
         self.endpoint = endpoint
         self.startpoint = None
         self.port = False
+        self.output_port = False
         self.sections = [[], []]      # arrival points, required points
         self.labels = [[], []]        # (label, increment) per section
         self.arrival = None
@@ -91,6 +92,9 @@ def parse(path_file):
         if line.startswith("Startpoint: "):
             current.startpoint = line.split()[1]
             current.port = "(input port" in line
+            continue
+        if line.startswith("Endpoint: "):
+            current.output_port = "(output port" in line
             continue
         match = POINT.match(line)
         if match:
@@ -204,7 +208,18 @@ def analyse(old, cur, side):
     launch = sign * (new_launch[-1]["time"] - old_launch[-1]["time"])
     data = sign * ((cur.arrival - new_launch[-1]["time"]) - (old.arrival - old_launch[-1]["time"]))
     same = attribute(old_data, new_data, sign, causes, nets, victims, (old_launch[-1], new_launch[-1]))
-    same = same and [p["pin"] for p in old.sections[1]] == [p["pin"] for p in cur.sections[1]]
+    # An output port's capture clock likewise runs to the reference pin of its
+    # output delay, chosen the same way; the capture change is then that of
+    # the reference, and the pair is noted
+    old_capture_pins = [p["pin"] for p in old.sections[1]]
+    new_capture_pins = [p["pin"] for p in cur.sections[1]]
+    if old_capture_pins != new_capture_pins:
+        clock_pins = [pin for pin in old_capture_pins if pin.endswith("/CLK")], \
+            [pin for pin in new_capture_pins if pin.endswith("/CLK")]
+        if old.output_port and cur.output_port and clock_pins[0] and clock_pins[1]:
+            output_references[(clock_pins[0][-1], clock_pins[1][-1])] += 1
+        else:
+            same = False
     # An input port's launch clock runs to the reference pin of its input
     # delay, which the constraints choose as the register clock pin nearest
     # the clock's mean arrival; the launch change is then that of the
@@ -251,6 +266,7 @@ if not outside:
     raise SystemExit(f"b1_trace: {outside_path} lists no endpoint")
 order = ("slow", "typ", "fast")
 references = defaultdict(int)
+output_references = defaultdict(int)
 keys = sorted(outside, key=lambda key: (order.index(key[0]), key[1]))
 
 
@@ -314,7 +330,7 @@ for corner, mode in keys:
             bound = None
             if not same and key in through[0] and key in through[1]:
                 # Release 2.0's worst path to the endpoint is no slower than
-                # B1's path timed in release 2.0, so the endpoint loses at
+                # B1's path timed in the base, so the endpoint loses at
                 # most what B1's path lost, and that loss is the one traced
                 if abs(through[1][key].slack - new[key].slack) > 0.0002:
                     raise SystemExit(f"b1_trace: {name} {side} at {corner} {mode}: B1's path timed through its pins "
@@ -351,6 +367,13 @@ say("Input delays whose reference pin moved (register clock pin nearest the cloc
 for (before, after), count in sorted(references.items()):
     say(f"  {before} -> {after}: {count}")
 if not references:
+    say("  none")
+
+say("")
+say("Output delays whose reference pin moved (register clock pin nearest the clock's mean arrival): paths")
+for (before, after), count in sorted(output_references.items()):
+    say(f"  {before} -> {after}: {count}")
+if not output_references:
     say("  none")
 
 say("")

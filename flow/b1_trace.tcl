@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 # Writes the worst path of each listed endpoint with both clock paths
 # expanded, input pins, loads, slews and nets, for b1_trace.py to compare
-# stage by stage between release 2.0 and B1. TRACE_LIST holds lines of
+# stage by stage between the base top and B1. TRACE_LIST holds lines of
 # "side endpoint" (side setup or hold), or "side endpoint startpoint pin ..."
 # for one given path, timed from the startpoint through each pin in turn.
 # An endpoint, startpoint or pin missing from the design, or a path that

@@ -83,7 +83,7 @@ foreach path [glob -nocomplain -directory $folder * */*] {
     lappend problems "$name is not a hand-off file"
 }
 
-# Revision B1 names release 2.0's committed manifest as its base
+# Revision B1 names the base's committed manifest, handoff/MANIFEST, as its base
 set base ""
 if {"jet_finder_b1" in $levels} {
     if {![info exists ::env(HANDOFF_BASE)] || $::env(HANDOFF_BASE) eq ""} {
