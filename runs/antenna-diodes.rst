@@ -159,13 +159,14 @@ the base's, by two shell scripts kept outside the tree. Their results are given 
      - MASK CHECK PASS against the new top (Metal1 to Metal4 and Via1 to Via3 changed); both bad inputs failed as
        they must; outside the changed nets' fan-out, endpoints lose at most 36.3 ps at the slow corner
    * - ``b1-trace``, ``b1-trace-bad-input``
-     - **TRACE FAIL**, after commit ``06ef9f6`` let the slow and typical sessions find the tile pin
-       ``u_tile3/feed_towers[3]``: 17 endpoint checks at the slow corner, each losing 1.0 to 1.7 ps, are not
-       traced, all with ``path differs`` (``s_axi_rdata[0]``, ``[2]``, ``[12]``, ``[30]``, ``s_axi_arready``,
-       ``s_axi_awready``, ``s_axi_bresp[1]``, ``s_axi_rresp[1]`` and ``scan_out[6]``, in func and shift). The
-       trace gives 2 paths whose input delay's reference pin moved, from ``s_axi_rdata[26]$_DFFE_PP_/CLK`` to
-       ``s_axi_rdata[23]$_DFFE_PP_/CLK``. The ground check did not run, since it follows the trace, and
-       ``b1-trace-bad-input`` failed for want of its SPEF
+     - TRACE PASS: 2,532 endpoint checks outside the changed nets' fan-out that lose more than 1 ps at some corner,
+       mode and side, none left without a cause; the worst loss is 36.3 ps. GROUND PASS: 199 nets rose, 71 of
+       them without a coupling entry to a changed net, and their rise is in their ground capacitance. The first
+       run stopped in the slow and typical sessions on the tile pin ``u_tile3/feed_towers[3]`` (fixed by
+       ``06ef9f6``), and the second left 17 checks of 1.0 to 1.7 ps untraced, outputs whose output delay's
+       reference pin moved (``s_axi_rdata[26]`` to ``s_axi_rdata[23]`` for 15 paths); the script of ``dd8cefe``
+       takes such a move as it takes an input delay's. ``b1-trace-bad-input`` then saw both checks fail, as
+       they must
 
 7 Not run
 =========
