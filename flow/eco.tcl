@@ -87,6 +87,8 @@ global_route -start_incremental
 if {$design eq "jet_finder"} {
     source flow/clock_balance.tcl
     puts "eco: [balance_clock_subtrees [clock_subtrees] [tile_insertion $::env(TILE_SLOW_LIB)] 0] clock balance cells"
+    source flow/far_leaves.tcl
+    puts "eco: far-register buffers driven one level up: [raise_late_far_leaves 0.25e-9]"
     slacks clocked
 }
 
