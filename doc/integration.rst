@@ -853,30 +853,28 @@ release 2.0's figures otherwise, which were not measured again.
      - Release 2.2
      - Release 2.0
    * - Worst hold, ``aclk`` to ``clk`` / ``clk`` to ``aclk``, flat, func, fast corner
-     - +0.076 / +0.311 ns
+     - +0.071 / +0.313 ns
      - +0.063 / +0.333 ns
    * - Flat ``clk`` spread, slow / fast corner
-     - 0.553 / 0.179 ns
+     - 0.447 / 0.136 ns
      - 0.408 / 0.163 ns
    * - Setup / hold slack of the top, func, slow / fast corner
-     - +0.063 / +0.036 ns
+     - +0.075 / +0.042 ns
      - +0.113 / +0.049 ns
    * - Power at the workload, block / tile (typical corner)
      - 367.6 / 79.4 mW
      - 367.0 / 79.3 mW
 
-By section 4's reading, the ``aclk`` edge may then arrive at most 0.076 ns ahead of the ``clk`` edge and at most
-0.311 ns after it on release 2.2. The flat ``clk`` spread at the slow corner is over the bound of 0.5 ns (section
-11).
+By section 4's reading, the ``aclk`` edge may then arrive at most 0.071 ns ahead of the ``clk`` edge and at most
+0.313 ns after it on release 2.2.
 
 11 Open items and known limitations
 ===================================
 
 The following items are open or limit the use of the hand-off.
 
-- On release 2.2 the flat ``clk`` spread is 0.553 ns at the slow corner, over the bound of 0.5 ns, and the tile
-  model is optimistic by 0.011 ns on 4 setup paths there, over its bound of 0.010 ns (section 10.7). Flat timing
-  and the tile model fail at the slow corner and pass at the fast one.
+- On release 2.2 the tile model is optimistic by 0.011 ns on 4 setup paths at the slow corner, over its bound of
+  0.010 ns (section 10.7), and ``make tile-model`` fails there. It passes at the fast corner.
 
 - Each round of the top's timing ECO of release 1.0 reads worse once routed than it predicted (run
   ``entry-buffer``: +0.069 ns of setup predicted, -0.090 ns routed), because the round times the nets that it

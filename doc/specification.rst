@@ -730,6 +730,13 @@ The clock tree stage of each level therefore balances its tree in the following 
    leaf. The band's target is the tiles' mean register arrival, each tile counted as its pin arrival plus the
    middle of the clock tree paths in its view. Tiles and SRAMs are not leaves.
 
+The clock tree stage judges these steps on placement parasitics. The top's timing ECO, which runs on the routed
+database with its extracted parasitics, brings the clock gates' subtrees and the tiles to one mean arrival again,
+and from release 2.2 drives each far-register buffer whose leaf mean lies more than 0.25 ns after the mean of the
+top's own ``clk`` registers one level further up, within the fanout of 8 (``flow/far_leaves.tcl``). On the routed
+top of run ``antenna-diodes`` three far-register leaves of the sort capture tree came 0.33 to 0.41 ns after that
+mean, and the flat spread was 0.553 ns at the slow corner; with the three raised it was 0.447 ns.
+
 11 Boundary timing
 ==================
 

@@ -21,8 +21,14 @@ another, and not as one ``make signoff``:
 - ``make signoff`` at ``6adcd9f``. ``check-base`` passed, and B1's route (section 4) stopped in its sixth round.
   The run was stopped by process id before any sign-off run began.
 - ``make b1-finish`` at ``3eaedf4``, then the sign-off runs and the project checks of the ``signoff`` recipe as the
-  same commands, side by side (sections 5 and 6): ``signoff run -j 4 --record`` on ``jet_tile``, then on
-  ``jet_finder``, and on ``jet_finder_b1`` beside it, which wrote ``runs/signoff.csv``.
+  same commands, side by side: ``signoff run -j 4 --record`` on ``jet_tile``, then on ``jet_finder``, and on
+  ``jet_finder_b1`` beside it. All three passed, and flat timing failed at the slow corner on a ``clk`` spread of
+  0.553 ns (section 5).
+- ``make top-finish`` at ``0aef790``, whose top ECO drives three late far-register leaves one level up (section 5).
+  The tile's ECO ran again, since its script is shared, and gave the same database, so the tile's finish and views
+  did not run again. ``make handoff`` at ``0aef790`` (``handoff/MANIFEST`` of ``7b3623d``), ``make b1-finish``,
+  ``make handoff-b1`` (``52dd5f7``), and the sign-off runs of ``jet_finder`` and ``jet_finder_b1`` and the project
+  checks again as before (sections 6 and 7). The tile's sign-off of the first part stands, on the same database.
 
 2 Diodes
 ========
@@ -72,6 +78,15 @@ run of 10 minutes during the top's timing ECO.
    * - Top, finish
      - 44 s
      - flow summary +0.063 ns setup, +0.120 ns hold (slow)
+   * - Tile, timing ECO again (``0aef790``)
+     - 461 s
+     - the same database as before, so the finish and views did not run again
+   * - Top, timing ECO again (``0aef790``)
+     - 888 s
+     - two rounds, three far-register buffers raised in the first, +0.079 ns setup and +0.060 ns hold at the end
+   * - Top, finish again
+     - 46 s
+     - flow summary +0.075 ns setup, +0.107 ns hold (slow)
 
 4 Revision B1
 =============
@@ -92,13 +107,34 @@ scan net has a Metal5 wire in the base, where ``flow/b1_strip.tcl`` stops the st
 and ran the router's checker there over the changed nets' area: no violation. Commit ``3eaedf4`` makes that check
 decide each round and prints the routing session's violations. ``make b1-finish`` then took round 1, in 191 s of
 routing, whose check in the database found no violation. Sign-off's DRC on B1's GDS is the judge of the three
-violations of the routing session (section 5).
+violations of the routing session (section 6).
 
-5 Sign-off
+5 Far-register leaves
+=====================
+
+On the first top, flat timing failed at the slow corner in func and shift: the flat ``clk`` spread was 0.553 ns
+against the bound of 0.5 ns, the top's own 0.535 ns against release 2.0's 0.359 ns. The 8 latest registers, 4.95
+to 5.10 ns against the top's mean of 4.69 ns, were sort capture registers; the latest,
+``u_jet_sort.capture_records[127]``, sat behind ``clk_far24772`` under four levels of the capture subtree, one of
+whose buffers drove 0.433 pF at a slew of 0.332 ns. The placement and clock tree had been built again on the new
+tile's views, and the clock-tree stage judges far-register leaves on placement parasitics.
+
+The top's ECO of ``0aef790`` drives each far-register buffer whose leaf mean lies more than 0.25 ns after the top's
+mean one level up, with the extracted parasitics loaded. On the first top's final database the rule picked
+``clk_far24772``, ``clk_far24777`` and ``clk_far24778`` (leaf means 5.102, 5.016 and 5.014 ns), each then driven
+from ``clknet_3_7_1_u_jet_sort.capture_clk``. Run again from the routed database, the ECO's first round raised
+those three and its second none; it ended at +0.079 ns setup and +0.060 ns hold (888 s), and the finish stage's
+summary read +0.075 ns setup and +0.107 ns hold at the slow corner. ``make flat-timing`` then passed at every
+corner and mode: flat ``clk`` spread 0.447 ns at the slow corner (top 0.423 ns, each tile 0.265 ns) and 0.136 ns
+at the fast one, latest register ``u_jet_sort.capture_records[145]`` at 5.001 ns.
+
+6 Sign-off
 ==========
 
-The three ``signoff run -j 4 --record`` runs ended as given in the following table, in the order of the
-``signoff`` recipe: the tile's first, then the top's and B1's side by side, both reading the tile's report.
+The ``signoff run -j 4 --record`` runs ended as given in the following table, in the order of the ``signoff``
+recipe: the tile's first, then the top's and B1's side by side, both reading the tile's report. The tile's run is
+that of the first part; the top's and B1's are those of the second, on the top with the far-register leaves
+raised. In the first part both had also passed, with 31 checks each, at +0.063 ns setup and +0.036 ns hold.
 
 .. list-table::
    :header-rows: 1
@@ -113,20 +149,22 @@ The three ``signoff run -j 4 --record`` runs ended as given in the following tab
    * - ``jet_finder``
      - SIGNOFF PASS, 31 checks (record not compared, 18 figures written): [frozen] 4 of 4 against release 1.0,
        macros 15 of 15 and levels 1 of 1 from the tile's report, DRC 3 of 3 with 0 markers, LVS 12 of 12, antenna
-       1 of 1, goals 5 of 5. Setup +0.063 / +1.669 / +2.407 ns and hold +0.120 / +0.088 / +0.036 ns in func,
-       power 367.63 mW, IR drop 0.64%, mutants 30 of 30 and 17 of 20 (survivors 91, 95, 110), coverage 100% and
-       100%, clock skew figure 0.535 ns
+       1 of 1, goals 5 of 5. Setup +0.075 / +1.708 / +2.434 ns and hold +0.107 / +0.086 / +0.042 ns in func,
+       power 367.64 mW, IR drop 0.64%, mutants 30 of 30 and 17 of 20 (survivors 91, 95, 110), coverage 100% and
+       100%, clock skew figure 0.423 ns
    * - ``jet_finder_b1``
      - SIGNOFF PASS, 31 checks (record not compared, 18 figures written): [frozen] 13 of 13 against the new top,
        cells added, removed, resized and moved 0, 27 nets routed again, equivalence 6 of 6, DRC 3 of 3 with 0
-       markers, LVS 12 of 12, goals 9 of 9. Slacks as the top's to 1 ps in func, power 367.63 mW, IR drop 0.64%,
+       markers, LVS 12 of 12, goals 9 of 9. Slacks as the top's to 1 ps in func, power 367.64 mW, IR drop 0.64%,
        mutants 30 of 30 and 18 of 20 (survivors 91, 95), coverage 100% and 100%
 
-6 Project checks
+7 Project checks
 ================
 
 The project checks of the recipe ran as its commands, the base's after the sign-off runs had begun and B1's after
-the base's, by two shell scripts kept outside the tree. Their results are given in the following table.
+the base's, by two shell scripts kept outside the tree, in each part. The results of the second part, on the
+released databases, are given in the following table. In the first part every check gave the same verdict except
+``flat-timing``, which failed at the slow corner (section 5), and ``b1-trace``, fixed as the table says.
 
 .. list-table::
    :header-rows: 1
@@ -135,15 +173,16 @@ the base's, by two shell scripts kept outside the tree. Their results are given 
    * - Check
      - Result
    * - ``antenna-tile``, ``antenna-top``, ``antenna-b1``
-     - ANTENNA PASS, no marker in any rule section, on each GDS (top 818 s at 4 threads, B1 868 s at 2)
+     - ANTENNA PASS, no marker in any rule section, on each GDS (the tile's in 4 minutes, the top's in 14 at 4
+       threads, B1's in 19 at 4 threads)
    * - ``antenna-gds-bad-input``
      - PASS: the check failed on the fixture and marked the bare gate alone, at ratio 670.8 on every metal
    * - ``fourstate``, ``scan-tile``, ``scan-top``
      - FOURSTATE PASS, SCAN PASS on both levels (4 patterns each)
    * - ``flat-timing`` (base and B1)
-     - **FAIL** at the slow corner in func and shift: flat ``clk`` spread 0.553 ns over the limit of 0.5 ns (top
-       0.535 ns, each tile 0.265 ns, level means within 0.039 ns). PASS at the fast corner, spread 0.179 ns.
-       Crossing hold at the fast corner: ``aclk`` to ``clk`` +0.076 ns, ``clk`` to ``aclk`` +0.311 ns
+     - FLAT TIMING PASS at the slow and fast corners in func and shift: flat ``clk`` spread 0.447 / 0.136 ns (top
+       0.423 ns, each tile 0.265 ns at the slow corner). Crossing hold at the fast corner: ``aclk`` to ``clk``
+       +0.071 ns, ``clk`` to ``aclk`` +0.313 ns
    * - ``tile-model`` (base and B1)
      - **FAIL** at the slow corner: 4 setup paths optimistic by more than 0.010 ns, the worst +0.011 ns at
        ``u_tile2/raw_et[8]``. PASS at the fast corner
@@ -153,22 +192,23 @@ the base's, by two shell scripts kept outside the tree. Their results are given 
    * - ``check-base``
      - PASS against ``handoff/MANIFEST``
    * - ``b1-checks``
-     - four-state, scan flush, layout, pin offsets and spare check with the used list pass; flat timing and tile
-       model fail as on the base
+     - four-state, scan flush, flat timing, layout, pin offsets and spare check with the used list pass; the tile
+       model fails as on the base
    * - ``b1-masks``, ``b1-masks-bad-input``, ``b1-spares-bad-input``, ``b1-timing``
-     - MASK CHECK PASS against the new top (Metal1 to Metal4 and Via1 to Via3 changed); both bad inputs failed as
-       they must; outside the changed nets' fan-out, endpoints lose at most 36.3 ps at the slow corner
+     - MASK CHECK PASS against the new top (Metal1 to Metal4 and Via1 to Via3 changed, no cell added, removed or
+       moved); both bad inputs failed as they must; outside the changed nets' fan-out, endpoints lose at most
+       37.4 ps at the slow corner
    * - ``b1-trace``, ``b1-trace-bad-input``
-     - TRACE PASS: 2,532 endpoint checks outside the changed nets' fan-out that lose more than 1 ps at some corner,
-       mode and side, none left without a cause; the worst loss is 36.3 ps. GROUND PASS: 199 nets rose, 71 of
-       them without a coupling entry to a changed net, and their rise is in their ground capacitance. The first
-       run stopped in the slow and typical sessions on the tile pin ``u_tile3/feed_towers[3]`` (fixed by
-       ``06ef9f6``), and the second left 17 checks of 1.0 to 1.7 ps untraced, outputs whose output delay's
-       reference pin moved (``s_axi_rdata[26]`` to ``s_axi_rdata[23]`` for 15 paths); the script of ``dd8cefe``
-       takes such a move as it takes an input delay's. ``b1-trace-bad-input`` then saw both checks fail, as
-       they must
+     - TRACE PASS: 2,745 endpoint checks outside the changed nets' fan-out that lose more than 1 ps at some corner,
+       mode and side, none left without a cause, no output or input delay reference moved. GROUND PASS: 206 nets
+       rose, 85 of them without a coupling entry to a changed net, and their rise is in their ground capacitance.
+       ``b1-trace-bad-input`` saw both checks fail, as they must. In the first part the trace stopped in the slow
+       and typical sessions on the tile pin ``u_tile3/feed_towers[3]`` (fixed by ``06ef9f6``), and then left 17
+       checks of 1.0 to 1.7 ps untraced, outputs whose output delay's reference pin moved (``s_axi_rdata[26]`` to
+       ``s_axi_rdata[23]`` for 15 paths); the script of ``dd8cefe`` takes such a move as it takes an input
+       delay's, and passed there
 
-7 Not run
+8 Not run
 =========
 
 - ``make signoff`` as one command on a clean checkout with an empty build folder. Its stages and steps ran as the

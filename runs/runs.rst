@@ -323,21 +323,21 @@ estimates. Hold, overflow and DRC are not measured before routing.
    * - antenna-diodes
      - jet_finder
      - sign-off
-     - +0.063
+     - +0.075
      - 0
-     - +0.036
+     - +0.042
      - 0
      - 0
-     - 879,391 (own cells)
+     - 879,108 (own cells)
    * - antenna-diodes
      - jet_finder_b1
      - sign-off
-     - +0.063
+     - +0.075
      - 0
-     - +0.036
+     - +0.042
      - 0
      - 0
-     - 879,391 (own cells)
+     - 879,108 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
 extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. This folder holds
