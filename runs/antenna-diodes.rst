@@ -173,7 +173,7 @@ released databases, are given in the following table. In the first part every ch
    * - Check
      - Result
    * - ``antenna-tile``, ``antenna-top``, ``antenna-b1``
-     - ANTENNA PASS, no marker in any rule section, on each GDS (the tile's in 4 minutes, the top's in 14 at 4
+     - ANTENNA PASS, no marker in any rule section, on each GDS (the tile's in 4 minutes, the top's in 15 at 4
        threads, B1's in 19 at 4 threads)
    * - ``antenna-gds-bad-input``
      - PASS: the check failed on the fixture and marked the bare gate alone, at ratio 670.8 on every metal
