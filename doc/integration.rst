@@ -827,8 +827,9 @@ answer to expect.
 ``make handoff`` writes B1's views beside release 2.0's, in ``build/handoff_b1/jet_finder_b1``: GDS, LEF, netlist,
 DEF, SPEF of each corner, SDC of each mode, the pin-offset report and the spare-cell list, whose last column gives
 each spare's use, ``free`` or its function in B1. The files are named ``jet_finder_b1``, and the cell inside them
-keeps the name ``jet_finder``. Their manifest is committed as ``handoff/jet_finder_b1/MANIFEST`` and names release
-2.0's manifest, ``handoff/MANIFEST``, as its base, which stays the record of release 2.0.
+keeps the name ``jet_finder``. Their manifest is committed as ``handoff/jet_finder_b1/MANIFEST`` and names the
+base's manifest, ``handoff/MANIFEST``, as its base. Both now hold release 2.2's files (section 10.7); those of
+releases 2.0 and 2.1 are the versions of commits ``7a3ac12`` and ``def1bb3`` in the repository's history.
 
 10.7 Release 2.2: antenna diodes
 --------------------------------
