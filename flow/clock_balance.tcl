@@ -58,16 +58,16 @@ proc subtree_arrival {subtree insertion} {
     return [expr {$total / $count}]
 }
 
-# A tile's clk pin carries 0.14 pF. Driven by sg13g2_buf_2 it saw 0.45 ns of
-# slew at the slow corner (run eco-closure), which the tile's view, timed
-# from an ideal edge, does not see, and flat timing put the tiles'
-# registers 0.15 ns later than the balance counted. A tile pin is driven by
-# sg13g2_buf_8.
+# The tile's timing views are written with 0.040 ns of clock slew at its
+# clk pin at the slow corner, and their clock-to-output arcs hold for that
+# slew alone. A pin driven by sg13g2_buf_8 saw 0.045 to 0.050 ns there, and
+# flat timing put the tiles' outputs up to 0.008 ns later than the views
+# (run clock-pin-slew). A tile pin is driven by sg13g2_buf_16.
 proc delay_root {root} {
     set pin [sta::sta_to_db_pin $root]
     lassign [$pin getAvgXY] ok x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set cell [expr {[[[$pin getInst] getMaster] isBlock] ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+    set cell [expr {[[[$pin getInst] getMaster] isBlock] ? "sg13g2_buf_16" : "sg13g2_buf_2"}]
     insert_buffer -buffer_cell $cell -load_pins $root -buffer_name clk_balance -net_name clk_balance_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 6.0}]]
 }
