@@ -192,7 +192,7 @@ $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 
 $(TOP)/eco.stamp: $(TOP)/routed.odb $(TILE)/views/jet_tile_fast.lib FORCE
 	@flow/stamp.sh $@ $< $(TILE)/views/jet_tile_slow.lib $(TILE)/views/jet_tile_fast.lib flow/eco.sh flow/extract.tcl flow/eco.tcl flow/detail_route.tcl flow/clock_balance.tcl \
-	    flow/far_leaves.tcl flow/delay_cells.tcl flow/scale_spef.py constraints/jet_finder.func.sdc
+	    flow/far_leaves.tcl flow/antenna_margin.tcl flow/antenna_margin.py flow/delay_cells.tcl flow/scale_spef.py constraints/jet_finder.func.sdc
 
 $(TOP)/finish.stamp: $(TOP)/eco.odb $(TILE)/final.gds FORCE
 	@flow/stamp.sh $@ $< $(TILE)/final.gds flow/top_finish.tcl flow/write_gds.py flow/scale_spef.py constraints/jet_finder.func.sdc

@@ -347,5 +347,12 @@ global_route -end_incremental
 # ---------------------------------------------------------------------------
 source flow/detail_route.tcl
 detail_route $build/eco_drc.rpt $build/eco_antennas.rpt
+if {$design eq "jet_finder"} {
+    source flow/antenna_margin.tcl
+    set margin_report $build/[file rootname [file tail $::env(ECO_OUT_ODB)]]_antenna_ratios.rpt
+    puts "eco: [repair_near_antennas 10 $margin_report $build/eco_drc.rpt $build/eco_antennas.rpt] diodes at gates\
+          within 10% of an antenna limit"
+    file delete $margin_report
+}
 
 write_db $::env(ECO_OUT_ODB)
