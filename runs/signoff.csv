@@ -3,20 +3,20 @@ jet_finder,bench_event_cycles,160
 jet_finder,bench_ring_latency,40
 jet_finder,bench_traffic_end_ns,188327
 jet_finder,bench_traffic_start_ns,178400
-jet_finder,cell_area_um2,877740
+jet_finder,cell_area_um2,877823
 jet_finder,core_area_um2,5.68932e+06
 jet_finder,die_area_um2,5.81184e+06
 jet_finder,die_aspect_ratio,3.01994
-jet_finder,excepted_endpoints,1100
+jet_finder,excepted_endpoints,1102
 jet_finder,exceptions,10
-jet_finder,hold_slack_ns,0.038825
+jet_finder,hold_slack_ns,0.039037
 jet_finder,max_delays_ns,71.426
 jet_finder,period_ns,7.142
-jet_finder,power_mw,367.945
-jet_finder,setup_slack_ns,0.040041
+jet_finder,power_mw,367.944
+jet_finder,setup_slack_ns,0.038802
 jet_finder,synth_cells,44733
-jet_finder,timed_endpoints,27462
-jet_finder,wire_length_um,3.04886e+06
+jet_finder,timed_endpoints,27463
+jet_finder,wire_length_um,3.04902e+06
 jet_finder_b1,bench_event_cycles,160
 jet_finder_b1,bench_ring_latency,40
 jet_finder_b1,bench_traffic_end_ns,188327
