@@ -21,20 +21,20 @@ jet_finder_b1,bench_event_cycles,160
 jet_finder_b1,bench_ring_latency,40
 jet_finder_b1,bench_traffic_end_ns,188327
 jet_finder_b1,bench_traffic_start_ns,178400
-jet_finder_b1,cell_area_um2,879108
+jet_finder_b1,cell_area_um2,877823
 jet_finder_b1,core_area_um2,5.68932e+06
 jet_finder_b1,die_area_um2,5.81184e+06
 jet_finder_b1,die_aspect_ratio,3.01994
 jet_finder_b1,excepted_endpoints,1102
 jet_finder_b1,exceptions,10
-jet_finder_b1,hold_slack_ns,0.042208
+jet_finder_b1,hold_slack_ns,0.039059
 jet_finder_b1,max_delays_ns,71.426
 jet_finder_b1,period_ns,7.142
-jet_finder_b1,power_mw,367.643
-jet_finder_b1,setup_slack_ns,0.075408
+jet_finder_b1,power_mw,367.947
+jet_finder_b1,setup_slack_ns,0.038802
 jet_finder_b1,synth_cells,44375
 jet_finder_b1,timed_endpoints,27469
-jet_finder_b1,wire_length_um,3.05347e+06
+jet_finder_b1,wire_length_um,3.05203e+06
 jet_tile,cell_area_um2,609744
 jet_tile,core_area_um2,855784
 jet_tile,die_area_um2,884284
