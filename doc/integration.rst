@@ -14,14 +14,16 @@ along its north edge, and below them a band of its own logic with ten SRAMs. The
 the AXI4-Lite slave on ``aclk`` at 70 MHz, both from ``VDD`` and ``VSS`` at 1.2 V. The function, the ports and the
 registers are given in the specification and the interface specification.
 
-This document covers revision B, the base of release 2.0. It has the function of release 1.1, the die, pins and
-macro positions of release 1.0, and spare cells at both levels, and it can be used in place of either release
-(section 10.3). Revision B1, release 2.1, is revision B's top with a fix in metal alone, and drops in for all of
-them (section 10.6). Release 2.2 builds both again with antenna diodes at the inputs and replaces releases 2.0 and
-2.1, whose GDS breaks the antenna rule inside two tiles (sections 2.4 and 10.7). The outline and pins of section 2
-hold for all of them. Run ``revision-b`` built both levels of revision B at 8 threads from an empty build folder,
-and both passed sign-off with ``--release``. Run ``rebuild`` built them again with ``make signoff`` as one command
-on a clean checkout and gave the same databases (section 10.5).
+This document covers revision B, the base of release 2.0. It has the function of release 1.1, the die, pins and macro
+positions of release 1.0, and spare cells at both levels, and it can be used in place of either release (section
+10.3). Revision B1, release 2.1, is revision B's top with a fix in metal alone, and drops in for all of them (section
+10.6). Release 2.2 builds both again with antenna diodes at the inputs and replaces releases 2.0 and 2.1, whose GDS
+breaks the antenna rule inside two tiles (sections 2.4 and 10.7). Release 2.3 keeps release 2.2's tile and builds the
+top of both revisions again with stronger drivers at the tiles' clock pins, so that the tile model holds within its
+bound (sections 9 and 10.8), and replaces release 2.2. The outline and pins of section 2 hold for all of them. Run
+``revision-b`` built both levels of revision B at 8 threads from an empty build folder, and both passed sign-off with
+``--release``. Run ``rebuild`` built them again with ``make signoff`` as one command on a clean checkout and gave the
+same databases (section 10.5).
 
 Revision B's figures are those of run ``revision-b`` and name it. Where that run has no figure, the document gives
 release 1.0's from run ``entry-buffer``, which built both levels with ``make signoff`` from an empty build folder at
@@ -675,10 +677,13 @@ and 0.001 ns of hold). The largest optimism in setup is at ``u_tile1/raw_valid[1
 by up to 0.510 ns of setup at ``u_tile2/east_in[7]`` and 1.638 ns of hold at ``u_tile3/eastward_in[39]`` at the slow
 corner, because a check value of the model holds the worst of the tile's paths from its pin. The tile's ``clk`` pin
 drives one ``sg13g2_buf_8`` inside the tile, which the view gives exactly as a pin capacitance, and the views are
-written without the constraints' output load and with the clock slew that the top gives at the tile's pin (0.040,
-0.026 and 0.017 ns at the slow, typical and fast corners), since ``write_timing_model`` would keep the first inside
-every clock-to-output arc and uses the second for all of them. A chip that times the block with the tile model
-should drive the tiles' ``clk`` pins with slews near these.
+written without the constraints' output load and with a clock slew at the tile's pin of 0.040, 0.026 and 0.017 ns at
+the slow, typical and fast corners, since ``write_timing_model`` would keep the first inside every clock-to-output
+arc and uses the second for all of them. The model's clock-to-output delays do not follow the pin's slew, while the
+tile's clock entry buffer switches about 0.55 ns later for each ns of slew, so a slower edge at the pin makes the
+model optimistic in setup and a faster one in hold. The top of release 2.3 drives each tile's pin from an
+``sg13g2_buf_16``, which gives 0.035 to 0.038, 0.022 to 0.024 and 0.015 to 0.016 ns (run ``clock-pin-slew``). A chip
+that times the block with the tile model should drive the tiles' ``clk`` pins with slews near these.
 
 Revision B's sign-off figures, the worst of func and shift, are given in the following table (run
 ``revision-b``).
@@ -828,8 +833,9 @@ answer to expect.
 DEF, SPEF of each corner, SDC of each mode, the pin-offset report and the spare-cell list, whose last column gives
 each spare's use, ``free`` or its function in B1. The files are named ``jet_finder_b1``, and the cell inside them
 keeps the name ``jet_finder``. Their manifest is committed as ``handoff/jet_finder_b1/MANIFEST`` and names the
-base's manifest, ``handoff/MANIFEST``, as its base. Both now hold release 2.2's files (section 10.7); those of
-releases 2.0 and 2.1 are the versions of commits ``7a3ac12`` and ``def1bb3`` in the repository's history.
+base's manifest, ``handoff/MANIFEST``, as its base. Both now hold release 2.3's files (section 10.8). Those of
+releases 2.0, 2.1 and 2.2 are the versions of commits ``7a3ac12``, ``def1bb3`` and ``ae522ba`` in the repository's
+history.
 
 10.7 Release 2.2: antenna diodes
 --------------------------------
@@ -869,13 +875,53 @@ release 2.0's figures otherwise, which were not measured again.
 By section 4's reading, the ``aclk`` edge may then arrive at most 0.071 ns ahead of the ``clk`` edge and at most
 0.313 ns after it on release 2.2.
 
+10.8 Release 2.3: clock slew at the tile pins
+---------------------------------------------
+
+Release 2.3 keeps release 2.2's tile, with the same views, and builds the top of revision B and of revision B1
+again with each tile's ``clk`` pin driven from an ``sg13g2_buf_16``, so that the pin sees about the slew with which
+the tile's views are written (section 9, specification, section 19). The top's timing ECO also puts a diode beside
+each gate within 10% of an antenna limit (specification, section 18.2). The outline, the pins and their order, the
+keep-out, the macro places, the function, the registers and the ports of each revision are unchanged, so release
+2.3's revision B and B1 drop in where those of release 2.2 did. The top's layers change, and ``handoff/MANIFEST``
+and ``handoff/jet_finder_b1/MANIFEST`` hold release 2.3's checksums, with release 2.2's tile files in them.
+
+Run ``clock-pin-slew`` measured the figures given in the following table (its run record, sections 2 and 6 to 8).
+Sections 2 to 8 give release 2.0's figures otherwise, which were not measured again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 2.3
+     - Release 2.2
+   * - Slew at the tiles' ``clk`` pins, slow / typical / fast corner
+     - 0.035 to 0.038 / 0.022 to 0.024 / 0.015 to 0.016 ns
+     - 0.045 to 0.050 / 0.028 to 0.031 / 0.018 to 0.020 ns
+   * - Tile model, largest optimism in setup / hold, slow / typical / fast corner
+     - 0.004 / 0.002, 0.004 / 0.002, 0.003 / 0.001 ns
+     - 0.011 / none at the slow corner, 0.005 / none at the fast one; typical not measured
+   * - Worst hold, ``aclk`` to ``clk`` / ``clk`` to ``aclk``, flat, func, fast corner
+     - +0.109 / +0.255 ns
+     - +0.071 / +0.313 ns
+   * - Flat ``clk`` spread, slow / typical / fast corner
+     - 0.459 / 0.226 / 0.139 ns
+     - 0.447 / not measured / 0.136 ns
+   * - Setup / hold slack of the top, func, slow / fast corner
+     - +0.039 / +0.039 ns
+     - +0.075 / +0.042 ns
+   * - Power at the workload, block / tile (typical corner)
+     - 367.9 / 79.4 mW
+     - 367.6 / 79.4 mW
+
+By section 4's reading, the ``aclk`` edge may then arrive at most 0.109 ns ahead of the ``clk`` edge and at most
+0.255 ns after it on release 2.3.
+
 11 Open items and known limitations
 ===================================
 
 The following items are open or limit the use of the hand-off.
-
-- On release 2.2 the tile model is optimistic by 0.011 ns on 4 setup paths at the slow corner, over its bound of
-  0.010 ns (section 10.7), and ``make tile-model`` fails there. It passes at the fast corner.
 
 - Each round of the top's timing ECO of release 1.0 reads worse once routed than it predicted (run
   ``entry-buffer``: +0.069 ns of setup predicted, -0.090 ns routed), because the round times the nets that it
@@ -884,8 +930,9 @@ The following items are open or limit the use of the hand-off.
 - Neither level of releases 1.0 and 1.1 holds spare cells, so a logic fix after tape-out changes every layer of
   those parts. Revision B holds spare cells at both levels (design review record, F1). In the band a logic cell can
   lie up to 234 um from the nearest group, against 119 um in a tile (run ``revision-b``).
-- The tile model's slacks lie within 0.010 ns of flat timing only for the clock slews given in section 9 at the
-  tiles' ``clk`` pins. Other slews have not been tried.
+- The tile model's slacks lie within 0.010 ns of flat timing only for clock slews near those of section 9 at the
+  tiles' ``clk`` pins. Release 2.2's top gave 0.045 to 0.050 ns at the slow corner, and the model was up to 0.011 ns
+  optimistic there (section 10.8).
 - Every SDC sources ``/opt/signoff/sdc.tcl``, a helper of the sign-off tool (section 8). A chip flow without that
   file must replace the two ``at_mean_arrival`` calls.
 - Inside the block of revision B the mean arrival of the ``aclk`` registers is 0.166 ns ahead of that of the

@@ -32,12 +32,12 @@ Tile k covers phi 16k to 16k+15, and phi increases from west to east. The ports,
 the outcomes where requests meet are specified in the interface document. This document gives the function, the
 pipeline and the implementation plan.
 
-This document describes revision B, the base of release 2.0. It has the function of release 1.1 and the outline,
-pins and macro positions of release 1.0, and both levels hold spare cells. Section 17 describes revision B1, the
-metal-only fix of revision B's top that makes release 2.1, and section 18 release 2.2, which builds both again with
-antenna diodes at the inputs. Run ``revision-b`` built both levels, and the tile passed
-sign-off with ``--record`` and ``--release`` in it. The top's release run is recorded in the README. The parts are
-given in the following table.
+This document describes revision B, the base of release 2.0. It has the function of release 1.1 and the outline, pins
+and macro positions of release 1.0, and both levels hold spare cells. Section 17 describes revision B1, the metal-only
+fix of revision B's top that makes release 2.1, section 18 release 2.2, which builds both again with antenna diodes at
+the inputs, and section 19 release 2.3, which builds the top of both again with stronger drivers at the tiles' clock
+pins. Run ``revision-b`` built both levels, and the tile passed sign-off with ``--record`` and ``--release`` in it.
+The top's release run is recorded in the README. The parts are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +69,11 @@ given in the following table.
      - counted from 1, ``STATUS[1]`` = 1
      - revision B and revision B1 built again with antenna diodes at the inputs (section 18), run
        ``antenna-diodes``
+   * - Release 2.3
+     - from ``155fbeb``
+     - counted from 1, ``STATUS[1]`` = 1
+     - release 2.2's tile, and the top of revision B and revision B1 built again with each tile's clock pin
+       driven by ``sg13g2_buf_16`` (section 19), run ``clock-pin-slew``
 
 2 Function
 ==========
@@ -658,14 +663,15 @@ the same mean arrival. The skew across tiles and top is measured flat over all r
 shared out between them as in section 10.2. The ``aclk`` tree is balanced to the ``clk`` tree. The kit's fanout
 limit of 8 binds both trees.
 
-The band's ungated registers are split into four zones, one under each tile, with the boundaries at the middle of
-the channels. Most of them lie under tile 0, and a single tree, which splits every level into halves of equal
-count, hung western registers on eastern branches up to 1,200 um away. Each zone, each clock gate and each tile
-clock pin is the root of its own subtree, and the roots are delayed by plain buffers until their mean arrivals meet
-the latest of them at the slow corner. A tile counts as its pin arrival plus the middle of the clock tree paths in
-its view. The SRAM clock pins are left off while the tree is built, because the builder would put them on one
-macro tree with the tiles and delay them by the tiles' insertion, and each SRAM is then driven by a buffer of its
-own from the net above the nearest register leaf.
+The band's ungated registers are split into four zones, one under each tile, with the boundaries at the middle of the
+channels. Most of them lie under tile 0, and a single tree, which splits every level into halves of equal count, hung
+western registers on eastern branches up to 1,200 um away. Each zone, each clock gate and each tile clock pin is the
+root of its own subtree, and the roots are delayed by plain buffers until their mean arrivals meet the latest of them
+at the slow corner. The buffers at a tile clock pin are ``sg13g2_buf_16``, so that the pin sees about the slew that
+the tile's timing views are written with (section 19). A tile counts as its pin arrival plus the middle of the clock
+tree paths in its view. The SRAM clock pins are left off while the tree is built, because the builder would put them
+on one macro tree with the tiles and delay them by the tiles' insertion, and each SRAM is then driven by a buffer of
+its own from the net above the nearest register leaf.
 
 In the tile, the ``clk`` pin drives a single ``sg13g2_buf_8`` (``clk_entry``) 6 um inside the pin, which drives the
 subtree roots. The pin's load is then one gate input, which the tile's timing view gives exactly as a pin
@@ -1374,6 +1380,9 @@ which the placer legalizes them with the rest:
   memory or tile whose net a cell of the top drives, and beside each gate that a tile output drives, as in
   revision B (``flow/top_route.tcl``). A net that a tie cell drives is left out, since the tie cell's own diffusion
   beside it protects it, and so is a net from one tile to the next, which has no row beside its pins.
+- at the top from release 2.3, after each round of the timing ECO, beside each gate whose ratio by
+  ``check_antennas`` lies within 10% of a limit (``flow/antenna_margin.tcl``), because the GDS check of section 18.3
+  reads the drawn gates and metal and parts from ``check_antennas`` by a few tenths of a percent
 
 A diode beside the gate is joined to it by the lowest metal, so it protects the gate on every layer, wherever the
 rest of the net runs. The base layers change at both levels, so release 2.2 is a new layout of both levels of
@@ -1398,3 +1407,47 @@ beside it. The check must fail and mark the bare gate alone. ``make signoff`` ru
 In run ``antenna-diodes`` the check found no marker in any rule section on the GDS of the tile, of ``jet_finder``
 and of ``jet_finder_b1``, and failed on the fixture, marking the bare gate alone (``runs/antenna-diodes.rst``,
 section 6).
+
+19 Release 2.3: clock slew at the tile pins
+===========================================
+
+19.1 Fault
+----------
+
+The tile's timing views are written with a fixed slew at its ``clk`` pin, 0.040, 0.026 and 0.017 ns at the slow,
+typical and fast corners, and their clock-to-output arcs hold for that slew alone. The tile's clock entry buffer
+(section 10.1) switches about 0.55 ns later for each ns of slew at the pin, so a tile whose pin sees a slower edge
+launches its outputs later in flat timing than with its model. Release 2.2's top drove each tile pin from an
+``sg13g2_buf_8``, and the pins saw 0.045 to 0.050 ns at the slow corner (0.028 to 0.031 ns typical, 0.018 to 0.020 ns
+fast). Every ``raw_*`` output of the four tiles was then 3 to 11 ps optimistic in setup with the model at the slow
+corner, most on ``u_tile2``, whose pin saw 0.050 ns, and four of its paths passed the 0.010 ns bound of the tile
+model (up to 0.011 ns at ``u_tile2/raw_et[8]``).
+
+On release 2.2's databases, views written with 0.050 ns at the slow corner brought the largest optimism to 0.005 ns,
+so the pin slew gave most of it. The rest follows the load on the output's net. Sizing the tile's 143 ``sg13g2_buf_1``
+output buffers up to ``sg13g2_buf_4`` in the tile's netlist, with the same wires, did not reduce it: the largest
+optimism with the stronger pin drivers below went from 0.003 to 0.006 ns (run record of run ``clock-pin-slew``,
+section 2).
+
+19.2 Fix
+--------
+
+Release 2.3 keeps release 2.2's tile, and its top drives each tile's ``clk`` pin from ``sg13g2_buf_16`` buffers
+(``flow/clock_balance.tcl``, the clock-tree stage and the timing ECO of the top). The tile's clock-tree stage reads
+the same script, ran again and wrote the same database, so the tile and its views are release 2.2's. The top is
+built again from its clock-tree stage, and revision B1 is made again on it by its stage scripts. The function, pins,
+outline, macro places and spare cells of both revisions are unchanged.
+
+On the first top so built, the GDS antenna check (section 18.3) marked one gate, the ``D`` pin of
+``access_rdata[77]``, at a cumulative Metal4 ratio of 200.9 against 200, which ``check_antennas`` read as 199.9.
+The top's timing ECO therefore ends each round with a diode beside every gate within 10% of a limit by
+``check_antennas`` (section 18.2).
+
+19.3 Check
+----------
+
+``make tile-model`` judges the model against flat timing on every ``raw_*``, neighbour and wrap pin of the four tiles,
+in func and shift at the slow and fast corners, and fails on a path where the model is more than 0.010 ns optimistic
+(integration notes, section 9). It failed at the slow corner on release 2.2's base and B1. On release 2.3's it passes
+on both, and at the typical corner too, where the largest optimism is 0.004 ns of setup and 0.002 ns of hold (run
+record of run ``clock-pin-slew``, section 6).

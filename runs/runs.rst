@@ -338,22 +338,49 @@ estimates. Hold, overflow and DRC are not measured before routing.
      - 0
      - 0
      - 879,108 (own cells)
+   * - clock-pin-slew
+     - jet_tile
+     - sign-off
+     - +0.033
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 609,744
+   * - clock-pin-slew
+     - jet_finder
+     - sign-off
+     - +0.039
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 877,823 (own cells)
+   * - clock-pin-slew
+     - jet_finder_b1
+     - sign-off
+     - +0.039
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 877,823 (own cells)
 
 From run ``tile-first-signoff`` on, slack, TNS and hold are sign-off's (slow-corner setup, fast-corner hold, with
-extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. This folder holds
-the run records of ``trial-netlist``, ``tile-first-route``, the tile's sign-off runs (``tile-signoff.rst``), the
-top's first routes (``top-first-signoff.rst``), the closure with the ECO stage (``eco-closure.rst``), the top
-closure with the clock gates in the balance (``cts-balance.rst``), the closure on the 3:1 outline
-(``outline-3to1.rst``), the release runs with the tile's own testbench (``tile-replay.rst``) and release 1.0 with
-the tile's clock entry buffer (``entry-buffer.rst``), release 1.1 with the energy-bin ECO on the released top
-(``energy-bins.rst``), and revision B with spare cells, release 2.0 (``revision-b.rst``), rebuilt by ``make
-signoff`` on a clean checkout (``rebuild.rst``), and revision B1, release 2.1, the decode-error fix in metal alone
-(``revision-b1.rst``), with ``make signoff`` run from an empty folder (``clean-b1.rst``, and with the tile's
-sign-off first ``rebuild-b1.rst``), and release 2.2 with antenna diodes beside the gates at both levels
-(``antenna-diodes.rst``). The pictures
-``jet_tile_placed.png`` and ``jet_finder_placed.png`` show the placed databases of run ``trial-netlist``, and
-``jet_tile_final.png`` and ``jet_finder_final.png`` the routed tile and top of run ``antenna-diodes`` with the
-spare groups marked in yellow, drawn by ``make pictures``. ``jet_finder_eco_changes.png`` shows the ECO top of run
-``energy-bins`` with its added and removed cells marked, drawn by ``make eco-picture`` at release 1.1's commit.
-``jet_finder_b1_spares.png`` shows B1's top of run ``antenna-diodes`` with the spares that B1 uses marked, drawn by
+extracted parasitics and propagated clocks), and TNS is the sum of the missing endpoints' slack. This folder holds the
+run records of ``trial-netlist``, ``tile-first-route``, the tile's sign-off runs (``tile-signoff.rst``), the top's
+first routes (``top-first-signoff.rst``), the closure with the ECO stage (``eco-closure.rst``), the top closure with
+the clock gates in the balance (``cts-balance.rst``), the closure on the 3:1 outline (``outline-3to1.rst``), the
+release runs with the tile's own testbench (``tile-replay.rst``) and release 1.0 with the tile's clock entry buffer
+(``entry-buffer.rst``), release 1.1 with the energy-bin ECO on the released top (``energy-bins.rst``), and revision B
+with spare cells, release 2.0 (``revision-b.rst``), rebuilt by ``make signoff`` on a clean checkout (``rebuild.rst``),
+and revision B1, release 2.1, the decode-error fix in metal alone (``revision-b1.rst``), with ``make signoff`` run
+from an empty folder (``clean-b1.rst``, and with the tile's sign-off first ``rebuild-b1.rst``), and release 2.2 with
+antenna diodes beside the gates at both levels (``antenna-diodes.rst``), and release 2.3 with the tiles' clock pins
+driven at the views' slew (``clock-pin-slew.rst``). The pictures ``jet_tile_placed.png`` and ``jet_finder_placed.png``
+show the placed databases of run ``trial-netlist``, and ``jet_tile_final.png`` and ``jet_finder_final.png`` the routed
+tile of run ``antenna-diodes``, which release 2.3 keeps, and the top of run ``clock-pin-slew``, with the spare groups
+marked in yellow, drawn by ``make pictures``. ``jet_finder_eco_changes.png`` shows the ECO top of run ``energy-bins``
+with its added and removed cells marked, drawn by ``make eco-picture`` at release 1.1's commit.
+``jet_finder_b1_spares.png`` shows B1's top of run ``clock-pin-slew`` with the spares that B1 uses marked, drawn by
 ``make b1-picture``.
