@@ -1449,5 +1449,5 @@ The top's timing ECO therefore ends each round with a diode beside every gate wi
 ``make tile-model`` judges the model against flat timing on every ``raw_*``, neighbour and wrap pin of the four tiles,
 in func and shift at the slow and fast corners, and fails on a path where the model is more than 0.010 ns optimistic
 (integration notes, section 9). It failed at the slow corner on release 2.2's base and B1. On release 2.3's it passes
-on both, and at the typical corner too, where the largest optimism is 0.004 ns of setup and 0.002 ns of hold (run
-record of run ``clock-pin-slew``, section 6).
+on both, and on the base at the typical corner too, where the largest optimism is 0.004 ns of setup and 0.002 ns of
+hold (run record of run ``clock-pin-slew``, section 6).
